@@ -87,6 +87,7 @@ module pdec
   logic                  beats_bad;
   logic [JOBS-1:0][15:0] table_chan_pages;
   logic [JOBS-1:0][7:0]  table_tag;
+  logic [JOBS-1:0][3:0]  table_n;
   logic [JOBS-1:0][2:0]  table_error;
   logic                  table_busy;
   logic [DEADLINE_W-1:0] now;
@@ -305,6 +306,9 @@ module pdec
     .new_e            (new_e),
     .new_dline        (new_dline),
     .new_error        (new_error),
+    .table_tag        (table_tag),
+    .table_n          (table_n),
+    .table_error      (table_error),
     .table_chan_pages (table_chan_pages),
     .beats_valid      (beats_valid),
     .beats_entry      (beats_entry),
@@ -346,6 +350,7 @@ module pdec
     .chan_page        (chan_page),
     .table_chan_pages (table_chan_pages),
     .table_tag        (table_tag),
+    .table_n          (table_n),
     .table_error      (table_error),
     .idle             (idle),
     .disp_valid       (disp_valid),

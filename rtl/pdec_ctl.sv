@@ -142,9 +142,9 @@ module pdec_ctl
     end
   end
 
-  // Held for the core: these have no reset, so a fabric reset cannot change
-  // a write that the core is taking. Only the bits that a register takes are
-  // kept (9:0 and 25:16).
+  // Held for the core. These registers and the read data have no reset, so a
+  // fabric reset cannot change a write that the core is taking. Only the bits
+  // that a register takes are kept (9:0 and 25:16).
   always_ff @(posedge hclk) begin
     if (bus_state != BUS_WAIT && transfer && mapped && !core_reset) begin
       hold_index <= ahb_haddr[5:2];
@@ -155,12 +155,20 @@ module pdec_ctl
     end
   end
 
+  // Read data as it leaves the core, zero for an address outside the map
+  always_ff @(posedge hclk) begin
+    if (bus_state == BUS_WAIT && request && ack) begin
+      ahb_hrdata <= read_core;
+    end else if (bus_state != BUS_WAIT) begin
+      ahb_hrdata <= '0;
+    end
+  end
+
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       bus_state     <= BUS_IDLE;
       ahb_hreadyout <= 1'b1;
       ahb_hresp     <= 1'b0;
-      ahb_hrdata    <= '0;
       request       <= 1'b0;
       data_phase    <= 1'b0;
     end else begin
@@ -176,7 +184,6 @@ module pdec_ctl
           end else if (ack) begin
             bus_state     <= BUS_IDLE;
             ahb_hreadyout <= 1'b1;
-            ahb_hrdata    <= read_core;
             request       <= 1'b0;
           end
         end
@@ -188,7 +195,6 @@ module pdec_ctl
           bus_state     <= BUS_IDLE;
           ahb_hreadyout <= 1'b1;
           ahb_hresp     <= 1'b0;
-          ahb_hrdata    <= '0;
           if (transfer && mapped) begin
             ahb_hreadyout <= 1'b0;
             if (core_reset) begin
@@ -257,7 +263,7 @@ module pdec_ctl
     end
   end
 
-  // Reliability entries go in pairs; the row is written with the second pair
+  // Reliability entries come in pairs, and the row is written with the second pair
   assign rel_index = {rel_pair, 1'b0};
 
   always_ff @(posedge clk) begin

@@ -75,8 +75,9 @@ module pdec_engine
   // Sizes and encodings
   // ==========================================================================
 
-  // Engine 0 decodes up to N = 1024, the others up to N = 256. LLR level l
-  // and sum level l-1 share a pointer, since a sort never finds both live.
+  // Engine 0 decodes up to N = 1024 and the others up to N = 256. LLR level
+  // l and sum level l-1 share one pointer because a sort never finds both
+  // live.
   localparam int TOP    = (ENGINE == 0) ? 10 : 8;
   localparam int LEVELS = TOP - 2;
   localparam bit LARGE  = (ENGINE == 0);
@@ -90,7 +91,7 @@ module pdec_engine
   } op_t;
 
   typedef enum logic [2:0] {
-    K_NONE, K_A, K_B, K_SUMS, K_ACC, K_MASK
+    KIND_NONE, KIND_A, KIND_B, KIND_SUMS, KIND_NODE, KIND_MASK
   } kind_t;
 
   // Partial-sum source of a g lane
@@ -113,15 +114,15 @@ module pdec_engine
 
   // Read waiting for the request register
   typedef struct packed {
-    logic [4:0]  key;
-    logic [6:0]  row;
-    logic        result;
-    logic [8:0]  addr;
-    logic [3:0]  level;
-    tag_t        tag;
+    logic [4:0] key;
+    logic [6:0] row;
+    logic       result;
+    logic [8:0] addr;
+    logic [3:0] level;
+    tag_t       tag;
   } read_t;
 
-  // Logical rows: LLR level l starts at 2^(l-2) - 2, sum level l at 2^(l-5) - 1
+  // Logical rows of LLR level l start at 2^(l-2) - 2, of sum level l at 2^(l-5) - 1
   function automatic logic [7:0] llr_base(input logic [3:0] level);
     case (level)
       4'd4:    llr_base = 8'd2;
@@ -184,11 +185,11 @@ module pdec_engine
   logic [15:0] job_chan_q;
 
   // Sizes of the job: last bit, root rows and channel row pairs
-  logic [9:0]  job_last_q;
-  logic [7:0]  job_rows_q;
-  logic [6:0]  job_pairs_q;
-  logic        job_n32_q;
-  logic        job_n1024_q;
+  logic [9:0] job_last_q;
+  logic [7:0] job_rows_q;
+  logic [6:0] job_pairs_q;
+  logic       job_n32_q;
+  logic       job_n1024_q;
 
   always_ff @(posedge clk) begin
     if (disp_valid && idle) begin
@@ -198,11 +199,11 @@ module pdec_engine
       job_k_q     <= disp_k;
       job_crc11_q <= disp_crc11;
       job_chan_q  <= disp_chan_pages;
-      job_last_q    <= 10'((11'd1 << disp_n) - 11'd1);
-      job_rows_q   <= 8'(9'd1 << (disp_n - 4'd3));
-      job_pairs_q  <= 7'(8'd1 << (disp_n - 4'd4));
-      job_n32_q       <= disp_n == 4'd5;
-      job_n1024_q         <= LARGE && (disp_n == 4'd10);
+      job_last_q  <= 10'((11'd1 << disp_n) - 11'd1);
+      job_rows_q  <= 8'(9'd1 << (disp_n - 4'd3));
+      job_pairs_q <= 7'(8'd1 << (disp_n - 4'd4));
+      job_n32_q   <= disp_n == 4'd5;
+      job_n1024_q <= LARGE && (disp_n == 4'd10);
     end
   end
 
@@ -210,117 +211,121 @@ module pdec_engine
   // Control state
   // ==========================================================================
 
-  state_t       state_q;
-  logic [9:0]   bit_q;
-  logic [3:0]   next_tz_q;
-  logic         leaf_g_q;
-  logic         l2_g_q;
+  state_t     state_q;
+  logic [9:0] bit_q;
+  logic [3:0] next_zeros_q;
+  logic       leaf_g_q;
+  logic       l2_g_q;
 
-  op_t          opk_q;
-  logic [3:0]   opl_q;
-  logic         opg_q;
-  logic [6:0]   orow_q;
-  logic [1:0]   osub_q;
-  logic [2:0]   oj_q;
-  logic         ofirst_q;
-  logic         ostart_q;
+  op_t        op_kind_q;
+  logic [3:0] op_level_q;
+  logic       op_g_q;
+  logic [6:0] op_row_q;
+  logic [1:0] op_step_q;
+  logic [2:0] op_bit_q;
+  logic       op_first_q;
+  logic       op_new_q;
 
-  logic [6:0]   rt_pair_q;
-  logic         rt_side_q;
-  logic [7:0]   rt_row_q;
-  logic         rt_have_q;
-  logic         rt_ask_q;
+  logic [6:0] root_pair_q;
+  logic       root_side_q;
+  logic [7:0] root_row_q;
+  logic       root_sums_q;
+  logic       root_asked_q;
 
-  logic         rd_valid_q;
-  read_t        rd_q;
-  logic         tp_valid_q;
-  logic [4:0]   tp_key_q;
-  logic [7:0]   tp_cnt_q;
-  logic         tc_valid_q;
-  logic [4:0]   tc_key_q;
-  logic [7:0]   tc_cnt_q;
-  logic [1:0]   res_q;
+  logic       read_valid_q;
+  read_t      read_q;
+  logic       prev_valid_q;
+  logic [4:0] prev_key_q;
+  logic [7:0] prev_count_q;
+  logic       cur_valid_q;
+  logic [4:0] cur_key_q;
+  logic [7:0] cur_count_q;
+  logic [1:0] owed_q;
 
-  logic         ireq_q;
-  logic         iwe_q;
-  logic [2:0]   imem_q;
-  logic [5:0]   irow_q;
-  tag_t         itag_q;
-  logic [3:0]   ilvl_q;
-  logic         fly_valid_q [3];
-  tag_t         fly_tag_q   [3];
-  logic [3:0]   fly_lvl_q   [2];
-  logic         tq_valid;
-  tag_t         tq;
-  logic [255:0] rdq;
-  logic [23:0]  lsq;
+  logic         int_req_q;
+  logic         int_we_q;
+  logic [2:0]   int_mem_q;
+  logic [5:0]   int_row_q;
+  tag_t         int_tag_q;
+  logic [3:0]   int_level_q;
+  logic         flight_valid_q [3];
+  tag_t         flight_tag_q   [3];
+  logic [3:0]   flight_level_q [2];
+  logic         data_valid_q;
+  tag_t         data_tag_q;
+  logic [255:0] data_q;
+  logic [23:0]  lane_q;
 
-  logic [255:0] ahold_q;
-  logic [255:0] shold_q;
-  logic [255:0] fd0_q;
-  logic [255:0] fd1_q;
-  logic [13:0]  fa0_q;
-  logic [13:0]  fa1_q;
-  logic [1:0]   fcnt_q;
+  logic [255:0] hold_a_q;
+  logic [255:0] hold_sums_q;
+  logic [255:0] fifo_data0_q;
+  logic [255:0] fifo_data1_q;
+  logic [13:0]  fifo_dest0_q;
+  logic [13:0]  fifo_dest1_q;
+  logic [1:0]   fifo_count_q;
 
-  logic         creq_q;
-  logic         cmem_q;
-  logic [7:0]   crow_q;
-  logic [2:0]   cfly_q;
-  logic [2:0]   ccnt_q;
-  logic [1:0]   cret_q;
+  logic       chn_req_q;
+  logic       chn_mem_q;
+  logic [7:0] chn_row_q;
+  logic [2:0] chn_flight_q;
+  logic [2:0] chn_count_q;
+  logic [1:0] chn_return_q;
 
-  logic         dreq_q;
-  logic         dwe_q;
-  logic         dmem_q;
-  logic [7:0]   drow_q;
-  logic [31:0]  rec_even_q;
-  logic [63:0]  rec_data_q;
-  logic         rec_valid_q;
-  logic         rec_mem_q;
-  logic [7:0]   rec_row_q;
-  logic [9:0]   rec_cnt_q;
-  logic         rec_write_q;
+  logic        dec_req_q;
+  logic        dec_we_q;
+  logic        dec_mem_q;
+  logic [7:0]  dec_row_q;
+  logic [31:0] record_even_q;
+  logic [63:0] record_data_q;
+  logic        record_valid_q;
+  logic        record_mem_q;
+  logic [7:0]  record_row_q;
+  logic [9:0]  record_count_q;
+  logic        record_write_q;
 
-  logic [63:0]  mask_q;
-  logic         mvalid_q;
-  logic [4:0]   mhead_q;
-  logic         mfly_q;
-  logic [4:0]   mwin_q;
+  logic [63:0] mask_q;
+  logic        mask_valid_q;
+  logic [4:0]  mask_window_q;
+  logic        mask_flight_q;
+  logic [4:0]  mask_asked_q;
 
-  logic         sreq_q;
-  logic [31:0]  sidx_q;
-  logic [4:0]   trip_q;
-  logic         tripv_q;
-  logic [4:0]   tripc_q;
+  logic        sort_req_q;
+  logic [31:0] survivors_q;
+  logic [4:0]  trip_count_q;
+  logic        trip_valid_q;
+  logic [4:0]  trip_cycles_q;
 
-  logic         idle_q;
-  logic         run_q;
-  logic         fin_valid_q;
-  logic [7:0]   fin_pass_q;
-  logic         int_free_q;
+  logic       idle_q;
+  logic       run_q;
+  logic       fin_valid_q;
+  logic [7:0] fin_pass_q;
+  logic       int_free_q;
 
-  logic         own_q;
-  logic [3:0]   own_index_q;
-  logic         sum_pend_q;
-  logic [3:0]   sum_pend_index_q;
+  logic       own_q;
+  logic [3:0] own_index_q;
+  logic       sums_pending_q;
+  logic [3:0] sums_pending_index_q;
 
-  logic         creq_load;
-  logic         dmk_load;
-  logic         rd_load;
+  logic       chn_load;
+  logic       dec_mask_load;
+  logic       read_load;
+  logic       early_valid;
+  op_t        early_kind;
+  logic [3:0] early_level;
+  logic       early_g;
 
   // ==========================================================================
   // Page tables
   // ==========================================================================
 
-  logic [5:0]   pt_read_index;
-  logic [5:0]   pt_read_page;
-  logic [5:0]   pt_write_index;
-  logic [5:0]   pt_write_page;
-  logic [5:0]   pt_mask_page;
-  logic [4:0]   pt_record_index;
-  logic [3:0]   pt_record_page;
-  logic [67:0]  pt_dec_pages;
+  logic [5:0]  page_read_index;
+  logic [5:0]  page_read;
+  logic [5:0]  page_write_index;
+  logic [5:0]  page_write;
+  logic [5:0]  page_mask;
+  logic [4:0]  page_record_index;
+  logic [3:0]  page_record;
+  logic [67:0] page_dec;
 
   pdec_engine_pages #(
     .ENGINE (ENGINE)
@@ -332,84 +337,83 @@ module pdec_engine
     .dpt_we       (dpt_we),
     .dpt_index    (dpt_index),
     .dpt_page     (dpt_page),
-    .read_index   (pt_read_index),
-    .read_page    (pt_read_page),
-    .write_index  (pt_write_index),
-    .write_page   (pt_write_page),
-    .mask_page    (pt_mask_page),
-    .record_index (pt_record_index),
-    .record_page  (pt_record_page),
-    .dec_pages    (pt_dec_pages)
+    .read_index   (page_read_index),
+    .read_page    (page_read),
+    .write_index  (page_write_index),
+    .write_page   (page_write),
+    .mask_page    (page_mask),
+    .record_index (page_record_index),
+    .record_page  (page_record),
+    .dec_pages    (page_dec)
   );
 
   // ==========================================================================
   // Path slots
   // ==========================================================================
 
-  logic                     list_init;
-  logic                     l2_load;
-  logic                     l2_step;
-  logic                     leaf_step;
-  logic [1:0]               leaf_code;
-  logic                     cand_step;
-  logic                     apply;
-  logic [95:0]              metric;
-  logic [7:0]               crc_zero;
-  logic [7:0]               decided;
-  logic [255:0]             l2;
-  logic [127:0]             l1;
-  logic [7:0]               sum0;
-  logic [15:0]              sum1;
-  logic [31:0]              sum2;
-  logic [63:0]              sum3;
-  logic [127:0]             sum4;
-  logic                     base_load;
-  logic [255:0]             base;
-  logic [24*LEVELS-1:0]     ptr;
-  logic                     list_busy;
-  logic [255:0]             fg_out;
+  logic                 list_init;
+  logic                 l2_load;
+  logic                 l2_step;
+  logic                 leaf_step;
+  logic [1:0]           leaf_code;
+  logic                 candidate_step;
+  logic                 apply;
+  logic [95:0]          metric;
+  logic [7:0]           crc_zero;
+  logic [7:0]           decided;
+  logic [255:0]         l2;
+  logic [127:0]         l1;
+  logic [7:0]           sum0;
+  logic [15:0]          sum1;
+  logic [31:0]          sum2;
+  logic [63:0]          sum3;
+  logic [127:0]         sum4;
+  logic                 base_load;
+  logic [255:0]         base;
+  logic [24*LEVELS-1:0] pointers;
+  logic                 list_busy;
+  logic [255:0]         lane_out;
 
   pdec_engine_list #(
     .LEVELS (LEVELS)
   ) u_list (
-    .clk           (clk),
-    .rst           (rst),
-    .crc11         (job_crc11_q),
-    .init          (list_init),
-    .l2_load       (l2_load),
-    .l1_load       (l2_step),
-    .leaf_step     (leaf_step),
-    .lanes         (fg_out),
-    .leaf_code     (leaf_code),
-    .bit_low       (bit_q[4:0]),
-    .cand_step     (state_q == S_CAND),
-    .apply         (apply),
-    .survivors     (sidx_q),
-    .own           (own_q),
-    .own_index     (own_index_q),
-    .cand          (srt_metric),
-    .metric        (metric),
-    .crc_zero      (crc_zero),
-    .decided       (decided),
-    .l2            (l2),
-    .l1            (l1),
-    .sum0          (sum0),
-    .sum1          (sum1),
-    .sum2          (sum2),
-    .sum3          (sum3),
-    .sum4          (sum4),
-    .base_load     (base_load),
-    .base          (base),
-    .ptr           (ptr),
-    .busy          (list_busy)
+    .clk            (clk),
+    .rst            (rst),
+    .crc11          (job_crc11_q),
+    .init           (list_init),
+    .l2_load        (l2_load),
+    .l1_load        (l2_step),
+    .leaf_step      (leaf_step),
+    .lanes          (lane_out),
+    .leaf_code      (leaf_code),
+    .bit_low        (bit_q[4:0]),
+    .candidate_step (state_q == S_CAND),
+    .apply          (apply),
+    .survivors      (survivors_q),
+    .own            (own_q),
+    .own_index      (own_index_q),
+    .candidates     (srt_metric),
+    .metric         (metric),
+    .crc_zero       (crc_zero),
+    .decided        (decided),
+    .l2             (l2),
+    .l1             (l1),
+    .sum0           (sum0),
+    .sum1           (sum1),
+    .sum2           (sum2),
+    .sum3           (sum3),
+    .sum4           (sum4),
+    .base_load      (base_load),
+    .base           (base),
+    .pointers       (pointers),
+    .busy           (list_busy)
   );
 
   // ==========================================================================
   // Read data stage
   // ==========================================================================
 
-  logic [255:0] sel_flat;
-  logic [23:0]  ls_next;
+  logic [23:0] lane_next;
 
   // Pointer of LLR level l, and of sum level l
   function automatic int llr_index(input logic [3:0] level);
@@ -420,68 +424,65 @@ module pdec_engine
     sum_index = (int'(level) + 1 < TOP) ? int'(level) - 2 : TOP - 3;
   endfunction
 
-  // Lane of each slot for the data coming back in two cycles. A sum row
-  // read for a g lane was written by the operation just before, so it is
-  // the slot's own; mask rows keep their order too.
+  // Lane of each slot for the data due in two cycles. Sum rows read for g
+  // lanes were written by the operation just before and are the slot's own.
+  // Mask rows keep their order.
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      ls_next[3*j +: 3] = 3'(j);
+      lane_next[3*j +: 3] = 3'(j);
       for (int v = 0; v < LEVELS; v++) begin
-        if ((fly_tag_q[1].kind == K_ACC) && (sum_index(fly_lvl_q[1]) == v)) begin
-          ls_next[3*j +: 3] = ptr[24*v + 3*j +: 3];
+        if ((flight_tag_q[1].kind == KIND_NODE) && (sum_index(flight_level_q[1]) == v)) begin
+          lane_next[3*j +: 3] = pointers[24*v + 3*j +: 3];
         end
-        if ((fly_tag_q[1].kind == K_A || fly_tag_q[1].kind == K_B) && (llr_index(fly_lvl_q[1]) == v)) begin
-          ls_next[3*j +: 3] = ptr[24*v + 3*j +: 3];
+        if ((flight_tag_q[1].kind == KIND_A || flight_tag_q[1].kind == KIND_B) && (llr_index(flight_level_q[1]) == v)) begin
+          lane_next[3*j +: 3] = pointers[24*v + 3*j +: 3];
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    lsq <= ls_next;
+    lane_q <= lane_next;
   end
 
-  // Each slot's lane is picked on the way in
+  // Lanes picked on the way in. The register loads every cycle because its
+  // data is used in the next cycle alone.
   always_ff @(posedge clk) begin
-    if (int_rvalid) begin
-      for (int j = 0; j < 8; j++) begin
-        rdq[32*j +: 32] <= int_rdata[32*int'(lsq[3*j +: 3]) +: 32];
-      end
-      tq <= fly_tag_q[2];
+    for (int j = 0; j < 8; j++) begin
+      data_q[32*j +: 32] <= int_rdata[32*int'(lane_q[3*j +: 3]) +: 32];
     end
+    data_tag_q <= flight_tag_q[2];
   end
 
-  assign sel_flat = rdq;
 
-  logic is_a;
-  logic is_b;
-  logic is_sums;
-  logic is_acc;
-  logic is_mask;
+  logic got_a;
+  logic got_b;
+  logic got_sums;
+  logic got_node;
+  logic got_mask;
 
-  assign is_a    = tq_valid && (tq.kind == K_A);
-  assign is_b    = tq_valid && (tq.kind == K_B);
-  assign is_sums = tq_valid && (tq.kind == K_SUMS);
-  assign is_acc  = tq_valid && (tq.kind == K_ACC);
-  assign is_mask = tq_valid && (tq.kind == K_MASK);
+  assign got_a    = data_valid_q && (data_tag_q.kind == KIND_A);
+  assign got_b    = data_valid_q && (data_tag_q.kind == KIND_B);
+  assign got_sums = data_valid_q && (data_tag_q.kind == KIND_SUMS);
+  assign got_node = data_valid_q && (data_tag_q.kind == KIND_NODE);
+  assign got_mask = data_valid_q && (data_tag_q.kind == KIND_MASK);
 
   // ==========================================================================
-  // Root rows and the psbase push
+  // Root rows and completed nodes
   // ==========================================================================
 
-  logic root_on;
-  logic root_sums;
+  logic root_on_q;
+  logic root_g_sums;
   logic root_go;
   logic root_end;
-  logic base_go;
+  logic node_go;
 
   // Room is judged without this cycle's write grant, which arrives late
-  assign root_on   = opk_q == OP_ROOT;
-  assign root_sums = opg_q && !job_n32_q;
-  assign root_go   = root_on && (rt_row_q != job_rows_q) && (ccnt_q >= 3'd2) && (fcnt_q != 2'd2)
-                     && (!root_sums || rt_have_q);
-  assign root_end  = root_go && (rt_row_q + 8'd1 == job_rows_q);
-  assign base_go   = (opk_q == OP_PUSH) && !rd_valid_q && (res_q == 2'd0) && (fcnt_q != 2'd2);
+  assign root_g_sums = op_g_q && !job_n32_q;
+  assign root_go     = root_on_q && (root_row_q != job_rows_q) && (chn_count_q >= 3'd2) && (fifo_count_q != 2'd2)
+                     && (!root_g_sums || root_sums_q);
+  assign root_end = root_go && (root_row_q + 8'd1 == job_rows_q);
+  assign node_go  = (op_kind_q == OP_PUSH) && !read_valid_q && (owed_q == 2'd0) && (fifo_count_q != 2'd2);
 
   // ==========================================================================
   // f/g lanes: memory rows, root rows, L1 and leaf steps
@@ -490,33 +491,29 @@ module pdec_engine
   logic [31:0] chn_a;
   logic [31:0] chn_b;
   logic        lane_g;
-  src_t        lane_src;
+  src_t        lane_source;
   logic [2:0]  lane_row;
-  logic        mode_leaf;
-  logic        mode_l1;
   logic        mode_leaf_q;
   logic        mode_l1_q;
 
-  // Channel pairs stand in the A hold: pair p in bits 128(p mod 2) + 127:0
-  assign chn_a     = ahold_q[128*int'(rt_row_q[1]) + 32*int'(rt_row_q[0]) +: 32];
-  assign chn_b     = ahold_q[128*int'(rt_row_q[1]) + 64 + 32*int'(rt_row_q[0]) +: 32];
-  assign mode_leaf = mode_leaf_q;
-  assign mode_l1   = mode_l1_q;
+  // Channel pair p stands in the A hold from bit 128(p mod 2) up
+  assign chn_a = hold_a_q[128*int'(root_row_q[1]) + 32*int'(root_row_q[0]) +: 32];
+  assign chn_b = hold_a_q[128*int'(root_row_q[1]) + 64 + 32*int'(root_row_q[0]) +: 32];
 
   always_comb begin
-    if (mode_leaf) begin
+    if (mode_leaf_q) begin
       lane_g = leaf_g_q;
-    end else if (mode_l1) begin
+    end else if (mode_l1_q) begin
       lane_g = l2_g_q;
-    end else if (root_on) begin
-      lane_g = opg_q;
+    end else if (root_on_q) begin
+      lane_g = op_g_q;
     end else begin
-      lane_g = tq.g;
+      lane_g = data_tag_q.g;
     end
   end
 
-  assign lane_src = root_on ? (job_n32_q ? SRC_S4 : SRC_HOLD) : tq.src;
-  assign lane_row = root_on ? rt_row_q[2:0] : tq.row;
+  assign lane_source = root_on_q ? (job_n32_q ? SRC_S4 : SRC_HOLD) : data_tag_q.src;
+  assign lane_row    = root_on_q ? root_row_q[2:0] : data_tag_q.row;
 
   for (genvar j = 0; j < 8; j++) begin : g_slot
     for (genvar k = 0; k < 4; k++) begin : g_lane
@@ -526,53 +523,53 @@ module pdec_engine
       logic       row_u;
 
       always_comb begin
-        case (lane_src)
+        case (lane_source)
           SRC_S2:  row_u = sum2[4*j + k];
           SRC_S3:  row_u = sum3[8*j + 4*int'(lane_row[0]) + k];
           SRC_S4:  row_u = sum4[16*j + 4*int'(lane_row[1:0]) + k];
-          default: row_u = shold_q[32*j + 4*int'(lane_row) + k];
+          default: row_u = hold_sums_q[32*j + 4*int'(lane_row) + k];
         endcase
       end
 
       if (k == 0) begin : g_leaf
         always_comb begin
-          if (mode_leaf) begin
+          if (mode_leaf_q) begin
             lane_a = l1[16*j +: 8];
             lane_b = l1[16*j + 8 +: 8];
             lane_u = sum0[j];
-          end else if (mode_l1) begin
+          end else if (mode_l1_q) begin
             lane_a = l2[32*j +: 8];
             lane_b = l2[32*j + 16 +: 8];
             lane_u = sum1[2*j];
-          end else if (root_on) begin
+          end else if (root_on_q) begin
             lane_a = chn_a[7:0];
             lane_b = chn_b[7:0];
             lane_u = row_u;
           end else begin
-            lane_a = ahold_q[32*j +: 8];
-            lane_b = rdq[32*j +: 8];
+            lane_a = hold_a_q[32*j +: 8];
+            lane_b = data_q[32*j +: 8];
             lane_u = row_u;
           end
         end
       end else if (k == 1) begin : g_l1
         always_comb begin
-          if (mode_l1) begin
+          if (mode_l1_q) begin
             lane_a = l2[32*j + 8 +: 8];
             lane_b = l2[32*j + 24 +: 8];
             lane_u = sum1[2*j + 1];
-          end else if (root_on) begin
+          end else if (root_on_q) begin
             lane_a = chn_a[15:8];
             lane_b = chn_b[15:8];
             lane_u = row_u;
           end else begin
-            lane_a = ahold_q[32*j + 8 +: 8];
-            lane_b = rdq[32*j + 8 +: 8];
+            lane_a = hold_a_q[32*j + 8 +: 8];
+            lane_b = data_q[32*j + 8 +: 8];
             lane_u = row_u;
           end
         end
       end else begin : g_row
-        assign lane_a = root_on ? chn_a[8*k +: 8] : ahold_q[32*j + 8*k +: 8];
-        assign lane_b = root_on ? chn_b[8*k +: 8] : rdq[32*j + 8*k +: 8];
+        assign lane_a = root_on_q ? chn_a[8*k +: 8] : hold_a_q[32*j + 8*k +: 8];
+        assign lane_b = root_on_q ? chn_b[8*k +: 8] : data_q[32*j + 8*k +: 8];
         assign lane_u = row_u;
       end
 
@@ -581,113 +578,113 @@ module pdec_engine
         .u     (lane_u),
         .a     (lane_a),
         .b     (lane_b),
-        .y     (fg_out[32*j + 8*k +: 8])
+        .y     (lane_out[32*j + 8*k +: 8])
       );
     end
   end
 
-  assign l2_load = is_b && tq.to_l2;
+  assign l2_load = got_b && data_tag_q.to_l2;
 
   // ==========================================================================
   // Write FIFO: results, root rows and completed partial sums
   // ==========================================================================
 
-  logic         push_b;
-  logic         push_acc;
-  logic         push_pipe;
+  logic         push_row;
+  logic         push_node;
+  logic         push_read;
   logic         push;
-  logic         pop_if;
+  logic         pop_if_granted;
   logic         pop;
-  logic [255:0] acc_value;
+  logic [255:0] node_value;
   logic [255:0] push_data;
   logic [13:0]  push_dest;
-  logic [13:0]  push_phys;
-  logic [2:0]   comb_width;
-  logic [3:0]   comb_last_row;
+  logic [13:0]  push_place;
+  logic [2:0]   node_width;
+  logic [3:0]   node_last_row;
 
-  assign push_b     = is_b && !tq.to_l2;
-  assign push_acc   = is_acc && tq.last;
-  assign push_pipe  = push_b || push_acc;
-  assign push       = push_pipe || root_go || base_go;
-  assign pop_if     = ireq_q && iwe_q;
-  assign pop        = pop_if && int_gnt;
-  assign acc_value  = base_go ? shold_q : ((tq.first ? shold_q : ahold_q) ^ sel_flat);
-  assign push_data  = (push_b || root_go) ? fg_out : acc_value;
+  assign push_row       = got_b && !data_tag_q.to_l2;
+  assign push_node      = got_node && data_tag_q.last;
+  assign push_read      = push_row || push_node;
+  assign push           = push_read || root_go || node_go;
+  assign pop_if_granted = int_req_q && int_we_q;
+  assign pop            = pop_if_granted && int_gnt;
+  assign node_value     = node_go ? hold_sums_q : ((data_tag_q.first ? hold_sums_q : hold_a_q) ^ data_q);
+  assign push_data      = (root_on_q || got_b) ? lane_out : node_value;
 
-  assign comb_width    = 3'(opl_q - 4'd5);
-  assign comb_last_row = low_mask(comb_width);
+  assign node_width    = 3'(op_level_q - 4'd5);
+  assign node_last_row = low_mask(node_width);
 
   // Destination of the next root row or completed node, set when the
   // operation starts
-  logic [13:0] wdest_q;
+  logic [13:0] write_dest_q;
 
   always_ff @(posedge clk) begin
-    if (st_valid) begin
-      if (st_kind == OP_ROOT) begin
-        wdest_q <= {1'b0, st_level - 4'd1, llr_addr(st_level - 4'd1, 7'd0)};
+    if (early_valid) begin
+      if (early_kind == OP_ROOT) begin
+        write_dest_q <= {1'b0, early_level - 4'd1, llr_addr(early_level - 4'd1, 7'd0)};
       end else begin
-        wdest_q <= {1'b1, st_level, sum_addr(st_level, low_mask(3'(st_level - 4'd5)))};
+        write_dest_q <= {1'b1, early_level, sum_addr(early_level, low_mask(3'(early_level - 4'd5)))};
       end
     end else if (root_go) begin
-      wdest_q[7:0] <= wdest_q[7:0] + 8'd1;
+      write_dest_q[7:0] <= write_dest_q[7:0] + 8'd1;
     end
   end
 
-  assign push_dest = (root_go || base_go) ? wdest_q : tq.dest;
+  assign push_dest = (root_go || node_go) ? write_dest_q : data_tag_q.dest;
 
   // Written rows are translated on their way in
-  assign pt_write_index = push_dest[8:3];
-  assign push_phys      = {push_dest[13:9], pt_write_page, push_dest[2:0]};
+  assign page_write_index = push_dest[8:3];
+  assign push_place       = {push_dest[13:9], page_write, push_dest[2:0]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      fcnt_q <= '0;
+      fifo_count_q <= '0;
     end else begin
-      fcnt_q <= fcnt_q - {1'b0, pop} + {1'b0, push};
+      fifo_count_q <= fifo_count_q - {1'b0, pop} + {1'b0, push};
     end
   end
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      fd0_q <= (fcnt_q == 2'd2) ? fd1_q : push_data;
-      fa0_q <= (fcnt_q == 2'd2) ? fa1_q : push_phys;
-    end else if (push && (fcnt_q == 2'd0)) begin
-      fd0_q <= push_data;
-      fa0_q <= push_phys;
+      fifo_data0_q <= (fifo_count_q == 2'd2) ? fifo_data1_q : push_data;
+      fifo_dest0_q <= (fifo_count_q == 2'd2) ? fifo_dest1_q : push_place;
+    end else if (push && (fifo_count_q == 2'd0)) begin
+      fifo_data0_q <= push_data;
+      fifo_dest0_q <= push_place;
     end
-    if (push && ((fcnt_q == 2'd2) || ((fcnt_q == 2'd1) && !pop))) begin
-      fd1_q <= push_data;
-      fa1_q <= push_phys;
+    if (push && ((fifo_count_q == 2'd2) || ((fifo_count_q == 2'd1) && !pop))) begin
+      fifo_data1_q <= push_data;
+      fifo_dest1_q <= push_place;
     end
   end
 
-  assign int_wdata = fd0_q;
+  assign int_wdata = fifo_data0_q;
 
   // ==========================================================================
   // Hold registers: A rows, accumulator, channel pairs, partial-sum rows
   // ==========================================================================
 
-  logic [2:0] c_pop;
+  logic [2:0] chn_pop;
 
-  assign c_pop = (root_go && rt_row_q[0]) ? 3'd2 : 3'd0;
+  assign chn_pop = (root_go && root_row_q[0]) ? 3'd2 : 3'd0;
 
   always_ff @(posedge clk) begin
-    if (is_a) begin
-      ahold_q <= sel_flat;
-    end else if (is_acc && !tq.last) begin
-      ahold_q <= acc_value;
-    end else if (root_on && chn_rvalid) begin
+    if (got_a) begin
+      hold_a_q <= data_q;
+    end else if (got_node && !data_tag_q.last) begin
+      hold_a_q <= node_value;
+    end else if (root_on_q && chn_rvalid) begin
       for (int b = 0; b < 8; b++) begin
-        ahold_q[64*int'(cret_q) + 8*b +: 8] <= to_sign_mag(chn_rdata[8*b +: 8]);
+        hold_a_q[64*int'(chn_return_q) + 8*b +: 8] <= to_sign_mag(chn_rdata[8*b +: 8]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (is_sums) begin
-      shold_q <= sel_flat;
+    if (got_sums) begin
+      hold_sums_q <= data_q;
     end else if (base_load) begin
-      shold_q <= base;
+      hold_sums_q <= base;
     end
   end
 
@@ -695,271 +692,269 @@ module pdec_engine
   // Read generator
   // ==========================================================================
 
-  logic        gen_valid;
-  read_t       gen;
-  read_t       gen_next;
-  logic [8:0]  gen_addr;
-  logic        gen_done;
-  logic [6:0]  gen_row;
-  logic [1:0]  gen_sub;
-  logic [2:0]  gen_j;
-  logic        gen_first;
-  logic        gen_take;
+  logic       issue_valid;
+  read_t      issue;
+  logic [8:0] issue_addr;
+  logic       issue_done;
+  logic [6:0] issue_row;
+  logic [1:0] issue_step;
+  logic [2:0] issue_bit;
+  logic       issue_first;
+  logic       issue_take;
 
-  logic [6:0]  mem_half;
-  logic [3:0]  comb_zero;
-  logic [3:0]  comb_rest;
-  logic [2:0]  comb_bit;
-  logic        comb_end;
+  logic [6:0] half_rows;
+  logic [3:0] node_zero;
+  logic [3:0] node_rest;
+  logic [2:0] node_bit;
+  logic       node_end;
 
-  assign mem_half  = 7'(8'd1 << (opl_q - 4'd3));
-  assign comb_zero = ~orow_q[3:0] & low_mask(comb_width);
-  assign comb_rest = comb_zero & ~low_mask(oj_q);
+  assign half_rows = 7'(8'd1 << (op_level_q - 4'd3));
+  assign node_zero = ~op_row_q[3:0] & low_mask(node_width);
+  assign node_rest = node_zero & ~low_mask(op_bit_q);
 
   always_comb begin
-    comb_bit = 3'd0;
+    node_bit = 3'd0;
     for (int b = 3; b >= 0; b--) begin
-      if (comb_rest[b]) comb_bit = 3'(b);
+      if (node_rest[b]) begin
+        node_bit = 3'(b);
+      end
     end
   end
 
-  assign comb_end = (comb_rest & ~low_mask(comb_bit + 3'd1)) == 4'd0;
+  assign node_end = (node_rest & ~low_mask(node_bit + 3'd1)) == 4'd0;
 
   always_comb begin
-    gen       = '0;
-    gen_addr  = '0;
-    gen_valid = 1'b0;
-    gen_done  = 1'b0;
-    gen_row   = orow_q;
-    gen_sub   = osub_q;
-    gen_j     = oj_q;
-    gen_first = ofirst_q;
-    case (opk_q)
+    issue       = '0;
+    issue_addr  = '0;
+    issue_valid = 1'b0;
+    issue_done  = 1'b0;
+    issue_row   = op_row_q;
+    issue_step  = op_step_q;
+    issue_bit   = op_bit_q;
+    issue_first = op_first_q;
+    case (op_kind_q)
       OP_MEM: begin
-        gen_valid = 1'b1;
-        if ((osub_q == 2'd0) && opg_q && (opl_q >= 4'd6) && (orow_q[2:0] == 3'd0)) begin
-          gen.key      = {1'b1, opl_q - 4'd1};
-          gen.row      = {3'd0, orow_q[6:3]};
-          gen.level    = opl_q - 4'd1;
-          gen.tag.kind = K_SUMS;
-          gen_addr     = sum_addr(opl_q - 4'd1, orow_q[6:3]);
-          gen_sub      = 2'd1;
-        end else if (osub_q != 2'd2) begin
-          gen.key      = {1'b0, opl_q};
-          gen.row      = orow_q;
-          gen.level    = opl_q;
-          gen.tag.kind = K_A;
-          gen_addr     = llr_addr(opl_q, orow_q);
-          gen_sub      = 2'd2;
+        issue_valid = 1'b1;
+        if ((op_step_q == 2'd0) && op_g_q && (op_level_q >= 4'd6) && (op_row_q[2:0] == 3'd0)) begin
+          issue.key      = {1'b1, op_level_q - 4'd1};
+          issue.row      = {3'd0, op_row_q[6:3]};
+          issue.level    = op_level_q - 4'd1;
+          issue.tag.kind = KIND_SUMS;
+          issue_addr     = sum_addr(op_level_q - 4'd1, op_row_q[6:3]);
+          issue_step     = 2'd1;
+        end else if (op_step_q != 2'd2) begin
+          issue.key      = {1'b0, op_level_q};
+          issue.row      = op_row_q;
+          issue.level    = op_level_q;
+          issue.tag.kind = KIND_A;
+          issue_addr     = llr_addr(op_level_q, op_row_q);
+          issue_step     = 2'd2;
         end else begin
-          gen.key       = {1'b0, opl_q};
-          gen.row       = orow_q + mem_half;
-          gen.level     = opl_q;
-          gen.result    = opl_q != 4'd3;
-          gen.tag.kind  = K_B;
-          gen.tag.g     = opg_q;
-          gen.tag.to_l2 = opl_q == 4'd3;
-          gen.tag.row   = orow_q[2:0];
-          gen.tag.dest  = {1'b0, opl_q - 4'd1, llr_addr(opl_q - 4'd1, orow_q)};
-          case (opl_q)
-            4'd3:    gen.tag.src = SRC_S2;
-            4'd4:    gen.tag.src = SRC_S3;
-            4'd5:    gen.tag.src = SRC_S4;
-            default: gen.tag.src = SRC_HOLD;
+          issue.key       = {1'b0, op_level_q};
+          issue.row       = op_row_q + half_rows;
+          issue.level     = op_level_q;
+          issue.result    = op_level_q != 4'd3;
+          issue.tag.kind  = KIND_B;
+          issue.tag.g     = op_g_q;
+          issue.tag.to_l2 = op_level_q == 4'd3;
+          issue.tag.row   = op_row_q[2:0];
+          issue.tag.dest  = {1'b0, op_level_q - 4'd1, llr_addr(op_level_q - 4'd1, op_row_q)};
+          case (op_level_q)
+            4'd3:    issue.tag.src = SRC_S2;
+            4'd4:    issue.tag.src = SRC_S3;
+            4'd5:    issue.tag.src = SRC_S4;
+            default: issue.tag.src = SRC_HOLD;
           endcase
-          gen_addr = llr_addr(opl_q, orow_q + mem_half);
-          gen_sub  = 2'd0;
-          gen_row  = orow_q + 7'd1;
-          gen_done = (orow_q + 7'd1) == mem_half;
+          issue_addr = llr_addr(op_level_q, op_row_q + half_rows);
+          issue_step = 2'd0;
+          issue_row  = op_row_q + 7'd1;
+          issue_done = (op_row_q + 7'd1) == half_rows;
         end
       end
 
       // Row r of the new sums is the completed 32-bit node XOR the rows of
       // every lower level j whose bit j-5 of r is zero
       OP_COMB: begin
-        gen_valid      = 1'b1;
-        gen.key        = {1'b1, 4'd5 + {1'b0, comb_bit}};
-        gen.row        = {3'd0, orow_q[3:0] & low_mask(comb_bit)};
-        gen.level      = 4'd5 + {1'b0, comb_bit};
-        gen.result     = comb_end;
-        gen.tag.kind   = K_ACC;
-        gen.tag.first  = ofirst_q;
-        gen.tag.last   = comb_end;
-        gen.tag.dest   = {1'b1, opl_q, sum_addr(opl_q, orow_q[3:0])};
-        gen_addr       = sum_addr(4'd5 + {1'b0, comb_bit}, orow_q[3:0] & low_mask(comb_bit));
-        if (comb_end) begin
-          gen_row   = orow_q + 7'd1;
-          gen_j     = 3'd0;
-          gen_first = 1'b1;
-          gen_done  = (orow_q[3:0] + 4'd1) == comb_last_row;
+        issue_valid     = 1'b1;
+        issue.key       = {1'b1, 4'd5 + {1'b0, node_bit}};
+        issue.row       = {3'd0, op_row_q[3:0] & low_mask(node_bit)};
+        issue.level     = 4'd5 + {1'b0, node_bit};
+        issue.result    = node_end;
+        issue.tag.kind  = KIND_NODE;
+        issue.tag.first = op_first_q;
+        issue.tag.last  = node_end;
+        issue.tag.dest  = {1'b1, op_level_q, sum_addr(op_level_q, op_row_q[3:0])};
+        issue_addr      = sum_addr(4'd5 + {1'b0, node_bit}, op_row_q[3:0] & low_mask(node_bit));
+        if (node_end) begin
+          issue_row   = op_row_q + 7'd1;
+          issue_bit   = 3'd0;
+          issue_first = 1'b1;
+          issue_done  = (op_row_q[3:0] + 4'd1) == node_last_row;
         end else begin
-          gen_j     = comb_bit + 3'd1;
-          gen_first = 1'b0;
+          issue_bit   = node_bit + 3'd1;
+          issue_first = 1'b0;
         end
       end
 
       // One partial-sum row serves eight root rows
       OP_ROOT: begin
-        if (root_sums && !rt_have_q && !rt_ask_q && (rt_row_q != job_rows_q)) begin
-          gen_valid    = 1'b1;
-          gen.key      = {1'b1, opl_q - 4'd1};
-          gen.row      = {3'd0, rt_row_q[6:3]};
-          gen.level    = opl_q - 4'd1;
-          gen.tag.kind = K_SUMS;
-          gen_addr     = sum_addr(opl_q - 4'd1, rt_row_q[6:3]);
+        if (root_g_sums && !root_sums_q && !root_asked_q && (root_row_q != job_rows_q)) begin
+          issue_valid    = 1'b1;
+          issue.key      = {1'b1, op_level_q - 4'd1};
+          issue.row      = {3'd0, root_row_q[6:3]};
+          issue.level    = op_level_q - 4'd1;
+          issue.tag.kind = KIND_SUMS;
+          issue_addr     = sum_addr(op_level_q - 4'd1, root_row_q[6:3]);
         end
       end
 
       default: begin
       end
     endcase
+    issue.addr = issue_addr;
   end
 
-  always_comb begin
-    gen_next      = gen;
-    gen_next.addr = gen_addr;
-  end
-
-  assign gen_take      = gen_valid && (!rd_valid_q || rd_load);
+  assign issue_take = issue_valid && (!read_valid_q || read_load);
 
   // ==========================================================================
   // Internal memory requests
   // ==========================================================================
 
-  // Every choice below assumes the request now held is granted; the grant
-  // itself only enables the load, since it arrives late in the cycle
-  logic        i_free;
-  logic [1:0]  fifo_if;
-  logic        wr_if;
-  logic        mk_if;
-  logic        rd_if;
-  logic        mask_ok;
-  logic        hazard_if;
-  logic        credit_if;
-  logic [8:0]  head_if;
-  logic [8:0]  addr_if;
-  logic        tp_hit;
-  logic        tc_hit;
+  // Every choice below assumes that the request now held is granted. The
+  // grant arrives late in the cycle and only enables the load.
+  logic       int_open;
+  logic [1:0] fifo_if_granted;
+  logic       write_if;
+  logic       mask_if;
+  logic       read_if;
+  logic       mask_due;
+  logic       written_if;
+  logic       room_if;
+  logic [8:0] head_if;
+  logic [8:0] address_if;
+  logic       prev_hit;
+  logic       cur_hit;
 
-  assign i_free  = !ireq_q || int_gnt;
-  assign fifo_if = fcnt_q - {1'b0, pop_if} + {1'b0, push};
-  assign wr_if   = fifo_if != 2'd0;
+  assign int_open        = !int_req_q || int_gnt;
+  assign fifo_if_granted = fifo_count_q - {1'b0, pop_if_granted} + {1'b0, push};
+  assign write_if        = fifo_if_granted != 2'd0;
 
   always_comb begin
-    if (pop_if) begin
-      head_if = (fcnt_q == 2'd2) ? fa1_q[8:0] : push_phys[8:0];
+    if (pop_if_granted) begin
+      head_if = (fifo_count_q == 2'd2) ? fifo_dest1_q[8:0] : push_place[8:0];
     end else begin
-      head_if = (fcnt_q != 2'd0) ? fa0_q[8:0] : push_phys[8:0];
+      head_if = (fifo_count_q != 2'd0) ? fifo_dest0_q[8:0] : push_place[8:0];
     end
   end
 
-  assign tp_hit    = pop_if && tp_valid_q && (fa0_q[13:9] == tp_key_q);
-  assign tc_hit    = pop_if && tc_valid_q && (fa0_q[13:9] == tc_key_q);
-  // The row must have been written: row < count, or row == count when the
-  // write now presented is that row
+  assign prev_hit = pop_if_granted && prev_valid_q && (fifo_dest0_q[13:9] == prev_key_q);
+  assign cur_hit  = pop_if_granted && cur_valid_q && (fifo_dest0_q[13:9] == cur_key_q);
+
+  // A read waits for its row to be written. Rows below the count are, and
+  // the row at the count is when the write now held is granted.
   logic row_above;
   logic row_at;
 
-  assign row_above = {1'b0, rd_q.row} > tp_cnt_q;
-  assign row_at    = {1'b0, rd_q.row} == tp_cnt_q;
-  assign hazard_if = !(tp_valid_q && (rd_q.key == tp_key_q) && (row_above || (row_at && !tp_hit)));
-  assign credit_if = ({1'b0, res_q} + {1'b0, fcnt_q} - {2'd0, pop_if} + {2'd0, root_go}
-                      + {2'd0, base_go}) < 3'd2;
+  assign row_above  = {1'b0, read_q.row} > prev_count_q;
+  assign row_at     = {1'b0, read_q.row} == prev_count_q;
+  assign written_if = !(prev_valid_q && (read_q.key == prev_key_q) && (row_above || (row_at && !prev_hit)));
+  assign room_if    = ({1'b0, owed_q} + {1'b0, fifo_count_q} - {2'd0, pop_if_granted} + {2'd0, root_go}
+                      + {2'd0, node_go}) < 3'd2;
 
-  // The next window is read as soon as the bit index enters it; its first
-  // bit needs a partial-sum operation first, which covers the read
-  assign mask_ok = run_q && !mfly_q && !(mvalid_q && (mhead_q == bit_q[9:5]));
-  assign mk_if   = job_n1024_q && !wr_if && mask_ok;
-  assign rd_if   = !wr_if && !mk_if && rd_valid_q && hazard_if && (!rd_q.result || credit_if);
-  assign rd_load = i_free && rd_if;
+  // The next mask window is read as soon as the bit index enters it. Its
+  // first bit comes after a partial-sum operation, which hides the read.
+  assign mask_due  = run_q && !mask_flight_q && !(mask_valid_q && (mask_window_q == bit_q[9:5]));
+  assign mask_if   = job_n1024_q && !write_if && mask_due;
+  assign read_if   = !write_if && !mask_if && read_valid_q && written_if && (!read_q.result || room_if);
+  assign read_load = int_open && read_if;
 
   always_comb begin
-    if (wr_if) begin
-      addr_if = head_if;
-    end else if (mk_if) begin
-      addr_if = {pt_mask_page, bit_q[9:7]};
+    if (write_if) begin
+      address_if = head_if;
+    end else if (mask_if) begin
+      address_if = {page_mask, bit_q[9:7]};
     end else begin
-      addr_if = {pt_read_page, rd_q.addr[2:0]};
+      address_if = {page_read, read_q.addr[2:0]};
     end
   end
 
   // Read rows are translated on their way to the request register
-  assign pt_read_index = rd_q.addr[8:3];
+  assign page_read_index = read_q.addr[8:3];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ireq_q <= 1'b0;
-    end else if (i_free) begin
-      ireq_q <= wr_if || mk_if || rd_if;
+      int_req_q <= 1'b0;
+    end else if (int_open) begin
+      int_req_q <= write_if || mask_if || read_if;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (i_free) begin
-      iwe_q  <= wr_if;
-      imem_q <= addr_if[8:6];
-      irow_q <= addr_if[5:0];
-      ilvl_q <= rd_q.level;
-      if (mk_if) begin
-        itag_q         <= '0;
-        itag_q.kind    <= K_MASK;
-        itag_q.quarter <= bit_q[6:5];
+    if (int_open) begin
+      int_we_q    <= write_if;
+      int_mem_q   <= address_if[8:6];
+      int_row_q   <= address_if[5:0];
+      int_level_q <= read_q.level;
+      if (mask_if) begin
+        int_tag_q         <= '0;
+        int_tag_q.kind    <= KIND_MASK;
+        int_tag_q.quarter <= bit_q[6:5];
       end else begin
-        itag_q <= rd_q.tag;
+        int_tag_q <= read_q.tag;
       end
     end
   end
 
-  assign int_req = ireq_q;
-  assign int_we  = iwe_q;
-  assign int_mem = imem_q;
-  assign int_row = irow_q;
+  assign int_req = int_req_q;
+  assign int_we  = int_we_q;
+  assign int_mem = int_mem_q;
+  assign int_row = int_row_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rd_valid_q <= 1'b0;
-    end else if (gen_take) begin
-      rd_valid_q <= 1'b1;
-    end else if (rd_load) begin
-      rd_valid_q <= 1'b0;
+      read_valid_q <= 1'b0;
+    end else if (issue_take) begin
+      read_valid_q <= 1'b1;
+    end else if (read_load) begin
+      read_valid_q <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (gen_take) begin
-      rd_q <= gen_next;
+    if (issue_take) begin
+      read_q <= issue;
     end
   end
 
-  // Reads in flight; data comes back three cycles after the grant
+  // Reads in flight, data three cycles after the grant
   always_ff @(posedge clk) begin
     if (rst) begin
-      fly_valid_q[0] <= 1'b0;
-      fly_valid_q[1] <= 1'b0;
-      fly_valid_q[2] <= 1'b0;
-      tq_valid       <= 1'b0;
+      flight_valid_q[0] <= 1'b0;
+      flight_valid_q[1] <= 1'b0;
+      flight_valid_q[2] <= 1'b0;
+      data_valid_q      <= 1'b0;
     end else begin
-      fly_valid_q[0] <= ireq_q && !iwe_q && int_gnt;
-      fly_valid_q[1] <= fly_valid_q[0];
-      fly_valid_q[2] <= fly_valid_q[1];
-      tq_valid       <= int_rvalid;
+      flight_valid_q[0] <= int_req_q && !int_we_q && int_gnt;
+      flight_valid_q[1] <= flight_valid_q[0];
+      flight_valid_q[2] <= flight_valid_q[1];
+      data_valid_q      <= int_rvalid;
     end
   end
 
   always_ff @(posedge clk) begin
-    fly_tag_q[0] <= itag_q;
-    fly_tag_q[1] <= fly_tag_q[0];
-    fly_tag_q[2] <= fly_tag_q[1];
-    fly_lvl_q[0] <= ilvl_q;
-    fly_lvl_q[1] <= fly_lvl_q[0];
+    flight_tag_q[0]   <= int_tag_q;
+    flight_tag_q[1]   <= flight_tag_q[0];
+    flight_tag_q[2]   <= flight_tag_q[1];
+    flight_level_q[0] <= int_level_q;
+    flight_level_q[1] <= flight_level_q[0];
   end
 
   // Results owed to the FIFO by reads not yet returned
   always_ff @(posedge clk) begin
     if (rst) begin
-      res_q <= '0;
+      owed_q <= '0;
     end else begin
-      res_q <= res_q + {1'b0, rd_load && rd_q.result} - {1'b0, push_pipe};
+      owed_q <= owed_q + {1'b0, read_load && read_q.result} - {1'b0, push_read};
     end
   end
 
@@ -967,183 +962,206 @@ module pdec_engine
   // Operation sequence
   // ==========================================================================
 
-  logic        st_valid;
-  op_t         st_kind;
-  logic [3:0]  st_level;
-  logic        st_g;
-  logic        dispatch;
-  logic [9:0]  next_bit;
-  logic [3:0]  next_tz;
+  logic       start_valid;
+  op_t        start_kind;
+  logic [3:0] start_level;
+  logic       start_g;
+  logic       dispatch;
+  logic [9:0] next_bit;
+  logic [3:0] next_zeros;
 
   // Trailing zeros of the bit after the next one, kept ahead in a register
-  logic [9:0]  after_bit;
-  logic [3:0]  after_tz;
+  logic [9:0] after_bit;
+  logic [3:0] after_zeros;
 
-  assign next_bit  = (state_q == S_WAIT) ? 10'd0 : bit_q + 10'd1;
-  assign next_tz   = (state_q == S_WAIT) ? 4'd10 : next_tz_q;
-  assign after_bit = next_bit + 10'd1;
+  assign next_bit   = (state_q == S_WAIT) ? 10'd0 : bit_q + 10'd1;
+  assign next_zeros = (state_q == S_WAIT) ? 4'd10 : next_zeros_q;
+  assign after_bit  = next_bit + 10'd1;
 
   always_comb begin
-    after_tz = 4'd10;
+    after_zeros = 4'd10;
     for (int b = 9; b >= 0; b--) begin
-      if (after_bit[b]) after_tz = 4'(b);
+      if (after_bit[b]) begin
+        after_zeros = 4'(b);
+      end
     end
   end
 
-  // Start of an operation: its kind, level and f or g
+  // Operation start. A chained start follows the last read of the operation
+  // before and waits on the grant. Every other start is known early.
+  logic chain;
+
   always_comb begin
-    st_valid = 1'b0;
-    st_kind  = OP_IDLE;
-    st_level = '0;
-    st_g     = 1'b0;
+    early_valid = 1'b0;
+    early_kind  = OP_IDLE;
+    early_level = '0;
+    early_g     = 1'b0;
     if (dispatch) begin
-      st_g = 1'b1;
+      early_g = 1'b1;
       if (next_bit == 10'd0) begin
-        st_valid = 1'b1;
-        st_kind  = OP_ROOT;
-        st_level = job_n_q;
-        st_g     = 1'b0;
-      end else if (next_tz >= 4'd2) begin
-        st_valid = 1'b1;
-        if ((next_tz + 4'd1 == job_n_q) && (next_tz < 4'd5)) begin
-          st_kind  = OP_ROOT;
-          st_level = job_n_q;
-        end else if (next_tz < 4'd5) begin
-          st_kind  = OP_MEM;
-          st_level = next_tz + 4'd1;
+        early_valid = 1'b1;
+        early_kind  = OP_ROOT;
+        early_level = job_n_q;
+        early_g     = 1'b0;
+      end else if (next_zeros >= 4'd2) begin
+        early_valid = 1'b1;
+        if ((next_zeros + 4'd1 == job_n_q) && (next_zeros < 4'd5)) begin
+          early_kind  = OP_ROOT;
+          early_level = job_n_q;
+        end else if (next_zeros < 4'd5) begin
+          early_kind  = OP_MEM;
+          early_level = next_zeros + 4'd1;
         end else begin
-          st_kind  = (next_tz == 4'd5) ? OP_PUSH : OP_COMB;
-          st_level = next_tz;
+          early_kind  = (next_zeros == 4'd5) ? OP_PUSH : OP_COMB;
+          early_level = next_zeros;
         end
       end
-    end else if (gen_take && gen_done && (opk_q == OP_MEM) && (opl_q != 4'd3)) begin
-      st_valid = 1'b1;
-      st_kind  = OP_MEM;
-      st_level = opl_q - 4'd1;
     end else if (root_end) begin
-      st_valid = 1'b1;
-      st_kind  = OP_MEM;
-      st_level = opl_q - 4'd1;
-    end else if (base_go) begin
-      st_valid = 1'b1;
-      st_g     = 1'b1;
-      st_kind  = (opl_q + 4'd1 == job_n_q) ? OP_ROOT : OP_MEM;
-      st_level = opl_q + 4'd1;
+      early_valid = 1'b1;
+      early_kind  = OP_MEM;
+      early_level = op_level_q - 4'd1;
+    end else if (node_go) begin
+      early_valid = 1'b1;
+      early_g     = 1'b1;
+      early_kind  = (op_level_q + 4'd1 == job_n_q) ? OP_ROOT : OP_MEM;
+      early_level = op_level_q + 4'd1;
+    end
+  end
+
+  assign chain       = issue_take && issue_done && (op_kind_q == OP_MEM) && (op_level_q != 4'd3);
+  assign start_valid = early_valid || chain;
+  assign start_kind  = chain ? OP_MEM : early_kind;
+  assign start_level = chain ? op_level_q - 4'd1 : early_level;
+  assign start_g     = !chain && early_g;
+
+  op_t op_kind_d;
+
+  always_comb begin
+    op_kind_d = op_kind_q;
+    if (start_valid) begin
+      op_kind_d = start_kind;
+    end else if (issue_take && issue_done) begin
+      op_kind_d = (op_kind_q == OP_COMB) ? OP_PUSH : OP_IDLE;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      opk_q <= OP_IDLE;
-    end else if (st_valid) begin
-      opk_q <= st_kind;
-    end else if (gen_take && gen_done) begin
-      opk_q <= (opk_q == OP_COMB) ? OP_PUSH : OP_IDLE;
+      op_kind_q <= OP_IDLE;
+      root_on_q <= 1'b0;
+    end else begin
+      op_kind_q <= op_kind_d;
+      root_on_q <= op_kind_d == OP_ROOT;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (st_valid) begin
-      opl_q     <= st_level;
-      opg_q     <= st_g;
-      orow_q    <= '0;
-      osub_q    <= '0;
-      oj_q      <= '0;
-      ofirst_q  <= 1'b1;
-      ostart_q  <= st_kind == OP_MEM;
-      rt_pair_q <= '0;
-      rt_side_q <= 1'b0;
-      rt_row_q  <= '0;
+    if (start_valid) begin
+      op_level_q <= start_level;
+      op_g_q     <= start_g;
+      op_row_q   <= '0;
+      op_step_q  <= '0;
+      op_bit_q   <= '0;
+      op_first_q <= 1'b1;
+      op_new_q   <= start_kind == OP_MEM;
+    end else if (issue_take) begin
+      op_row_q   <= issue_row;
+      op_step_q  <= issue_step;
+      op_bit_q   <= issue_bit;
+      op_first_q <= issue_first;
+      op_new_q   <= 1'b0;
+    end
+  end
+
+  // Channel pairs asked and root rows done
+  always_ff @(posedge clk) begin
+    if (early_valid) begin
+      root_pair_q <= '0;
+      root_side_q <= 1'b0;
+      root_row_q  <= '0;
     end else begin
-      if (gen_take) begin
-        orow_q   <= gen_row;
-        osub_q   <= gen_sub;
-        oj_q     <= gen_j;
-        ofirst_q <= gen_first;
-        ostart_q <= 1'b0;
-      end
-      if (creq_load) begin
-        rt_side_q <= !rt_side_q;
-        rt_pair_q <= rt_pair_q + {6'd0, rt_side_q};
+      if (chn_load) begin
+        root_side_q <= !root_side_q;
+        root_pair_q <= root_pair_q + {6'd0, root_side_q};
       end
       if (root_go) begin
-        rt_row_q <= rt_row_q + 8'd1;
+        root_row_q <= root_row_q + 8'd1;
       end
     end
   end
 
   // A partial-sum row for the root comes back, or its eighth row is done
   always_ff @(posedge clk) begin
-    if (rst || st_valid) begin
-      rt_have_q <= 1'b0;
-      rt_ask_q  <= 1'b0;
+    if (rst || early_valid) begin
+      root_sums_q  <= 1'b0;
+      root_asked_q <= 1'b0;
     end else begin
-      if (root_on && is_sums) begin
-        rt_have_q <= 1'b1;
-        rt_ask_q  <= 1'b0;
-      end else if (root_go && (rt_row_q[2:0] == 3'd7)) begin
-        rt_have_q <= 1'b0;
+      if (root_on_q && got_sums) begin
+        root_sums_q  <= 1'b1;
+        root_asked_q <= 1'b0;
+      end else if (root_go && (root_row_q[2:0] == 3'd7)) begin
+        root_sums_q <= 1'b0;
       end
-      if (root_on && gen_take) begin
-        rt_ask_q <= 1'b1;
+      if (root_on_q && issue_take) begin
+        root_asked_q <= 1'b1;
       end
     end
   end
 
-  // Pointers of the level an operation writes become the slot's own. For a
-  // sum level this waits for the L2 step, when the g that follows has read
-  // the LLR level whose pointer it shares.
+  // Pointers of the level an operation writes become the slot's own. A sum
+  // level waits for the L2 step, by which time the g that follows has read
+  // the LLR level sharing its pointer.
   logic llr_start;
-  logic sum_start;
+  logic sums_start;
 
-  assign llr_start = st_valid && ((st_kind == OP_ROOT) || ((st_kind == OP_MEM) && (st_level != 4'd3)));
-  assign sum_start = st_valid && ((st_kind == OP_COMB) || (st_kind == OP_PUSH));
+  assign llr_start  = start_valid && ((start_kind == OP_ROOT) || ((start_kind == OP_MEM) && (start_level != 4'd3)));
+  assign sums_start = early_valid && ((early_kind == OP_COMB) || (early_kind == OP_PUSH));
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      own_q      <= 1'b0;
-      sum_pend_q <= 1'b0;
+      own_q          <= 1'b0;
+      sums_pending_q <= 1'b0;
     end else begin
-      own_q <= llr_start || (l2_step && sum_pend_q);
-      if (sum_start) begin
-        sum_pend_q <= 1'b1;
+      own_q <= llr_start || (l2_step && sums_pending_q);
+      if (sums_start) begin
+        sums_pending_q <= 1'b1;
       end else if (l2_step) begin
-        sum_pend_q <= 1'b0;
+        sums_pending_q <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (llr_start) begin
-      own_index_q <= 4'(llr_index(st_level - 4'd1));
+      own_index_q <= 4'(llr_index(start_level - 4'd1));
     end else begin
-      own_index_q <= sum_pend_index_q;
+      own_index_q <= sums_pending_index_q;
     end
-    if (sum_start) begin
-      sum_pend_index_q <= 4'(sum_index(st_level));
+    if (sums_start) begin
+      sums_pending_index_q <= 4'(sum_index(start_level));
     end
   end
 
-  // Write trackers: the operation whose rows are being read, and the newest
-  // Root and partial-sum operations shift the trackers a cycle after they
-  // start; their first read is checked two cycles later at the earliest
-  logic        late_shift_q;
-  logic [4:0]  late_key_q;
-  logic        shift;
-  logic        shift_valid;
-  logic [4:0]  shift_key;
+  // Write trackers of the operation whose rows are read and of the newest.
+  // Root and partial-sum operations shift them a cycle after they start,
+  // which is still ahead of their first read.
+  logic       late_shift_q;
+  logic [4:0] late_key_q;
+  logic       shift;
+  logic       shift_valid;
+  logic [4:0] shift_key;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       late_shift_q <= 1'b0;
     end else begin
-      late_shift_q <= st_valid && ((st_kind == OP_ROOT) || (st_kind == OP_COMB) || (st_kind == OP_PUSH));
+      late_shift_q <= early_valid && ((early_kind == OP_ROOT) || (early_kind == OP_COMB) || (early_kind == OP_PUSH));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (st_valid) begin
-      late_key_q <= (st_kind == OP_ROOT) ? {1'b0, st_level - 4'd1} : {1'b1, st_level};
+    if (early_valid) begin
+      late_key_q <= (early_kind == OP_ROOT) ? {1'b0, early_level - 4'd1} : {1'b1, early_level};
     end
   end
 
@@ -1155,32 +1173,32 @@ module pdec_engine
       shift       = 1'b1;
       shift_valid = 1'b1;
       shift_key   = late_key_q;
-    end else if (gen_take && ostart_q) begin
+    end else if (issue_take && op_new_q) begin
       shift       = 1'b1;
-      shift_valid = opl_q != 4'd3;
-      shift_key   = {1'b0, opl_q - 4'd1};
+      shift_valid = op_level_q != 4'd3;
+      shift_key   = {1'b0, op_level_q - 4'd1};
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst || (state_q == S_WAIT)) begin
-      tp_valid_q <= 1'b0;
-      tc_valid_q <= 1'b0;
+      prev_valid_q <= 1'b0;
+      cur_valid_q  <= 1'b0;
     end else if (shift) begin
-      tp_valid_q <= tc_valid_q;
-      tc_valid_q <= shift_valid;
+      prev_valid_q <= cur_valid_q;
+      cur_valid_q  <= shift_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (shift) begin
-      tp_key_q <= tc_key_q;
-      tp_cnt_q <= tc_cnt_q + {7'd0, tc_hit && int_gnt};
-      tc_key_q <= shift_key;
-      tc_cnt_q <= '0;
+      prev_key_q   <= cur_key_q;
+      prev_count_q <= cur_count_q + {7'd0, cur_hit && int_gnt};
+      cur_key_q    <= shift_key;
+      cur_count_q  <= '0;
     end else begin
-      tp_cnt_q <= tp_cnt_q + {7'd0, tp_hit && int_gnt};
-      tc_cnt_q <= tc_cnt_q + {7'd0, tc_hit && int_gnt};
+      prev_count_q <= prev_count_q + {7'd0, prev_hit && int_gnt};
+      cur_count_q  <= cur_count_q + {7'd0, cur_hit && int_gnt};
     end
   end
 
@@ -1188,75 +1206,75 @@ module pdec_engine
   // Channel memory requests
   // ==========================================================================
 
-  logic        c_free;
-  logic [6:0]  c_line;
-  logic [3:0]  c_page;
+  logic       chn_open;
+  logic [6:0] chn_line;
+  logic [3:0] chn_page;
 
-  assign c_free    = !creq_q || chn_gnt;
-  assign creq_load = c_free && root_on && (rt_pair_q != job_pairs_q)
-                     && ((cfly_q + ccnt_q - c_pop) < 3'd4);
-  assign c_line    = rt_side_q ? (rt_pair_q + job_pairs_q) : rt_pair_q;
-  assign c_page    = job_chan_q[4*int'(c_line[6:5]) +: 4];
+  assign chn_open = !chn_req_q || chn_gnt;
+  assign chn_load = chn_open && root_on_q && (root_pair_q != job_pairs_q)
+                     && ((chn_flight_q + chn_count_q - chn_pop) < 3'd4);
+  assign chn_line = root_side_q ? (root_pair_q + job_pairs_q) : root_pair_q;
+  assign chn_page = job_chan_q[4*int'(chn_line[6:5]) +: 4];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      creq_q <= 1'b0;
-      cfly_q <= '0;
-      ccnt_q <= '0;
-      cret_q <= '0;
+      chn_req_q    <= 1'b0;
+      chn_flight_q <= '0;
+      chn_count_q  <= '0;
+      chn_return_q <= '0;
     end else begin
-      if (c_free) begin
-        creq_q <= creq_load;
+      if (chn_open) begin
+        chn_req_q <= chn_load;
       end
-      cfly_q <= cfly_q + {2'd0, creq_load} - {2'd0, chn_rvalid};
-      ccnt_q <= ccnt_q - c_pop + {2'd0, chn_rvalid};
-      cret_q <= root_on ? cret_q + {1'b0, chn_rvalid} : 2'd0;
+      chn_flight_q <= chn_flight_q + {2'd0, chn_load} - {2'd0, chn_rvalid};
+      chn_count_q  <= chn_count_q - chn_pop + {2'd0, chn_rvalid};
+      chn_return_q <= root_on_q ? chn_return_q + {1'b0, chn_rvalid} : 2'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (creq_load) begin
-      cmem_q <= c_page[3];
-      crow_q <= {c_page[2:0], c_line[4:0]};
+    if (chn_load) begin
+      chn_mem_q <= chn_page[3];
+      chn_row_q <= {chn_page[2:0], chn_line[4:0]};
     end
   end
 
-  assign chn_req = creq_q;
-  assign chn_mem = cmem_q;
-  assign chn_row = crow_q;
+  assign chn_req = chn_req_q;
+  assign chn_mem = chn_mem_q;
+  assign chn_row = chn_row_q;
 
   // ==========================================================================
   // Mask rows
   // ==========================================================================
 
-  logic        m_push;
-  logic [63:0] m_data;
-  logic        m_ready;
+  logic        mask_push;
+  logic [63:0] mask_data;
+  logic        mask_ready;
 
-  assign m_push    = job_n1024_q ? is_mask : dec_rvalid;
-  assign m_data    = job_n1024_q ? rdq[64*int'(tq.quarter) +: 64] : dec_rdata;
-  assign m_ready   = mvalid_q && (mhead_q == bit_q[9:5]);
-  assign leaf_code = mask_q[2*int'(bit_q[4:0]) +: 2];
+  assign mask_push  = job_n1024_q ? got_mask : dec_rvalid;
+  assign mask_data  = job_n1024_q ? data_q[64*int'(data_tag_q.quarter) +: 64] : dec_rdata;
+  assign mask_ready = mask_valid_q && (mask_window_q == bit_q[9:5]);
+  assign leaf_code  = mask_q[2*int'(bit_q[4:0]) +: 2];
 
   always_ff @(posedge clk) begin
     if (rst || (state_q == S_WAIT)) begin
-      mvalid_q <= 1'b0;
-      mfly_q   <= 1'b0;
-    end else if (m_push) begin
-      mvalid_q <= 1'b1;
-      mfly_q   <= 1'b0;
-    end else if ((i_free && mk_if) || dmk_load) begin
-      mfly_q <= 1'b1;
+      mask_valid_q  <= 1'b0;
+      mask_flight_q <= 1'b0;
+    end else if (mask_push) begin
+      mask_valid_q  <= 1'b1;
+      mask_flight_q <= 1'b0;
+    end else if ((int_open && mask_if) || dec_mask_load) begin
+      mask_flight_q <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if ((i_free && mk_if) || dmk_load) begin
-      mwin_q <= bit_q[9:5];
+    if ((int_open && mask_if) || dec_mask_load) begin
+      mask_asked_q <= bit_q[9:5];
     end
-    if (m_push) begin
-      mask_q  <= m_data;
-      mhead_q <= mwin_q;
+    if (mask_push) begin
+      mask_q        <= mask_data;
+      mask_window_q <= mask_asked_q;
     end
   end
 
@@ -1264,77 +1282,75 @@ module pdec_engine
   // Decision memory requests
   // ==========================================================================
 
-  logic        d_free;
-  logic        dwr_load;
+  logic        dec_open;
+  logic        dec_write_load;
   logic [31:0] record;
-  logic        rec_write;
 
-  assign d_free   = !dreq_q || dec_gnt;
-  assign dwr_load = d_free && rec_valid_q && !(dreq_q && dwe_q);
-  assign dmk_load = !job_n1024_q && d_free && !dwr_load && mask_ok;
+  assign dec_open       = !dec_req_q || dec_gnt;
+  assign dec_write_load = dec_open && record_valid_q && !(dec_req_q && dec_we_q);
+  assign dec_mask_load  = !job_n1024_q && dec_open && !dec_write_load && mask_due;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      dreq_q <= 1'b0;
-    end else if (d_free) begin
-      dreq_q <= dwr_load || dmk_load;
+      dec_req_q <= 1'b0;
+    end else if (dec_open) begin
+      dec_req_q <= dec_write_load || dec_mask_load;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (d_free) begin
-      dwe_q  <= dwr_load;
-      dmem_q <= dwr_load ? rec_mem_q : pt_dec_pages[3];
-      drow_q <= dwr_load ? rec_row_q : {pt_dec_pages[2:0], bit_q[9:5]};
+    if (dec_open) begin
+      dec_we_q  <= dec_write_load;
+      dec_mem_q <= dec_write_load ? record_mem_q : page_dec[3];
+      dec_row_q <= dec_write_load ? record_row_q : {page_dec[2:0], bit_q[9:5]};
     end
   end
 
-  assign dec_req   = dreq_q;
-  assign dec_we    = dwe_q;
-  assign dec_mem   = dmem_q;
-  assign dec_row   = drow_q;
-  assign dec_wdata = rec_data_q;
+  assign dec_req   = dec_req_q;
+  assign dec_we    = dec_we_q;
+  assign dec_mem   = dec_mem_q;
+  assign dec_row   = dec_row_q;
+  assign dec_wdata = record_data_q;
 
   // Record r: bit j is slot j's decision, bits 8+3j+2:8+3j its parent
   always_comb begin
     record[7:0] = decided;
     for (int j = 0; j < 8; j++) begin
-      record[8 + 3*j +: 3] = sidx_q[4*j +: 3];
+      record[8 + 3*j +: 3] = survivors_q[4*j +: 3];
     end
   end
 
   // Odd records close a row, and so does the last one
-  logic [9:0] rec_cnt_next;
+  logic [9:0] record_next;
 
-  assign rec_cnt_next    = rec_cnt_q + 10'd1;
-  assign rec_write       = rec_write_q;
-  assign pt_record_index = 5'd1 + {1'b0, rec_cnt_q[9:6]};
+  assign record_next       = record_count_q + 10'd1;
+  assign page_record_index = 5'd1 + {1'b0, record_count_q[9:6]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rec_valid_q <= 1'b0;
-    end else if (apply && rec_write) begin
-      rec_valid_q <= 1'b1;
-    end else if (dreq_q && dwe_q && dec_gnt) begin
-      rec_valid_q <= 1'b0;
+      record_valid_q <= 1'b0;
+    end else if (apply && record_write_q) begin
+      record_valid_q <= 1'b1;
+    end else if (dec_req_q && dec_we_q && dec_gnt) begin
+      record_valid_q <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (state_q == S_WAIT) begin
-      rec_cnt_q   <= '0;
-      rec_write_q <= job_k_q == 10'd1;
+      record_count_q <= '0;
+      record_write_q <= job_k_q == 10'd1;
     end else if (apply) begin
-      rec_cnt_q   <= rec_cnt_next;
-      rec_write_q <= rec_cnt_next[0] || (rec_cnt_next == job_k_q - 10'd1);
+      record_count_q <= record_next;
+      record_write_q <= record_next[0] || (record_next == job_k_q - 10'd1);
     end
-    if (apply && !rec_write) begin
-      rec_even_q <= record;
+    if (apply && !record_write_q) begin
+      record_even_q <= record;
     end
-    if (apply && rec_write) begin
-      rec_data_q <= rec_cnt_q[0] ? {record, rec_even_q} : {32'd0, record};
-      rec_mem_q  <= pt_record_page[3];
-      rec_row_q  <= {pt_record_page[2:0], rec_cnt_q[5:1]};
+    if (apply && record_write_q) begin
+      record_data_q <= record_count_q[0] ? {record, record_even_q} : {32'd0, record};
+      record_mem_q  <= page_record[3];
+      record_row_q  <= {page_record[2:0], record_count_q[5:1]};
     end
   end
 
@@ -1345,19 +1361,19 @@ module pdec_engine
   logic quiet;
   logic relink;
 
-  assign quiet = !list_busy && !rec_valid_q && !dreq_q && !ireq_q && !fly_valid_q[0]
-                 && !fly_valid_q[1] && !fly_valid_q[2] && !tq_valid && (fcnt_q == 2'd0)
-                 && !rd_valid_q && !mfly_q && !creq_q && (cfly_q == 3'd0)
-                 && (opk_q == OP_IDLE);
+  assign quiet = !list_busy && !record_valid_q && !dec_req_q && !int_req_q && !flight_valid_q[0]
+                 && !flight_valid_q[1] && !flight_valid_q[2] && !data_valid_q && (fifo_count_q == 2'd0)
+                 && !read_valid_q && !mask_flight_q && !chn_req_q && (chn_flight_q == 3'd0)
+                 && (op_kind_q == OP_IDLE);
 
-  assign list_init = (state_q == S_WAIT) && start;
-  assign l2_step   = state_q == S_L2;
-  assign leaf_step = (state_q == S_LEAF) && m_ready;
-  assign cand_step = (state_q == S_CAND) && !(rec_valid_q && rec_write);
-  assign apply     = state_q == S_APPLY;
+  assign list_init      = (state_q == S_WAIT) && start;
+  assign l2_step        = state_q == S_L2;
+  assign leaf_step      = (state_q == S_LEAF) && mask_ready;
+  assign candidate_step = (state_q == S_CAND) && !(record_valid_q && record_write_q);
+  assign apply          = state_q == S_APPLY;
 
   // After survivors are applied at an even bit, L1 is taken again from L2
-  assign relink = apply && (next_tz == 4'd0);
+  assign relink = apply && (next_zeros == 4'd0);
 
   always_comb begin
     case (state_q)
@@ -1374,10 +1390,14 @@ module pdec_engine
     state_d = state_q;
     case (state_q)
       S_IDLE: begin
-        if (disp_valid) state_d = S_WAIT;
+        if (disp_valid) begin
+          state_d = S_WAIT;
+        end
       end
       S_OPS: begin
-        if (l2_load) state_d = S_L2;
+        if (l2_load) begin
+          state_d = S_L2;
+        end
       end
       S_L2: begin
         state_d = S_LEAF;
@@ -1392,27 +1412,37 @@ module pdec_engine
         end
       end
       S_CAND: begin
-        if (cand_step) state_d = S_SORT;
+        if (candidate_step) begin
+          state_d = S_SORT;
+        end
       end
       S_SORT: begin
-        if (srt_rvalid) state_d = S_APPLY;
+        if (srt_rvalid) begin
+          state_d = S_APPLY;
+        end
       end
       S_APPLY: begin
-        if (bit_q == job_last_q) state_d = S_DRAIN;
+        if (bit_q == job_last_q) begin
+          state_d = S_DRAIN;
+        end
       end
       S_DRAIN: begin
-        if (quiet) state_d = S_DONE;
+        if (quiet) begin
+          state_d = S_DONE;
+        end
       end
       S_DONE: begin
-        if (fin_ack) state_d = S_IDLE;
+        if (fin_ack) begin
+          state_d = S_IDLE;
+        end
       end
       default: begin
       end
     endcase
     if (dispatch) begin
-      if (relink || (next_tz == 4'd1)) begin
+      if (relink || (next_zeros == 4'd1)) begin
         state_d = S_L2;
-      end else if (next_tz == 4'd0) begin
+      end else if (next_zeros == 4'd0) begin
         state_d = S_LEAF;
       end else begin
         state_d = S_OPS;
@@ -1435,10 +1465,10 @@ module pdec_engine
 
   always_ff @(posedge clk) begin
     if (dispatch) begin
-      bit_q     <= next_bit;
-      next_tz_q <= after_tz;
-      l2_g_q   <= relink ? bit_q[1] : (next_tz == 4'd1);
-      leaf_g_q <= next_tz == 4'd0;
+      bit_q        <= next_bit;
+      next_zeros_q <= after_zeros;
+      l2_g_q       <= relink ? bit_q[1] : (next_zeros == 4'd1);
+      leaf_g_q     <= next_zeros == 4'd0;
     end else if (l2_load) begin
       l2_g_q   <= 1'b0;
       leaf_g_q <= 1'b0;
@@ -1451,33 +1481,33 @@ module pdec_engine
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      sreq_q  <= 1'b0;
-      tripv_q <= 1'b0;
+      sort_req_q   <= 1'b0;
+      trip_valid_q <= 1'b0;
     end else begin
-      if (cand_step) begin
-        sreq_q <= 1'b1;
+      if (candidate_step) begin
+        sort_req_q <= 1'b1;
       end else if (srt_gnt) begin
-        sreq_q <= 1'b0;
+        sort_req_q <= 1'b0;
       end
-      tripv_q <= (state_q == S_SORT) && srt_rvalid;
+      trip_valid_q <= (state_q == S_SORT) && srt_rvalid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (cand_step) begin
-      trip_q <= 5'd1;
-    end else if (trip_q != 5'd31) begin
-      trip_q <= trip_q + 5'd1;
+    if (candidate_step) begin
+      trip_count_q <= 5'd1;
+    end else if (trip_count_q != 5'd31) begin
+      trip_count_q <= trip_count_q + 5'd1;
     end
     if (srt_rvalid) begin
-      sidx_q  <= srt_index;
-      tripc_q <= (trip_q == 5'd31) ? trip_q : trip_q + 5'd1;
+      survivors_q   <= srt_index;
+      trip_cycles_q <= (trip_count_q == 5'd31) ? trip_count_q : trip_count_q + 5'd1;
     end
   end
 
-  assign srt_req     = sreq_q;
-  assign trip_valid  = tripv_q;
-  assign trip_cycles = tripc_q;
+  assign srt_req     = sort_req_q;
+  assign trip_valid  = trip_valid_q;
+  assign trip_cycles = trip_cycles_q;
 
   // ==========================================================================
   // Completion
@@ -1524,6 +1554,6 @@ module pdec_engine
   assign fin_crc11     = job_crc11_q;
   assign fin_metric    = metric;
   assign fin_pass      = fin_pass_q;
-  assign fin_dec_pages = pt_dec_pages;
+  assign fin_dec_pages = page_dec;
 
 endmodule

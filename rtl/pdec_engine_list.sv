@@ -16,13 +16,13 @@ module pdec_engine_list #(
   input  logic [255:0]                 lanes,
   input  logic [1:0]                   leaf_code,
   input  logic [4:0]                   bit_low,
-  input  logic                         cand_step,
+  input  logic                         candidate_step,
   input  logic                         apply,
   input  logic [31:0]                  survivors,
   input  logic                         own,
   input  logic [3:0]                   own_index,
 
-  output logic [191:0]                 cand,
+  output logic [191:0]                 candidates,
   output logic [95:0]                  metric,
   output logic [7:0]                   crc_zero,
   output logic [7:0]                   decided,
@@ -35,7 +35,7 @@ module pdec_engine_list #(
   output logic [127:0]                 sum4,
   output logic                         base_load,
   output logic [255:0]                 base,
-  output logic [24*LEVELS-1:0]         ptr,
+  output logic [24*LEVELS-1:0]         pointers,
   output logic                         busy
 );
 
@@ -95,30 +95,30 @@ module pdec_engine_list #(
   // Slot state
   // ==========================================================================
 
-  logic [31:0]  l2_q    [8];
-  logic [15:0]  l1_q    [8];
-  logic [7:0]   x_q     [8];
-  logic [30:0]  sums_q  [8];
-  logic [11:0]  met_q   [8];
-  logic [10:0]  crc_q   [8];
-  logic [4:0]   par_q   [8];
-  logic [2:0]   ptr_q   [8][LEVELS];
-  logic [95:0]  cand_q;
-  logic         pend_q;
-  logic [7:0]   pend_u_q;
+  logic [31:0] l2_q      [8];
+  logic [15:0] l1_q      [8];
+  logic [7:0]  x_q       [8];
+  logic [30:0] sums_q    [8];
+  logic [11:0] metric_q  [8];
+  logic [10:0] crc_q     [8];
+  logic [4:0]  parity_q  [8];
+  logic [2:0]  pointer_q [8][LEVELS];
+  logic [95:0] flip_q;
+  logic        pending_q;
+  logic [7:0]  pending_u_q;
 
   // ==========================================================================
   // Metric with the leaf's penalty, for both the flip candidate and a
   // frozen or parity-check bit decided against its LLR
   // ==========================================================================
 
-  logic [11:0] met_flip [8];
+  logic [11:0] metric_flip [8];
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       logic [12:0] sum;
-      sum         = {1'b0, met_q[j]} + {6'd0, x_q[j][6:0]};
-      met_flip[j] = sum[12] ? 12'hFFF : sum[11:0];
+      sum            = {1'b0, metric_q[j]} + {6'd0, x_q[j][6:0]};
+      metric_flip[j] = sum[12] ? 12'hFFF : sum[11:0];
     end
   end
 
@@ -135,7 +135,7 @@ module pdec_engine_list #(
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      leaf_u[j]  = (leaf_code == CODE_PARITY) && par_q[j][1];
+      leaf_u[j]  = (leaf_code == CODE_PARITY) && parity_q[j][1];
       parent[j]  = survivors[4*j +: 3];
       flip[j]    = survivors[4*j+3];
       decided[j] = x_q[parent[j]][7] ^ flip[j];
@@ -158,33 +158,37 @@ module pdec_engine_list #(
   // State update
   // ==========================================================================
 
-  // L1 is not carried to the survivors: the engine computes it again from L2
+  // L1 is not carried to the survivors. The engine takes it again from L2.
   always_ff @(posedge clk) begin
     for (int j = 0; j < 8; j++) begin
       if (init) begin
-        met_q[j] <= (j == 0) ? 12'd0 : 12'hFFF;
-        crc_q[j] <= '0;
-        par_q[j] <= '0;
+        metric_q[j] <= (j == 0) ? 12'd0 : 12'hFFF;
+        crc_q[j]    <= '0;
+        parity_q[j] <= '0;
       end else if (apply) begin
-        met_q[j]  <= flip[j] ? cand_q[12*int'(parent[j]) +: 12] : met_q[parent[j]];
-        crc_q[j]  <= crc_next(crc_q[parent[j]], decided[j], crc11);
-        par_q[j]  <= {par_q[parent[j]][0], par_q[parent[j]][4:1]} ^ {4'd0, decided[j]};
-        l2_q[j]   <= l2_q[parent[j]];
-        sums_q[j] <= sums_next(sums_q[parent[j]], decided[j], bit_low);
-        for (int v = 0; v < LEVELS; v++) ptr_q[j][v] <= ptr_q[parent[j]][v];
+        metric_q[j] <= flip[j] ? flip_q[12*int'(parent[j]) +: 12] : metric_q[parent[j]];
+        crc_q[j]    <= crc_next(crc_q[parent[j]], decided[j], crc11);
+        parity_q[j] <= {parity_q[parent[j]][0], parity_q[parent[j]][4:1]} ^ {4'd0, decided[j]};
+        l2_q[j]     <= l2_q[parent[j]];
+        sums_q[j]   <= sums_next(sums_q[parent[j]], decided[j], bit_low);
+        for (int v = 0; v < LEVELS; v++) begin
+          pointer_q[j][v] <= pointer_q[parent[j]][v];
+        end
       end else begin
-        if (pend_q && (x_q[j][7] != pend_u_q[j])) begin
-          met_q[j] <= met_flip[j];
+        if (pending_q && (x_q[j][7] != pending_u_q[j])) begin
+          metric_q[j] <= metric_flip[j];
         end
         if (l2_load) begin
           l2_q[j] <= lanes[32*j +: 32];
         end
         if (leaf_step && !leaf_info) begin
-          sums_q[j] <= sums_next(sums_q[j], leaf_u[j], bit_low);
-          par_q[j]  <= {par_q[j][0], par_q[j][4:1]};
+          sums_q[j]   <= sums_next(sums_q[j], leaf_u[j], bit_low);
+          parity_q[j] <= {parity_q[j][0], parity_q[j][4:1]};
         end
         for (int v = 0; v < LEVELS; v++) begin
-          if (own && (int'(own_index) == v)) ptr_q[j][v] <= 3'(j);
+          if (own && (int'(own_index) == v)) begin
+            pointer_q[j][v] <= 3'(j);
+          end
         end
       end
     end
@@ -201,12 +205,12 @@ module pdec_engine_list #(
     end
   end
 
-  // Candidates: c < 8 keeps slot c's decision at its metric, which holds
-  // still through the sort; c >= 8 flips slot c - 8
+  // Flip candidates c >= 8 of slots c - 8. The keep candidates are the
+  // slot metrics themselves, which hold still through the sort.
   always_ff @(posedge clk) begin
-    if (cand_step) begin
+    if (candidate_step) begin
       for (int c = 0; c < 8; c++) begin
-        cand_q[12*c +: 12] <= met_flip[c];
+        flip_q[12*c +: 12] <= metric_flip[c];
       end
     end
   end
@@ -214,15 +218,15 @@ module pdec_engine_list #(
   // Penalty of a frozen or parity-check bit, one cycle behind its leaf
   always_ff @(posedge clk) begin
     if (rst) begin
-      pend_q <= 1'b0;
+      pending_q <= 1'b0;
     end else begin
-      pend_q <= leaf_step && !leaf_info;
+      pending_q <= leaf_step && !leaf_info;
     end
   end
 
   always_ff @(posedge clk) begin
     if (leaf_step) begin
-      pend_u_q <= leaf_u;
+      pending_u_q <= leaf_u;
     end
   end
 
@@ -230,12 +234,12 @@ module pdec_engine_list #(
   // Outputs
   // ==========================================================================
 
-  assign cand = {cand_q, metric};
-  assign busy = pend_q;
+  assign candidates = {flip_q, metric};
+  assign busy       = pending_q;
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      metric[12*j +: 12] = met_q[j];
+      metric[12*j +: 12] = metric_q[j];
       crc_zero[j]        = crc_q[j] == 11'd0;
       l2[32*j +: 32]     = l2_q[j];
       l1[16*j +: 16]     = l1_q[j];
@@ -244,7 +248,9 @@ module pdec_engine_list #(
       sum2[4*j +: 4]     = sums_q[j][6:3];
       sum3[8*j +: 8]     = sums_q[j][14:7];
       sum4[16*j +: 16]   = sums_q[j][30:15];
-      for (int v = 0; v < LEVELS; v++) ptr[24*v + 3*j +: 3] = ptr_q[j][v];
+      for (int v = 0; v < LEVELS; v++) begin
+        pointers[24*v + 3*j +: 3] = pointer_q[j][v];
+      end
     end
   end
 

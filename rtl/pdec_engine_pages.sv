@@ -26,9 +26,9 @@ module pdec_engine_pages #(
 
   // Engine 0 takes every size. The others run N <= 256 alone, which needs
   // LLR pages 0-7, partial-sum page 32 and decision pages 0-4.
-  localparam bit LARGE   = (ENGINE == 0);
-  localparam int INT_NUM = LARGE ? 37 : 9;
-  localparam int DEC_NUM = LARGE ? 17 : 5;
+  localparam bit LARGE       = (ENGINE == 0);
+  localparam int INT_ENTRIES = LARGE ? 37 : 9;
+  localparam int DEC_ENTRIES = LARGE ? 17 : 5;
 
   // ==========================================================================
   // Index to entry
@@ -54,15 +54,17 @@ module pdec_engine_pages #(
   // Tables
   // ==========================================================================
 
-  logic [5:0] int_table [INT_NUM];
-  logic [3:0] dec_table [DEC_NUM];
+  logic [5:0] int_table [INT_ENTRIES];
+  logic [3:0] dec_table [DEC_ENTRIES];
 
   always_ff @(posedge clk) begin
     if (ipt_we && int_legal(ipt_index)) begin
       int_table[int_entry(ipt_index)] <= ipt_page;
     end
-    for (int e = 0; e < DEC_NUM; e++) begin
-      if (dpt_we && (int'(dpt_index) == e)) dec_table[e] <= dpt_page;
+    for (int e = 0; e < DEC_ENTRIES; e++) begin
+      if (dpt_we && (int'(dpt_index) == e)) begin
+        dec_table[e] <= dpt_page;
+      end
     end
   end
 
@@ -73,26 +75,32 @@ module pdec_engine_pages #(
   always_comb begin
     read_page  = '0;
     write_page = '0;
-    for (int e = 0; e < INT_NUM; e++) begin
-      if (int_entry(read_index) == e)  read_page  = int_table[e];
-      if (int_entry(write_index) == e) write_page = int_table[e];
+    for (int e = 0; e < INT_ENTRIES; e++) begin
+      if (int_entry(read_index) == e) begin
+        read_page  = int_table[e];
+      end
+      if (int_entry(write_index) == e) begin
+        write_page = int_table[e];
+      end
     end
   end
 
   always_comb begin
     record_page = '0;
-    for (int e = 0; e < DEC_NUM; e++) begin
-      if (int'(record_index) == e) record_page = dec_table[e];
+    for (int e = 0; e < DEC_ENTRIES; e++) begin
+      if (int'(record_index) == e) begin
+        record_page = dec_table[e];
+      end
     end
   end
 
   always_comb begin
     dec_pages = '0;
-    for (int e = 0; e < DEC_NUM; e++) begin
+    for (int e = 0; e < DEC_ENTRIES; e++) begin
       dec_pages[4*e +: 4] = dec_table[e];
     end
   end
 
-  assign mask_page = int_table[INT_NUM-1];
+  assign mask_page = int_table[INT_ENTRIES-1];
 
 endmodule

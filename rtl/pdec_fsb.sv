@@ -206,7 +206,6 @@ module pdec_fsb
   // ==========================================================================
 
   logic [3:0][9:0] row_pos;
-  logic [3:0][3:0] row_weight;
   logic [3:0]      row_eligible;
   logic [2:0]      block_shift;
 
@@ -234,7 +233,6 @@ module pdec_fsb
       end
 
       row_pos[k]      = position;
-      row_weight[k]   = weight(position);
       row_eligible[k] = 11'(position) < job_length && !frozen;
     end
   end
@@ -243,22 +241,17 @@ module pdec_fsb
   // Row queue and pick order
   // ==========================================================================
 
-  typedef struct packed {
-    logic [3:0][9:0] pos;
-    logic [3:0][3:0] weight;
-  } row_t;
-
-  row_t [DEPTH-1:0]      fifo_q;
-  logic [DEPTH-1:0][3:0] fifo_flags;
-  logic [1:0]            fifo_wr;
-  logic [1:0]            fifo_rd;
-  logic                  fifo_push;
-  logic                  fifo_pop;
-  logic [3:0]            head_flags;
-  logic [1:0]            head_lane;
-  logic [3:0]            head_clear;
-  logic                  select;
-  logic [10:0]           pick_count;
+  logic [DEPTH-1:0][3:0][9:0] fifo_q;
+  logic [DEPTH-1:0][3:0]      fifo_flags;
+  logic [1:0]                 fifo_wr;
+  logic [1:0]                 fifo_rd;
+  logic                       fifo_push;
+  logic                       fifo_pop;
+  logic [3:0]                 head_flags;
+  logic [1:0]                 head_lane;
+  logic [3:0]                 head_clear;
+  logic                       select;
+  logic [10:0]                pick_count;
 
   assign fifo_push  = state == WALK && row_valid && (|row_eligible);
   assign head_flags = fifo_flags[fifo_rd];
@@ -285,7 +278,7 @@ module pdec_fsb
       fifo_count <= '0;
     end else begin
       if (fifo_push) begin
-        fifo_q[fifo_wr]     <= '{pos: row_pos, weight: row_weight};
+        fifo_q[fifo_wr]     <= row_pos;
         fifo_flags[fifo_wr] <= row_eligible;
         fifo_wr             <= fifo_wr + 2'd1;
       end
@@ -323,8 +316,8 @@ module pdec_fsb
       pick_valid <= select;
       if (select) begin
         pick_count  <= pick_count + 11'd1;
-        pick_pos    <= fifo_q[fifo_rd].pos[head_lane];
-        pick_weight <= fifo_q[fifo_rd].weight[head_lane];
+        pick_pos    <= fifo_q[fifo_rd][head_lane];
+        pick_weight <= weight(fifo_q[fifo_rd][head_lane]);
         pick_info   <= pick_count < info_total;
         pick_parity <= 2'(pick_count - info_total);
         pick_early  <= pick_count < 11'(job_k);
@@ -337,24 +330,34 @@ module pdec_fsb
   logic [2:0]      parity_valid;
   logic [9:0]      light_pos;
   logic [3:0]      light_weight;
+  logic            map_write;
+  logic [9:0]      map_pos;
+
+  // One write port: a pick sets its bit, FINISH clears the lightest pick
+  assign map_write = state == FINISH ? weight_pick : pick_valid && pick_info;
+  assign map_pos   = state == FINISH ? light_pos : pick_pos;
 
   always_ff @(posedge clk) begin
     if (rst || state == SETUP) begin
-      info_map     <= '0;
+      info_map <= '0;
+    end else if (map_write) begin
+      info_map[map_pos] <= state != FINISH;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || state == SETUP) begin
       parity_pos   <= '0;
       parity_valid <= '0;
       light_pos    <= '0;
       light_weight <= 4'hF;
     end else if (state == FINISH) begin
       if (weight_pick) begin
-        info_map[light_pos] <= 1'b0;
-        parity_pos[2]       <= light_pos;
-        parity_valid[2]     <= 1'b1;
+        parity_pos[2]   <= light_pos;
+        parity_valid[2] <= 1'b1;
       end
     end else if (pick_valid) begin
-      if (pick_info) begin
-        info_map[pick_pos] <= 1'b1;
-      end else begin
+      if (!pick_info) begin
         parity_pos[pick_parity]   <= pick_pos;
         parity_valid[pick_parity] <= 1'b1;
       end
@@ -371,24 +374,21 @@ module pdec_fsb
   // ==========================================================================
 
   logic [4:0]   write_row;
-  logic [4:0]   write_row_next;
   logic [4:0]   write_last;
   logic         write_req;
   logic         write_gnt;
-  logic [4:0]   load_row;
   logic [2:0]   slice;
   logic [127:0] slice_info;
   logic [127:0] slice_parity;
   logic [255:0] slice_codes;
 
-  assign write_last     = job_internal ? 5'd7 : 5'((6'd1 << (job_n - 4'd5)) - 6'd1);
-  assign write_gnt      = write_req && (job_internal ? fsi_gnt : fsd_gnt);
-  assign write_row_next = write_row + 5'd1;
-  assign load_row       = write_req ? write_row_next : write_row;
+  assign write_last = job_internal ? 5'd7 : 5'((6'd1 << (job_n - 4'd5)) - 6'd1);
+  assign write_req  = state == WRITE;
+  assign write_gnt  = write_req && (job_internal ? fsi_gnt : fsd_gnt);
 
   // 128 codes around the row, a quarter of them for a decision-page row
   always_comb begin
-    slice      = job_internal ? load_row[2:0] : load_row[4:2];
+    slice      = job_internal ? write_row[2:0] : write_row[4:2];
     slice_info = info_map[128*slice +: 128];
     for (int c = 0; c < 128; c++) begin
       slice_parity[c] = 1'b0;
@@ -402,30 +402,22 @@ module pdec_fsb
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      write_req <= 1'b0;
+    if (rst || state != WRITE) begin
       write_row <= '0;
-      fsd_wdata <= '0;
-      fsi_wdata <= '0;
-    end else if (state != WRITE) begin
-      write_req <= 1'b0;
-      write_row <= '0;
-    end else if (!write_req || (write_gnt && write_row != write_last)) begin
-      write_req <= 1'b1;
-      write_row <= load_row;
-      fsd_wdata <= slice_codes[64*load_row[1:0] +: 64];
-      fsi_wdata <= slice_codes;
     end else if (write_gnt) begin
-      write_req <= 1'b0;
+      write_row <= write_row + 5'd1;
     end
   end
 
-  assign fsd_req = write_req && !job_internal;
-  assign fsd_mem = job_page[3];
-  assign fsd_row = {job_page[2:0], write_row};
-  assign fsi_req = write_req && job_internal;
-  assign fsi_mem = job_page[5:3];
-  assign fsi_row = {job_page[2:0], write_row[2:0]};
+  // The map holds still while the rows go out, so the row data need no register
+  assign fsd_wdata = slice_codes[64*write_row[1:0] +: 64];
+  assign fsi_wdata = slice_codes;
+  assign fsd_req   = write_req && !job_internal;
+  assign fsd_mem   = job_page[3];
+  assign fsd_row   = {job_page[2:0], write_row};
+  assign fsi_req   = write_req && job_internal;
+  assign fsi_mem   = job_page[5:3];
+  assign fsi_row   = {job_page[2:0], write_row[2:0]};
 
   // ==========================================================================
   // Sequence

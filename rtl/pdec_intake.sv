@@ -31,6 +31,9 @@ module pdec_intake
   output logic [13:0]           new_e,
   output logic [DEADLINE_W-1:0] new_dline,
   output logic [2:0]            new_error,
+  input  logic [JOBS-1:0][7:0]  table_tag,
+  input  logic [JOBS-1:0][3:0]  table_n,
+  input  logic [JOBS-1:0][2:0]  table_error,
   input  logic [JOBS-1:0][15:0] table_chan_pages,
   output logic                  beats_valid,
   output logic [3:0]            beats_entry,
@@ -160,27 +163,28 @@ module pdec_intake
   // Jobs waiting for beats, in descriptor order
   // ==========================================================================
 
-  typedef struct packed {
-    logic [3:0] entry;
-    logic [7:0] tag;
-    logic [3:0] n;
-    logic       good;
-  } order_t;
+  logic [JOBS-1:0][3:0] order_q;
+  logic [3:0]           head;
+  logic [7:0]           head_tag;
+  logic [3:0]           head_n;
+  logic                 head_good;
+  logic [3:0]           order_wr;
+  logic [3:0]           order_rd;
+  logic [4:0]           order_count;
+  logic [4:0]           order_count_next;
+  logic [11:0]          beat_index;
+  logic [11:0]          beat_last_index;
+  logic                 beat_take;
+  logic                 beat_last;
 
-  order_t [JOBS-1:0] order_q;
-  order_t            head;
-  logic [3:0]        order_wr;
-  logic [3:0]        order_rd;
-  logic [4:0]        order_count;
-  logic [4:0]        order_count_next;
-  logic [11:0]       beat_index;
-  logic [11:0]       beat_last_index;
-  logic              beat_take;
-  logic              beat_last;
-
+  // The job's table entry is written in the cycle it is taken, before its
+  // first beat can arrive
   assign head            = order_q[order_rd];
+  assign head_tag        = table_tag[head];
+  assign head_n          = table_n[head];
+  assign head_good       = table_error[head] == 3'd0;
   assign beat_take       = llr_valid && llr_ready;
-  assign beat_last_index = 12'hFFF >> (4'd15 - head.n);
+  assign beat_last_index = 12'hFFF >> (4'd15 - head_n);
   assign beat_last       = beat_index == beat_last_index;
 
   assign order_count_next = order_count + 5'(job_ready) - 5'(beat_take && beat_last);
@@ -189,10 +193,7 @@ module pdec_intake
     if (rst) begin
       order_q <= '0;
     end else if (job_ready) begin
-      order_q[order_wr] <= '{entry: accept_entry,
-                             tag:   job_data[DESC_TAG_LSB +: 8],
-                             n:     desc_n,
-                             good:  accept_error == 3'd0};
+      order_q[order_wr] <= accept_entry;
     end
   end
 
@@ -245,10 +246,10 @@ module pdec_intake
     for (int k = 0; k < 8; k++) begin
       beat_in.data[8*k +: 8] = (llr_data[8*k +: 8] == 8'h80) ? 8'h81 : llr_data[8*k +: 8];
     end
-    beat_in.entry  = head.entry;
+    beat_in.entry  = head;
     beat_in.index  = beat_index[6:0];
-    beat_in.good   = head.good;
-    beat_in.tag_ok = llr_tag == head.tag;
+    beat_in.good   = head_good;
+    beat_in.tag_ok = llr_tag == head_tag;
     beat_in.last   = beat_last;
   end
 

@@ -450,7 +450,7 @@ module pdec_palloc
     end
   end
 
-  // Free-to-grant: from a channel free that a waiting descriptor sees
+  // Free-to-grant time, started by a channel free that a waiting descriptor sees
   always_ff @(posedge clk) begin
     if (rst) begin
       free_timer_on <= 1'b0;

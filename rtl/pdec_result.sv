@@ -113,7 +113,9 @@ module pdec_result
     IDLE,
     SELECT,
     TRACE,
-    PAYLOAD,
+    LOAD,
+    WORD,
+    SEND,
     FINAL
   } state_t;
 
@@ -153,7 +155,7 @@ module pdec_result
     end
   end
 
-  // Copy of the job: the engine is released as soon as its fields are held
+  // Job copy, which releases the engine
   always_ff @(posedge clk) begin
     if (rst) begin
       job_entry  <= '0;
@@ -199,27 +201,43 @@ module pdec_result
   // Traceback, two records a row from record K - 1 down
   // ==========================================================================
 
-  logic [8:0]        read_pair;
-  logic              read_more;
-  logic [8:0]        trace_pair;
-  logic [8:0]        top_pair;
-  logic [2:0]        trace_slot;
-  logic [31:0]       record_low;
-  logic [31:0]       record_high;
-  logic              high_valid;
-  logic [7:0]        decided_low;
-  logic [7:0]        decided_high;
-  logic [2:0]        high_parent;
-  logic [2:0]        low_parent;
-  logic              bit_low;
-  logic              bit_high;
-  logic [3:0]        field;
-  logic [31:0]       word_bits;
-  logic [31:0]       word_next;
-  logic [31:0][31:0] words_q;
-  logic [3:0]        page;
+  // The first pass runs from record K - 1 to 0 and keeps the path's slot at
+  // the top record of every payload word. Each word is then traced again
+  // from its own top record, so that the words leave in order without a
+  // buffer of the whole payload.
+  logic             run_init;
+  logic [8:0]       run_first;
+  logic [8:0]       run_end;
+  logic [2:0]       run_slot;
+  logic [8:0]       word_top;
+  logic [8:0]       read_pair;
+  logic             read_more;
+  logic [8:0]       trace_pair;
+  logic [8:0]       top_pair;
+  logic [2:0]       trace_slot;
+  logic             tracing;
+  logic [31:0][2:0] word_slot;
+  logic [31:0]      record_low;
+  logic [31:0]      record_high;
+  logic             high_valid;
+  logic [7:0]       decided_low;
+  logic [7:0]       decided_high;
+  logic [2:0]       high_parent;
+  logic [2:0]       low_parent;
+  logic             bit_low;
+  logic             bit_high;
+  logic [3:0]       field;
+  logic [31:0]      word_bits;
+  logic [31:0]      word_next;
+  logic [3:0]       page;
 
-  assign top_pair    = 9'((job_k - 10'd1) >> 1);
+  assign top_pair  = 9'((job_k - 10'd1) >> 1);
+  assign word_top  = {word_index, 4'hF};
+  assign run_init  = (state == SELECT && scan_count[3]) || state == LOAD;
+  assign run_first = state == SELECT || word_top > top_pair ? top_pair : word_top;
+  assign run_slot  = state == SELECT ? best_slot : word_slot[word_index];
+  assign tracing   = (state == TRACE || state == WORD) && rsd_rvalid;
+
   assign page        = job_pages[4 * (5'd1 + 5'(read_pair[8:5])) +: 4];
   assign record_low  = rsd_rdata[31:0];
   assign record_high = rsd_rdata[63:32];
@@ -247,15 +265,17 @@ module pdec_result
       rsd_row   <= '0;
       read_pair <= '0;
       read_more <= 1'b0;
-    end else if (state == SELECT) begin
-      read_pair <= top_pair;
+      run_end   <= '0;
+    end else if (run_init) begin
+      read_pair <= run_first;
       read_more <= 1'b1;
-    end else if (state == TRACE && read_more && (!rsd_req || rsd_gnt)) begin
+      run_end   <= state == SELECT ? 9'd0 : {word_index, 4'h0};
+    end else if (read_more && (!rsd_req || rsd_gnt)) begin
       rsd_req   <= 1'b1;
       rsd_mem   <= page[3];
       rsd_row   <= {page[2:0], read_pair[4:0]};
       read_pair <= read_pair - 9'd1;
-      read_more <= read_pair != 9'd0;
+      read_more <= read_pair != run_end;
     end else if (rsd_gnt) begin
       rsd_req <= 1'b0;
     end
@@ -267,20 +287,27 @@ module pdec_result
       trace_slot <= '0;
       trace_done <= 1'b0;
       word_bits  <= '0;
-      words_q    <= '0;
-    end else if (state == SELECT) begin
-      trace_pair <= top_pair;
-      trace_slot <= best_slot;
+    end else if (run_init) begin
+      trace_pair <= run_first;
+      trace_slot <= run_slot;
       trace_done <= 1'b0;
       word_bits  <= '0;
-    end else if (state == TRACE && rsd_rvalid) begin
+    end else if (tracing) begin
       trace_pair <= trace_pair - 9'd1;
       trace_slot <= low_parent;
-      trace_done <= trace_pair == 9'd0;
+      trace_done <= trace_pair == run_end;
       word_bits  <= word_next;
-      if (field == 4'd0) begin
-        words_q[trace_pair[8:4]] <= word_next;
-      end
+    end
+  end
+
+  // Slot at the top record of each word, from the first pass
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_slot <= '0;
+    end else if (state == SELECT && scan_count[3]) begin
+      word_slot[top_pair[8:4]] <= best_slot;
+    end else if (state == TRACE && rsd_rvalid && field == 4'hF) begin
+      word_slot[trace_pair[8:4]] <= trace_slot;
     end
   end
 
@@ -314,15 +341,21 @@ module pdec_result
             res_data    <= {job_tag, 4'd0, !best_key[12], 7'd0, best_key[11:0]};
             res_last    <= 1'b0;
           end
-          if (trace_done && status_sent) state <= PAYLOAD;
+          if (trace_done && status_sent) state <= LOAD;
         end
-        PAYLOAD: begin
+        LOAD: begin
+          state <= WORD;
+        end
+        WORD: begin
+          if (trace_done) state <= SEND;
+        end
+        SEND: begin
           if (out_free) begin
             res_valid  <= 1'b1;
-            res_data   <= words_q[word_index];
+            res_data   <= word_bits;
             res_last   <= word_index == word_last;
             word_index <= word_index + 5'd1;
-            if (word_index == word_last) state <= FINAL;
+            state      <= word_index == word_last ? FINAL : LOAD;
           end
         end
         FINAL: begin

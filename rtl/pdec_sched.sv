@@ -31,6 +31,7 @@ module pdec_sched
   input  logic [3:0]             chan_page,
   output logic [JOBS-1:0][15:0]  table_chan_pages,
   output logic [JOBS-1:0][7:0]   table_tag,
+  output logic [JOBS-1:0][3:0]   table_n,
   output logic [JOBS-1:0][2:0]   table_error,
 
   // Engines
@@ -109,6 +110,7 @@ module pdec_sched
 
   assign table_chan_pages = pages_q;
   assign table_tag        = tag_q;
+  assign table_n          = n_q;
   assign table_error      = error_q;
   assign table_busy       = |valid_q;
 
@@ -175,8 +177,8 @@ module pdec_sched
     end
   end
 
-  // Urgency runs down with NOW; a new entry starts at dline - NOW - 1 so
-  // that it equals dline - NOW from its first cycle in the table
+  // Urgency runs down as NOW counts up. A new entry starts at dline - NOW - 1
+  // so that it equals dline - NOW from its first cycle in the table.
   always_ff @(posedge clk) begin
     if (rst) begin
       urgency_q <= '0;
@@ -211,10 +213,12 @@ module pdec_sched
     logic [3:0]            entry;
   } candidate_t;
 
-  // a is the lower entry and wins ties
+  // The lower entry a wins ties. The sign bit is flipped so that an unsigned
+  // compare orders the signed urgencies.
   function automatic candidate_t earlier(input candidate_t a, input candidate_t b);
     logic [DEADLINE_W-1:0] key_a;
     logic [DEADLINE_W-1:0] key_b;
+
     key_a = {!a.urgency[DEADLINE_W-1], a.urgency[DEADLINE_W-2:0]};
     key_b = {!b.urgency[DEADLINE_W-1], b.urgency[DEADLINE_W-2:0]};
     if (b.valid && (!a.valid || key_b < key_a)) begin
@@ -248,7 +252,8 @@ module pdec_sched
       best_entry <= '0;
     end else begin
       for (int g = 0; g < 4; g++) begin
-        group_q[g] <= earlier(earlier(candidate[4*g], candidate[4*g+1]), earlier(candidate[4*g+2], candidate[4*g+3]));
+        group_q[g] <= earlier(earlier(candidate[4*g], candidate[4*g+1]),
+                              earlier(candidate[4*g+2], candidate[4*g+3]));
       end
       best_valid <= best.valid;
       best_entry <= best.entry;

@@ -113,8 +113,9 @@ module pdec_sorter
 
   // Slot bits that follow from the position are not stored. After two levels
   // each candidate is still within its own four positions, and positions p
-  // and p+2 of a four hold one candidate of each pair. After four levels
-  // positions p and p+4 hold one candidate of each four.
+  // and p+2 of a four hold one candidate from each of its pairs, so their
+  // middle slot bits differ. After four levels positions p and p+4 hold one
+  // candidate from each four, so their top slot bits differ.
   always_ff @(posedge clk) begin
     for (int half = 0; half < 2; half++) begin
       for (int position = 0; position < SLOTS; position++) begin

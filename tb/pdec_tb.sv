@@ -56,7 +56,7 @@ module pdec_tb;
   // ==========================================================================
 
   logic        clk        = 1'b0;
-  logic        rst_n      = 1'b0;
+  logic        rst_n      = 1'b1;
   logic        llr_valid  = 1'b0;
   logic        llr_ready;
   logic [63:0] llr_data   = '0;
@@ -185,6 +185,7 @@ module pdec_tb;
   int          job_of_tag  [256];
   int          job_state   [MAX_JOBS];
   int          jobs_waiting    = 0;
+  int          jobs_accepted   = 0;
   int          case_results    = 0;
   int          results_seen    = 0;
   int          errors_seen     = 0;
@@ -490,7 +491,10 @@ module pdec_tb;
         fail("llr_ready high while no accepted job waits for beats");
       if (job_valid && !job_ready) job_wait_cycles++;
       if (llr_taken) beats_owed--;
-      if (job_taken) beats_owed += beat_total[job_current];
+      if (job_taken) begin
+        beats_owed += beat_total[job_current];
+        jobs_accepted++;
+      end
       if (job_taken || llr_taken) last_progress = cycle;
 
       // result port
@@ -606,12 +610,13 @@ module pdec_tb;
 
     forever begin
       wait (bus_start);
-      if (transfer_count > MAX_TRANSFERS) fail($sformatf("%0d transfers in one sequence", transfer_count));
-      address_item  = 0;
-      data_item     = -1;
-      waited        = 0;
-      error_first   = 1'b0;
-      bus_aborted   = 1'b0;
+      if (transfer_count > MAX_TRANSFERS)
+        fail($sformatf("%0d transfers in one sequence", transfer_count));
+      address_item      = 0;
+      data_item         = -1;
+      waited            = 0;
+      error_first       = 1'b0;
+      bus_aborted       = 1'b0;
       transfer_accepted = 0;
       watchdog_limit += 64 * transfer_count;
       for (int item = 0; item < transfer_count; item++) transfer_error[item] = 1'b0;
@@ -644,7 +649,7 @@ module pdec_tb;
             transfer_rdata[data_item] = ahb_hrdata;
             transfer_error[data_item] = ahb_hresp;
             transfer_end[data_item]   = cycle;
-            last_progress         = cycle;
+            last_progress             = cycle;
           end else if (ahb_hresp !== 1'b0) begin
             fail("hresp high with no transfer in its data phase");
           end
@@ -652,7 +657,7 @@ module pdec_tb;
           waited      = 0;
           data_item   = -1;
           if (address_item < transfer_count) begin
-            data_item             = address_item;
+            data_item                 = address_item;
             transfer_begin[data_item] = cycle;
             address_item++;
             transfer_accepted         = address_item;
@@ -702,7 +707,7 @@ module pdec_tb;
   end
 
   task automatic transfer_add(input bit write, input logic [15:0] addr, input logic [31:0] data = '0,
-                          input logic [2:0] size = SIZE_WORD);
+                              input logic [2:0] size = SIZE_WORD);
     transfer_write[transfer_count] = write;
     transfer_addr[transfer_count]  = addr;
     transfer_size[transfer_count]  = size;
@@ -779,7 +784,8 @@ module pdec_tb;
     transfer_count = 0;
     transfer_add(1'b1, REG_REL_INDEX, 32'd0);
     for (int pair = 0; pair < 512; pair++)
-      transfer_add(1'b1, REG_REL_DATA, {6'd0, rel_entry[2 * pair + 1][9:0], 6'd0, rel_entry[2 * pair][9:0]});
+      transfer_add(1'b1, REG_REL_DATA,
+                   {6'd0, rel_entry[2 * pair + 1][9:0], 6'd0, rel_entry[2 * pair][9:0]});
     ahb_run(CHECK_OKAY);
     reg_expect(REG_REL_INDEX, INDEX_BITS, 32'd0);
   endtask
@@ -805,15 +811,17 @@ module pdec_tb;
 
   task automatic check_now();
     logic [31:0] data;
+    longint      now;
     longint      earliest;
     longint      latest;
 
     reg_read(REG_NOW, data);
+    now      = data[23:0];
     earliest = transfer_begin[0] - reset_release_cycle - 8;
     latest   = transfer_end[0] - reset_release_cycle + 2;
-    if (data[23:0] < earliest || data[23:0] > latest)
-      fail($sformatf("NOW read %0d, expected %0d to %0d clk cycles after the reset release",
-                     data[23:0], earliest, latest));
+    if (now < earliest || now > latest)
+      fail($sformatf("NOW read %0d, expected %0d to %0d clk cycles after the reset release", now,
+                     earliest, latest));
   endtask
 
   // counters that only grow while nothing clears them
@@ -886,9 +894,32 @@ module pdec_tb;
   // Runs
   // ==========================================================================
 
+  // A job accepted before a STATUS read and not answered after it was in the
+  // table for the whole read.
+  task automatic check_status_busy();
+    int          held;
+    int          answered;
+    logic [31:0] data;
+
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      while (jobs_accepted == case_results && jobs_waiting > 0) @(posedge clk);
+      if (jobs_waiting == 0) break;
+      held     = jobs_accepted - case_results;
+      answered = case_results;
+      reg_read(REG_STATUS, data);
+      if (case_results - answered < held) begin
+        if (data[0] !== 1'b1) fail($sformatf("STATUS is 0x%08h with a job in the table", data));
+        return;
+      end
+    end
+    fail("no STATUS read fell inside a job's stay in the table");
+  endtask
+
   task automatic run_case(input string name);
     load_case(name);
+    jobs_accepted = 0;
     for (int job = 0; job < job_count; job++) submit(job);
+    check_status_busy();
     wait_results();
   endtask
 
@@ -1045,7 +1076,7 @@ module pdec_tb;
     // hresetn while a write is open
     opened = 0;
     for (int wait_states = 0; wait_states < 4; wait_states++) begin
-      written    = 32'h200 + 32'h10 * wait_states;
+      written        = 32'h200 + 32'h10 * wait_states;
       transfer_count = 0;
       transfer_add(1'b1, REG_REL_INDEX, written);
       ahb_run(CHECK_NONE, 1'b0, 0, wait_states);
@@ -1087,7 +1118,7 @@ module pdec_tb;
       hresetn = 1'b0;
     end
     repeat (2) @(negedge hclk);
-    hresetn    = 1'b1;
+    hresetn        = 1'b1;
     transfer_count = 0;
     transfer_add(1'b1, REG_REL_INDEX, 32'h0A0);
     transfer_add(1'b0, REG_REL_INDEX);
@@ -1102,7 +1133,7 @@ module pdec_tb;
     @(negedge hclk);
     hresetn = 1'b0;
     repeat (3) @(negedge hclk);
-    hresetn    = 1'b1;
+    hresetn        = 1'b1;
     transfer_count = 0;
     transfer_add(1'b1, REG_REL_INDEX, 32'h0C4);
     ahb_run(CHECK_OKAY, 1'b1);
@@ -1170,7 +1201,9 @@ module pdec_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
 
-    // power-on reset
+    // power-on reset, with a falling edge on rst_n ahead of the first clock
+    // edge so that the reset synchronizer starts known
+    #0.05 rst_n = 1'b0;
     repeat (6) @(negedge hclk);
     hresetn = 1'b1;
     repeat (20) @(negedge clk);

@@ -1,0 +1,136 @@
+.. ==========================================================================
+.. design_review.rst : findings against the architecture plan
+.. ==========================================================================
+
+=============================
+Arica-PDEC design review
+=============================
+
+1 Scope
+=======
+
+The architecture plan was checked against the requirements by working
+concrete cases through it: area and pin counts against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans,
+and the design's own hazards. Only faults that could be shown with a
+failing case are recorded. The plan carries every fix listed as made.
+
+2 Findings
+==========
+
+The findings are listed in the following table, with the test or run that
+covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A control write meets a 2-cycle ``rst_n`` pulse. The fabric side
+       answers ERROR, but the core, still seeing the request after its
+       release, performs the write, and its stale acknowledge makes every
+       later access complete one access early.
+     - Serious
+     - The core takes no request after its reset until it has seen the
+       request low. The fabric side learns of a core reset through an
+       ``hclk`` synchronizer set directly by ``rst_n``, ends the access
+       with ERROR and no effect, and starts no new request until the flag
+       has cleared and the acknowledge is low.
+     - Bench run ``reset_core`` (pulses of 2 and 20 cycles during a
+       write and a read, the next four accesses checked)
+   * - R2
+     - ``hresetn`` falls while a write is held for the core. The held
+       address and data reset to zero before the core samples them, and
+       the core writes zero to offset 0.
+     - Serious
+     - The held address, write-data and read-data registers have no
+       reset.
+     - Bench run ``reset_fabric``
+   * - R3
+     - A master starts a transfer in the cycle after ``hresetn`` rises. A
+       local release synchronizer keeps the slave in reset for that
+       address phase, which is lost and answered OKAY.
+     - Serious
+     - ``hresetn`` is used as delivered and timed as an ``hclk`` input.
+       Only ``rst_n`` has a release synchronizer.
+     - Bench runs ``reset_fabric`` (first-cycle write) and ``reset_core``
+       (descriptor in the first cycle after ``rst_n`` rises)
+   * - R4
+     - A descriptor with n = 12 passes a check of K + nPC <= 960 alone,
+       takes all 16 channel pages, needs 144 internal pages, never
+       dispatches and blocks every later job. N = 32 with K = 40 hangs
+       the builder.
+     - Serious
+     - The intake refuses every descriptor outside the 38.212 ranges,
+       drains the refused job's beats and sends an error status.
+     - Bench run ``errors`` (n = 4, 11, 12, 15, K above N, K outside each
+       CRC range, K + nPC above E, a wrong beat tag), each followed by
+       good jobs
+   * - R5
+     - A = 1,000 with CRC11 and E = 1,080 gives K = 1,011 at N = 1,024.
+       Its mask and records need 17 of the 16 decision pages.
+     - Minor
+     - An N = 1024 job runs alone and keeps its mask in a spare internal
+       page, so all 16 decision pages can hold records.
+     - Bench run ``size`` (N = 1024, K = 1,011, E = 1,080)
+   * - R6
+     - With path metrics 0, 2, ..., 14, flip penalties of 100 and one
+       lowered to 1, three compare-exchange levels lose a true survivor.
+     - Serious
+     - Two 8-input sorting networks of 6 levels and one merge level, in
+       4 pipeline cycles; ties to the lower candidate index; survivors in
+       ascending candidate index.
+     - Bench runs ``ties`` and ``sorter`` (round trip printed)
+   * - R7
+     - An N = 256 job needs 9 of the 40 internal pages, so only four
+       engines can be busy. With six engines the goal cannot be met.
+     - Serious
+     - ``NUM_ENGINES`` is 3 or 4.
+     - Bench run ``workload`` prints the engine count read from the block
+   * - R8
+     - The plan's cycle count left out memory latency, partial-sum
+       read-modify-write, the builder and the traceback.
+     - Minor
+     - The budget is about 3,050 cycles a codeword against 4,096, and
+       internal pages are freed when the last bit is decided.
+     - Bench run ``workload`` (codeword interval)
+   * - R9
+     - With every engine able to reach every memory, the center line
+       carries about 2,960 wires.
+     - Serious
+     - Each half's engines use that half's memories, u_llr4 is shared by
+       pages, engine 0 alone reaches every memory, and no two middle
+       macros stand over one another on the center line.
+     - Global-route congestion map of the first placement, center line
+       marked
+   * - R10
+     - With u_rel and u_dec0 inner, the pins of u_llr0 and u_llr1 face
+       their pinless backs, and the section over them needs about 1,700
+       wires on 1,700 usable tracks.
+     - Serious
+     - u_rel and u_dec0 stand in the far west next to the control strip,
+       u_llr0 and u_llr1 inner, facing the middle.
+     - The same congestion map
+   * - R11
+     - The locked limits set 100,000 cells, so synthesis may reach
+       150,000, and they hold no SLVT limit.
+     - Serious
+     - Not changed: the locked cell figure is a ceiling at twice the
+       estimate. The size is met by choosing ``NUM_ENGINES`` from the
+       placed count, and the project's own check holds SLVT to 25% of the
+       cells.
+     - Own SLVT check in CI, seen to fail on a netlist with too many SLVT
+       cells
+   * - R12
+     - The cell budget left out about 3,300 crossbar slice flip-flops and
+       the hold buffers on 1,600 memory inputs.
+     - Serious
+     - The budget carries slices, selects, hold and tree cells.
+       ``NUM_ENGINES`` is chosen from the first placement, and the
+       memories' clock pins are reached ahead of their slice registers.
+     - Cell counts at synthesis and placement in runs/
