@@ -248,9 +248,9 @@ module pdec_engine
   logic [5:0]   int_row_q;
   tag_t         int_tag_q;
   logic [3:0]   int_level_q;
-  logic         flight_valid_q [3];
-  tag_t         flight_tag_q   [3];
-  logic [3:0]   flight_level_q [2];
+  logic [2:0]        flight_valid_q;
+  tag_t [2:0]        flight_tag_q;
+  logic [1:0][3:0]   flight_level_q;
   logic         data_valid_q;
   tag_t         data_tag_q;
   logic [255:0] data_q;
@@ -668,14 +668,25 @@ module pdec_engine
 
   assign chn_pop = (root_go && root_row_q[0]) ? 3'd2 : 3'd0;
 
+  // Channel row in sign and magnitude. Each quarter of the A hold is
+  // written by a constant index, since a computed part-select on the left
+  // is read wrongly by the Yosys-based checks.
+  logic [63:0] chn_sign_mag;
+
+  for (genvar b = 0; b < 8; b++) begin : g_chn_sign
+    assign chn_sign_mag[8*b +: 8] = to_sign_mag(chn_rdata[8*b +: 8]);
+  end
+
   always_ff @(posedge clk) begin
     if (got_a) begin
       hold_a_q <= data_q;
     end else if (got_node && !data_tag_q.last) begin
       hold_a_q <= node_value;
     end else if (root_on_q && chn_rvalid) begin
-      for (int b = 0; b < 8; b++) begin
-        hold_a_q[64*int'(chn_return_q) + 8*b +: 8] <= to_sign_mag(chn_rdata[8*b +: 8]);
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        if (int'(chn_return_q) == quarter) begin
+          hold_a_q[64*quarter +: 64] <= chn_sign_mag;
+        end
       end
     end
   end

@@ -95,14 +95,14 @@ module pdec_engine_list #(
   // Slot state
   // ==========================================================================
 
-  logic [31:0] l2_q      [8];
-  logic [15:0] l1_q      [8];
-  logic [7:0]  x_q       [8];
-  logic [30:0] sums_q    [8];
-  logic [11:0] metric_q  [8];
-  logic [10:0] crc_q     [8];
-  logic [4:0]  parity_q  [8];
-  logic [2:0]  pointer_q [8][LEVELS];
+  logic [7:0][31:0]            l2_q;
+  logic [7:0][15:0]            l1_q;
+  logic [7:0][7:0]             x_q;
+  logic [7:0][30:0]            sums_q;
+  logic [7:0][11:0]            metric_q;
+  logic [7:0][10:0]            crc_q;
+  logic [7:0][4:0]             parity_q;
+  logic [7:0][LEVELS-1:0][2:0] pointer_q;
   logic [95:0] flip_q;
   logic        pending_q;
   logic [7:0]  pending_u_q;
@@ -112,7 +112,7 @@ module pdec_engine_list #(
   // frozen or parity-check bit decided against its LLR
   // ==========================================================================
 
-  logic [11:0] metric_flip [8];
+  logic [7:0][11:0] metric_flip;
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
@@ -128,7 +128,7 @@ module pdec_engine_list #(
 
   logic       leaf_info;
   logic [7:0] leaf_u;
-  logic [2:0] parent [8];
+  logic [7:0][2:0] parent;
   logic [7:0] flip;
 
   assign leaf_info = leaf_code == CODE_INFO;

@@ -54,8 +54,8 @@ module pdec_engine_pages #(
   // Tables
   // ==========================================================================
 
-  logic [5:0] int_table [INT_ENTRIES];
-  logic [3:0] dec_table [DEC_ENTRIES];
+  logic [INT_ENTRIES-1:0][5:0] int_table;
+  logic [DEC_ENTRIES-1:0][3:0] dec_table;
 
   always_ff @(posedge clk) begin
     if (ipt_we && int_legal(ipt_index)) begin

@@ -173,7 +173,11 @@ module pdec_sched
     if (rst) begin
       pages_q <= '0;
     end else if (chan_gnt) begin
-      pages_q[chan_owner][4*chan_slot +: 4] <= chan_page;
+      for (int slot = 0; slot < 4; slot++) begin
+        if (int'(chan_slot) == slot) begin
+          pages_q[chan_owner][4*slot +: 4] <= chan_page;
+        end
+      end
     end
   end
 

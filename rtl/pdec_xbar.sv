@@ -416,12 +416,13 @@ module pdec_xbar
   // ==========================================================================
 
   // Only the paths of the reach table are built, so a request outside it
-  // would wait for ever
+  // would wait for ever. Four-state compares keep the checks quiet while
+  // the requests are still unknown before the first reset.
   for (genvar e = 0; e < ENGINES; e++) begin : g_reach
-    assert property (@(posedge clk) rst || !int_req[e] || reaches(INTERNAL, e, int'(int_mem[e])));
-    assert property (@(posedge clk) rst || !dec_req[e] || reaches(DECISION, e, int'(dec_mem[e])));
+    assert property (@(posedge clk) rst !== 1'b0 || int_req[e] !== 1'b1 || reaches(INTERNAL, e, int'(int_mem[e])));
+    assert property (@(posedge clk) rst !== 1'b0 || dec_req[e] !== 1'b1 || reaches(DECISION, e, int'(dec_mem[e])));
   end
 
-  assert property (@(posedge clk) rst || !fsi_req || fsi_mem < 3'(INT_MEMS));
+  assert property (@(posedge clk) rst !== 1'b0 || fsi_req !== 1'b1 || fsi_mem < 3'(INT_MEMS));
 
 endmodule
