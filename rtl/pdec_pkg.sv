@@ -5,7 +5,7 @@
 package pdec_pkg;
 
   // Sizing
-  parameter int NUM_ENGINES = 4;
+  parameter int NUM_ENGINES = 3;
   parameter int SLOTS       = 8;
   parameter int LLR_W       = 8;
   parameter int METRIC_W    = 12;
