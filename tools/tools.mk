@@ -1,0 +1,68 @@
+# ==============================================================================
+# tools.mk : synthesis and place-and-route commands
+# ==============================================================================
+# mk/flow.mk names only the steps; the commands of the tools stand here.
+
+GATESYN       ?= gatesyn
+LAYPNR        ?= /usr/local/bin/laypnr
+OPENROAD_VIEW ?= openroad
+
+SYNTH_THREADS ?= 4
+PNR_THREADS   ?= 4
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+# Slow corner, every Vt flavour, cells before the memories.
+ASAP7_LIB_DIR    = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_VTS        = LVT RVT SLVT
+SYNTH_CELL_LIBS  = $(foreach vt,$(SYNTH_VTS),$(addprefix $(ASAP7_LIB_DIR)/asap7sc7p5t_, \
+                     AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                     OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib \
+                     SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
+SYNTH_MACRO_LIBS = $(ASAP7_LIB_DIR)/fakeram_256x64.lib $(ASAP7_LIB_DIR)/fakeram7_64x256.lib
+SYNTH_EFFORT    ?= medium
+
+define run_synthesis
+	@SYNTH_OUT_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_TOP=$(TOP) \
+	SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_CELL_LIBS="$(SYNTH_CELL_LIBS)" SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|FLOW-042\|FLOW-046" $(SYNTH_DIR)/synth.log || true
+endef
+
+# ------------------------------------------------------------------------------
+# Place and route
+# ------------------------------------------------------------------------------
+# The stock ORFS Makefile with the router in place of OpenROAD. Each stage is
+# run by its do- target; mk/flow.mk decides when a stage is due.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(ORFS_WORK)) \
+	OPENROAD_EXE=$(LAYPNR) \
+	NUM_CORES=$(PNR_THREADS) \
+	SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
+	DONT_USE_CELLS="$(PNR_DONT_USE)"
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+# laypnr draws no picture, so OpenROAD renders the DEF off screen and routes it
+# globally, and KLayout draws the overflow of that route.
+KLAYOUT ?= klayout
+
+define run_pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_DIR=$(2) \
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_THREADS=$(PNR_THREADS) \
+	$(OPENROAD_VIEW) -exit -no_splash flow/pictures.tcl > $(2)/pictures.log 2>&1 \
+	  || { tail -20 $(2)/pictures.log; exit 1; }
+	$(KLAYOUT) -zz -r flow/congestion_map.py -rd def_file=$(1) -rd report=$(2)/congestion.rpt \
+	  -rd lefs="$(PICTURE_LEFS)" -rd out=$(2)/congestion.png > $(2)/congestion_map.log 2>&1 \
+	  || { tail -20 $(2)/congestion_map.log; exit 1; }
+	@test -s $(2)/placed.png && test -s $(2)/congestion.png \
+	  || { echo "pictures: an image was not written"; exit 1; }
+	@grep -h "overflowing\|nets_across" $(2)/congestion_map.log $(2)/center_line.txt
+	@grep -h "^Total " $(2)/pictures.log
+endef
