@@ -1,0 +1,77 @@
+# ==============================================================================
+# config.mk : ORFS design configuration of pdec on ASAP7
+# ==============================================================================
+# The ORFS Makefile reads this file from the project's root. mk/flow.mk passes
+# the netlist, the build folder and the cell lists that the platform overwrites.
+
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+export DESIGN_NAME     = pdec
+export DESIGN_NICKNAME = pdec
+export PLATFORM        = asap7
+export SDC_FILE       ?= $(PROJECT_DIR)/constraints/pdec_func.sdc
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+# LVT comes first, so taps, ties, fill and new flops are LVT cells.
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# The core holds the synthesized cells and memories at 46%, long edges north and
+# south. The margin takes the supply ring.
+export CORE_UTILIZATION  = 46
+export CORE_ASPECT_RATIO = 0.25
+export CORE_MARGIN       = 6.48
+
+export FOOTPRINT_TCL        = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL          = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL   = M5
+export CONTROL_STRIP_UM     = 20.0
+export MEMORY_CHANNEL_UM    = 24.0
+export CENTER_GAP_UM        = 4.0
+export ROW_MIN_UM           = 14.0
+export TAP_DISTANCE_UM      = 25
+
+# Every memory is fixed before the macro placer runs, so it only lays soft
+# blockages, and its halo is kept equal to the hard one.
+export MACRO_HALO_UM        = 2.0
+export MACRO_PLACE_HALO     = 2 2
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+# Signals stay on M1 to M7, and M8 and M9 carry the supply alone.
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export SKIP_REPORT_METRICS    = 1

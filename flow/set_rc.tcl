@@ -1,0 +1,9 @@
+# ==============================================================================
+# set_rc.tcl : platform wire values plus the supply-only layers
+# ==============================================================================
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+# The values are those of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-03
+set_layer_rc -layer M9 -resistance 8.9e-03

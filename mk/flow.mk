@@ -1,0 +1,135 @@
+# ==============================================================================
+# flow.mk : synthesis, floorplan, placement and pictures of pdec
+# ==============================================================================
+# Run from the project's root. A stage runs again when the content of one of
+# its inputs changes, and a new timestamp alone does not start it.
+
+TOP       ?= pdec
+BUILD_DIR ?= build/pdec
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC  ?= constraints/pdec_func.sdc
+
+SYNTH_DIR   = $(BUILD_DIR)/synth
+NETLIST     = $(SYNTH_DIR)/$(TOP).v
+ORFS_WORK   = $(BUILD_DIR)/orfs
+RESULTS     = $(ORFS_WORK)/results/asap7/$(TOP)/base
+REPORTS     = $(ORFS_WORK)/reports/asap7/$(TOP)/base
+STAMPS      = $(BUILD_DIR)/stamps
+PICTURE_OUT = $(BUILD_DIR)/pictures
+
+FLOORPLAN_ODB = $(RESULTS)/2_floorplan.odb
+GLOBAL_ODB    = $(RESULTS)/3_3_place_gp.odb
+LEGAL_ODB     = $(RESULTS)/3_5_place_dp.odb
+PLACED_ODB    = $(RESULTS)/3_place.odb
+FLOORPLAN_DEF = $(RESULTS)/2_floorplan.odb.def
+GLOBAL_DEF    = $(RESULTS)/3_3_place_gp.odb.def
+PLACED_DEF    = $(RESULTS)/3_place.odb.def
+
+# ------------------------------------------------------------------------------
+# Cell choice
+# ------------------------------------------------------------------------------
+# The platform's list keeps the smallest cells out. DFFHQx4 has no scan twin,
+# and new sequential cells stay in LVT. Synthesis keeps the scan flops out, and
+# the layout keeps the plain flops out once they have been swapped.
+PLATFORM_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7*
+OTHER_VT_SEQUENTIAL = $(foreach vt,R SL,DFF*_ASAP7_75t_$(vt) SDF*_ASAP7_75t_$(vt) \
+                        DHL*_ASAP7_75t_$(vt) DLL*_ASAP7_75t_$(vt) ICG*_ASAP7_75t_$(vt))
+SYNTH_DONT_USE = $(PLATFORM_DONT_USE) DFFHQx4* SDF* $(OTHER_VT_SEQUENTIAL)
+PNR_DONT_USE   = $(PLATFORM_DONT_USE) DFFHQx4* DFFHQN* $(OTHER_VT_SEQUENTIAL)
+
+ASAP7_DIR    = $(FLOW_HOME)/platforms/asap7
+PICTURE_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeram7_64x256.lef
+
+include tools/tools.mk
+
+.PHONY: synthesis floorplan place pictures ir-estimate check-layout check-vt FORCE
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+# $(STAMPS)/NAME.sum holds a digest of the files and words of a stage, and is
+# rewritten only when the digest changes.
+define content_stamp
+$(STAMPS)/$(1).sum: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ cat $(2) | md5sum; echo '$(3)' | md5sum; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+FLOOR_SCRIPTS = flow/config.mk flow/set_rc.tcl flow/pins.tcl flow/scan_swap.tcl \
+                flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_SCRIPTS = flow/config.mk flow/set_rc.tcl flow/scan_stitch.tcl
+
+$(eval $(call content_stamp,synthesis,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC) constraints/pdec_common.sdc,$(SYNTH_DONT_USE) $(SYNTH_CELL_LIBS) $(SYNTH_EFFORT)))
+$(eval $(call content_stamp,floorplan,$(NETLIST) $(FUNC_SDC) constraints/pdec_common.sdc $(FLOOR_SCRIPTS),$(PNR_DONT_USE)))
+$(eval $(call content_stamp,place,$(FLOORPLAN_ODB) $(PLACE_SCRIPTS),$(PNR_DONT_USE)))
+$(eval $(call content_stamp,pictures,$(PLACED_DEF) flow/pictures.tcl flow/congestion_map.py,))
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+synthesis: $(NETLIST)
+
+$(NETLIST): $(STAMPS)/synthesis.sum
+	@mkdir -p $(SYNTH_DIR)
+	$(run_synthesis)
+
+# ------------------------------------------------------------------------------
+# Floorplan: pins, scan swap, memories, taps and supply grid
+# ------------------------------------------------------------------------------
+floorplan: $(FLOORPLAN_DEF)
+
+$(FLOORPLAN_ODB): $(STAMPS)/floorplan.sum
+	@mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+
+# ------------------------------------------------------------------------------
+# Placement: timing-driven global placement with the scan chains stitched, the
+# stock repair of slew and load, legal placement and timing repair
+# ------------------------------------------------------------------------------
+# 3_place.odb is the repaired placement, from which the clock tree step starts.
+PLACE_REPORTS = $(foreach stage,3_3_place_gp 3_5_place_dp 3_place,$(REPORTS)/$(stage)_setup_slow.rpt)
+
+place: $(GLOBAL_DEF) $(PLACED_DEF) $(PLACE_REPORTS)
+
+$(GLOBAL_ODB) $(LEGAL_ODB) $(PLACED_ODB) &: $(STAMPS)/place.sum
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	        do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(PLACED_ODB)
+
+$(RESULTS)/%.odb.def: $(RESULTS)/%.odb
+	$(ORFS) $(notdir $@)
+
+$(REPORTS)/%_setup_slow.rpt: $(RESULTS)/%.odb flow/report_placed.tcl
+	REPORT_STAGE=$* $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=$*_report
+
+# ------------------------------------------------------------------------------
+# Pictures: placed layout and global-route congestion
+# ------------------------------------------------------------------------------
+pictures: $(PICTURE_OUT)/placed.png
+
+$(PICTURE_OUT)/placed.png: $(STAMPS)/pictures.sum
+	@mkdir -p $(PICTURE_OUT)
+	$(call run_pictures,$(PLACED_DEF),$(PICTURE_OUT))
+
+# ------------------------------------------------------------------------------
+# Static drop of the placed design, memories at the plan's power
+# ------------------------------------------------------------------------------
+ir-estimate: $(PLACED_ODB) flow/ir_estimate.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ir_estimate.tcl RUN_LOG_NAME_STEM=3_place_ir
+	@grep -h "Percentage drop" $(ORFS_WORK)/logs/asap7/$(TOP)/base/3_place_ir.log
+
+# ------------------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------------------
+check-layout: $(NETLIST) $(FLOORPLAN_DEF) $(PLACED_DEF)
+	python3 scripts/check_layout.py --config flow/config.mk --netlist $(NETLIST) \
+	    --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) --lef $(PICTURE_LEFS)
+
+check-vt: $(NETLIST) $(PLACED_DEF)
+	python3 scripts/check_vt.py --max-share 25 $(NETLIST)
+	python3 scripts/check_vt.py --max-share 25 $(PLACED_DEF)

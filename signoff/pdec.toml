@@ -1,0 +1,123 @@
+# Arica-PDEC polar decoder pool: implementation files, modes, memories and crossings
+include = "signoff/pdec.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/pdec/synth/pdec.v"
+def = "build/pdec/orfs/results/asap7/pdec/base/6_final.def"
+gds = "build/pdec/orfs/results/asap7/pdec/base/6_final.gds"
+
+# Modes: the first is the main one
+[[mode]]
+name = "func"
+sdc = ["constraints/pdec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pdec_shift.sdc"]
+
+# Port budgets of the ports that the specification's limits leave out
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.22]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in[15]"
+modes = ["func"]
+input_ns = [0.0, 1.22]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out[15]"
+modes = ["func"]
+output_ns = [0.0, 1.22]
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "hclk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# In shift every port keeps its mission budget, and the tightest bounds them all
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Memories
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement; the RTL ties the scan outputs low"
+
+# Clock domain crossings in the control unit
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctl.request"]
+reason = "AHB request level from hclk into the core through u_ctl.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctl.ack_core"]
+reason = "core acknowledge level back to hclk through u_ctl.u_ack_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctl.hold_index", "u_ctl.hold_write", "u_ctl.hold_wdata"]
+reason = "address, direction and write data held on hclk from before the request rises until the acknowledge; the core reads them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctl.read_core"]
+reason = "read data written on clk before the acknowledge rises and taken on hclk only on the synchronized acknowledge"
+
+# Resets
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers in test, so rst_n reaches the core directly"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset, asserted directly and released through u_rst_sync on clk; it also sets the fabric's core-reset flag u_ctl.u_core_flag on hclk"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+reason = "fabric reset timed as an hclk input and used as delivered; it meets the clk domain nowhere"
