@@ -259,6 +259,46 @@ def case_ties():
     return jobs, "Coarse LLRs from -3 to 3 with many zeros, so candidate metrics tie"
 
 
+NOISY = [
+    # n, K, crc11, E, Es/N0 in dB
+    (8, 100, True, 256, -7.5), (8, 25, False, 256, -12.0), (8, 150, True, 256, -9.0),
+    (6, 18, False, 64, -9.0), (8, 120, True, 256, -7.5), (7, 24, False, 128, -6.0),
+    (8, 150, True, 256, -6.0), (8, 20, False, 200, -12.0), (7, 60, True, 128, -6.0),
+    (8, 200, True, 256, -7.5), (8, 25, False, 256, -9.0), (8, 60, True, 200, -6.0),
+    (6, 40, True, 64, -6.0), (8, 100, True, 240, -9.0), (7, 80, True, 128, -7.5),
+    (8, 22, False, 220, -12.0),
+]
+
+
+def case_noisy():
+    rng = np.random.default_rng(1013)
+    jobs = []
+    # three rounds, 1 dB apart
+    for round_number in range(3):
+        for n, k, crc11, e, snr in NOISY:
+            tag = len(jobs)
+            jobs.append(coded_job(rng, tag, n, k, crc11, e, snr + round_number,
+                                  deadline=3000 + 200 * tag))
+
+    # Draws at a large scale until the decoded metric saturates
+    while len(jobs) < 3 * len(NOISY) + 4:
+        tag = len(jobs)
+        job = coded_job(rng, tag, 8, 18, False, 256, -12.0, scale=pm.LLR_MAX,
+                        deadline=3000 + 200 * tag)
+        job.result = pm.decode_job(pm.pack_descriptor(job.descriptor), job.beats)
+        if job.result.decode.metric == pm.METRIC_MAX:
+            job.note = "saturated"
+            jobs.append(job)
+
+    descriptors = [job.descriptor for job in jobs]
+    require(all(6 <= d.n <= 8 for d in descriptors), "noisy: N outside 64 to 256")
+    require(any(d.e < d.N for d in descriptors if d.crc11)
+            and any(d.e < d.N for d in descriptors if not d.crc11), "noisy: rate-matched jobs missing")
+    require(any(pm.parity_bits(d.k, d.e, False)[1] for d in descriptors if not d.crc11),
+            "noisy: no CRC6 job with the minimum-weight parity bit")
+    return jobs, "Low Es/N0, N = 64 to 256, both CRC types, for CRC failures and high metrics"
+
+
 def case_size():
     rng = np.random.default_rng(1006)
     params = [(10, 1011, True, 1080, 9.0), (10, 31, True, 1024, 0.0), (9, 500, True, 512, 7.0),
@@ -342,7 +382,7 @@ def case_sorter():
 
 CASES = [
     ("workload", case_workload), ("mixed", case_mixed), ("ratematch", case_ratematch),
-    ("errors", case_errors), ("ties", case_ties), ("size", case_size),
+    ("errors", case_errors), ("ties", case_ties), ("noisy", case_noisy), ("size", case_size),
     ("reload", case_reload), ("reload_std", case_reload_std), ("reset", case_reset),
     ("backpressure", case_backpressure), ("alloc", case_alloc), ("sorter", case_sorter),
 ]
@@ -530,6 +570,8 @@ def readme_text(summaries, case_jobs):
         f"Ties jobs {tag_list(ties, lambda j: j.note == 'sparse')} have 70% zero LLRs, and the "
         "others have a magnitude of 1 to 3 with 5% of them of the wrong sign.",
         "The last two ties jobs carry one LLR value throughout.",
+        f"Noisy jobs {tag_list(case_jobs['noisy'], lambda j: j.note == 'saturated')} scale by 127 "
+        "and are drawn until the decoded metric saturates.",
         "The refused jobs of the errors case carry random LLRs.",
     ]
     for bullet in bullets:

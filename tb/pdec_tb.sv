@@ -436,6 +436,7 @@ module pdec_tb;
   logic [31:0] hold_data           = '0;
   logic        hold_last           = 1'b0;
   longint      reset_release_cycle = 0;
+  int          held_peak           = 0;
 
   task automatic submit(input int job);
     if (job_state[job] != JOB_WAITING) jobs_waiting++;
@@ -494,6 +495,7 @@ module pdec_tb;
       if (job_taken) begin
         beats_owed += beat_total[job_current];
         jobs_accepted++;
+        if (jobs_accepted - case_results > held_peak) held_peak = jobs_accepted - case_results;
       end
       if (job_taken || llr_taken) last_progress = cycle;
 
@@ -824,6 +826,50 @@ module pdec_tb;
                      earliest, latest));
   endtask
 
+  // A write clears exactly the register written. Run with the table empty,
+  // so that no counter moves between the reads.
+  task automatic check_read_clear();
+    logic [15:0] cleared [3] = '{REG_SORT_TRIP_MAX, REG_ALLOC_PAGES, REG_ALLOC_CYCLES};
+    logic [31:0] first_read [3];
+    logic [31:0] data;
+
+    wait_status_idle();
+    if (jobs_waiting != 0)
+      fail($sformatf("%0d results outstanding before the read-clear test", jobs_waiting));
+    for (int item = 0; item < 3; item++) begin
+      reg_read(cleared[item], first_read[item]);
+      if (first_read[item] == 0) fail($sformatf("register 0x%04h is zero after decoded jobs", cleared[item]));
+    end
+
+    // writes elsewhere
+    reg_write(REG_REL_INDEX, 32'd0);
+    reg_write(REG_ID, ALL_BITS);
+    reg_write(REG_JOBS_DONE, ALL_BITS);
+    reg_write(REG_FREE_TO_GRANT, ALL_BITS);
+    for (int item = 0; item < 3; item++) begin
+      reg_read(cleared[item], data);
+      if (data !== first_read[item])
+        fail($sformatf("register 0x%04h went from %0d to %0d on writes to other registers", cleared[item],
+                       first_read[item], data));
+    end
+
+    // one at a time, written with zeros or ones
+    for (int item = 0; item < 3; item++) begin
+      reg_write(cleared[item], item[0] ? ALL_BITS : 32'd0);
+      for (int other = 0; other < 3; other++) begin
+        reg_read(cleared[other], data);
+        if (other <= item && data !== 32'd0)
+          fail($sformatf("register 0x%04h reads %0d after a write to 0x%04h", cleared[other], data,
+                         cleared[item]));
+        if (other > item && data !== first_read[other])
+          fail($sformatf("register 0x%04h went from %0d to %0d on a write to 0x%04h", cleared[other],
+                         first_read[other], data, cleared[item]));
+      end
+    end
+    pages_expected = 0;
+    decoded_sorted = 0;
+  endtask
+
   // counters that only grow while nothing clears them
   task automatic snapshot_counters(output logic [31:0] counts [4]);
     for (int counter = 0; counter < 4; counter++) reg_read(rising_counter[counter], counts[counter]);
@@ -840,6 +886,36 @@ module pdec_tb;
     repeat (cycles) @(negedge clk);
     rst_n               = 1'b1;
     reset_release_cycle = cycle;
+  endtask
+
+  // A core reset pulse of one clk period between two rising edges of hclk,
+  // its edges a quarter period from those of clk. No hclk edge samples
+  // rst_n low, so the fabric can learn of the pulse only through the
+  // asynchronous set of its core-reset flag.
+  real hclk_rise_ns = 0.0;
+
+  always @(posedge hclk) hclk_rise_ns = $realtime;
+
+  task automatic core_reset_pulse(output bit access_open);
+    real start_ns;
+    real next_rise_ns;
+
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      @(posedge clk);
+      #(clk_period_ns / 4.0);
+      start_ns     = $realtime;
+      next_rise_ns = hclk_rise_ns + HCLK_PERIOD_NS;
+      if (start_ns > hclk_rise_ns + 0.1 && start_ns + clk_period_ns + 0.1 < next_rise_ns) begin
+        access_open = ahb_hreadyout === 1'b0;
+        rst_n       = 1'b0;
+        flush_sources();
+        #(clk_period_ns);
+        rst_n               = 1'b1;
+        reset_release_cycle = cycle;
+        return;
+      end
+    end
+    fail("no place for a core reset pulse between two hclk edges");
   endtask
 
   // An access that meets a core reset, either open when rst_n falls or
@@ -872,7 +948,36 @@ module pdec_tb;
     if (!transfer_error[0])
       fail($sformatf("%s of REL_INDEX meeting a %0d-cycle core reset ended OKAY", write ? "write" : "read",
                      pulse));
+    check_after_core_reset(write);
+  endtask
 
+  // An access open across a short core reset pulse that falls the given
+  // number of hclk cycles into its data phase
+  task automatic access_in_short_reset(input bit write, input int delay);
+    bit open;
+
+    reg_write(REG_REL_INDEX, 32'd0);
+    transfer_count    = 0;
+    transfer_accepted = 0;
+    transfer_add(write, REG_REL_INDEX, 32'h0000_02A8);
+    fork
+      ahb_run(CHECK_NONE);
+      begin
+        wait (transfer_accepted > 0);
+        repeat (delay) @(posedge hclk);
+        core_reset_pulse(open);
+      end
+    join
+    if (!open)
+      fail($sformatf("%s of REL_INDEX ended before the core reset pulse %0d hclk cycles in",
+                     write ? "write" : "read", delay));
+    if (!transfer_error[0])
+      fail($sformatf("%s of REL_INDEX open across a short core reset pulse ended OKAY",
+                     write ? "write" : "read"));
+    check_after_core_reset(write);
+  endtask
+
+  task automatic check_after_core_reset(input bit write);
     // next four accesses
     repeat (16) @(negedge hclk);
     transfer_count = 0;
@@ -915,12 +1020,15 @@ module pdec_tb;
     fail("no STATUS read fell inside a job's stay in the table");
   endtask
 
-  task automatic run_case(input string name);
+  // The jobs go out in descriptor order, starting at job first
+  task automatic run_case(input string name, input int first = 0);
     load_case(name);
     jobs_accepted = 0;
-    for (int job = 0; job < job_count; job++) submit(job);
+    held_peak     = 0;
+    for (int job = 0; job < job_count; job++) submit((job + first) % job_count);
     check_status_busy();
     wait_results();
+    $display("case %s: %0d results, at most %0d jobs in the block at once", name, case_results, held_peak);
   endtask
 
   task automatic run_workload();
@@ -984,17 +1092,7 @@ module pdec_tb;
     check_now();
     if (transfer_rdata[0][23:0] <= now_first[23:0]) fail("NOW did not advance");
 
-    // read-clear registers
-    reg_read(REG_ALLOC_CYCLES, data);
-    if (data == 0) fail("ALLOC_CYCLES is zero after decoded jobs");
-    reg_write(REG_SORT_TRIP_MAX, ALL_BITS);
-    reg_write(REG_ALLOC_PAGES, ALL_BITS);
-    reg_write(REG_ALLOC_CYCLES, ALL_BITS);
-    reg_expect(REG_SORT_TRIP_MAX, ALL_BITS, 32'd0);
-    reg_expect(REG_ALLOC_PAGES, ALL_BITS, 32'd0);
-    reg_expect(REG_ALLOC_CYCLES, ALL_BITS, 32'd0);
-    pages_expected = 0;
-    decoded_sorted = 0;
+    check_read_clear();
   endtask
 
   task automatic run_reload();
@@ -1031,6 +1129,7 @@ module pdec_tb;
     // control accesses meeting core resets
     for (int access = 0; access < 6; access++)
       access_in_core_reset(access % 2 == 0, access < 2 ? 2 : 20, access < 4);
+    for (int access = 0; access < 4; access++) access_in_short_reset(access % 2 == 0, access / 2);
     check_now();
 
     // descriptor waiting at the release
@@ -1221,24 +1320,28 @@ module pdec_tb;
     case (test_name)
       "workload":     run_workload();
       "mixed": begin
-        job_gap_percent   = 10;
-        llr_gap_percent   = 20;
         res_ready_mode    = 1;
         res_ready_percent = 75;
         run_case("mixed");
       end
       "ratematch": begin
-        llr_gap_percent   = 10;
         res_ready_mode    = 1;
         res_ready_percent = 90;
         run_case("ratematch");
       end
       "ties": begin
-        job_gap_percent   = 30;
-        llr_gap_percent   = 30;
         res_ready_mode    = 1;
         res_ready_percent = 60;
         run_case("ties");
+        run_case("noisy");
+
+        // Sent again from job 1 and with gaps, so that most jobs go to
+        // another engine than in the burst
+        job_gap_percent   = 30;
+        llr_gap_percent   = 30;
+        res_ready_percent = 85;
+        run_case("noisy", 1);
+        check_read_clear();
       end
       "size":         run_case("size");
       "errors": begin
