@@ -31,7 +31,8 @@ res_ready         in   1      clk    South   Result word accepted
 res_data          out  32     clk    South   Status or payload word
 res_last          out  1      clk    South   Last word of a result
 hclk              in   1             West    Fabric clock, 450 MHz
-hresetn           in   1      hclk   West    Fabric reset, active low
+hresetn           in   1      hclk   West    Fabric reset, active low,
+                                             synchronous
 ahb_hsel          in   1      hclk   West    AHB-Lite slave select
 ahb_haddr         in   16     hclk   West    Address
 ahb_htrans        in   2      hclk   West    Transfer type
@@ -46,14 +47,23 @@ ahb_hrdata        out  32     hclk   West    Read data
 ahb_hresp         out  1      hclk   West    Error response
 scan_en           in   1      both   South   Scan shift enable
 scan_mode         in   1      both   South   Test mode, bypasses the reset
-                                             synchronizer
-scan_in           in   16     both   South   Chain inputs; 14 and below on
-                                             clk, 15 on hclk
+                                             synchronizers
+scan_in           in   16     both   South   Chain inputs, 0 to 14 on clk
+                                             and 15 on hclk
 scan_out          out  16     both   South   Chain outputs
 ================  ===  =====  =====  ======  =================================
 
 A transfer on a valid/ready port takes place in a cycle in which both
 signals are high. A source keeps valid and its data until the transfer.
+``llr_ready``, ``job_ready``, ``res_valid``, ``res_data`` and ``res_last``
+come from registers. ``job_ready`` is high only in the cycle in which a
+descriptor is taken, which is at the earliest the cycle after
+``job_valid`` rises.
+
+A transfer of type NONSEQ or SEQ with ``ahb_hsel`` and ``ahb_hready`` high
+is served, and IDLE and BUSY transfers are ignored. The scan chains are
+stitched in the layout, and in the RTL ``scan_in`` is not read and
+``scan_out`` is tied low.
 
 2 Descriptors
 =============
@@ -63,8 +73,8 @@ The descriptor fields are given in the following table.
 ==========  ======  ========================================================
 Bits        Field   Meaning
 ==========  ======  ========================================================
-7:0         tag     Job tag, returned in the status word; the job's LLR
-                    beats carry it
+7:0         tag     Job tag, returned in the status word. The job's LLR
+                    beats carry it.
 11:8        n       log2 N, legal from 5 to 10
 21:12       K       Payload plus CRC bits
 22          crc11   0 for CRC6 with parity-check bits, 1 for CRC11
@@ -74,7 +84,7 @@ Bits        Field   Meaning
 63:40       dline   Deadline, a count of clk cycles modulo 2^24
 ==========  ======  ========================================================
 
-The intake checks a descriptor when it is accepted. The first failing
+The intake checks a descriptor while it is presented. The first failing
 check gives the error code, as shown in the following table.
 
 =====  ====================================================================
@@ -88,21 +98,31 @@ Code   Condition
 5      One or more of the job's beats carried another tag
 =====  ====================================================================
 
-A refused job still takes its beats, max(1, 2^n / 8) of them, and discards
-them. It is answered with a status word alone, code 1 to 4, once its last
-beat is in. A job with code 5 is checked like any other, its beats are all
-taken, and it is answered with a status word of code 5 without decoding.
+Here n\ :sub:`PC` is 3 for CRC6 and 0 for CRC11. A refused job still takes
+its beats, max(1, 2^n / 8) of them, and discards them. It is answered with
+a status word alone, code 1 to 4, once its last beat is in. A job with
+code 5 is checked like any other, its beats are all taken, and it is
+answered with a status word of code 5 without decoding.
 
-A descriptor is accepted when a table entry and its channel pages are
-free. A refused descriptor takes an entry but no page.
+A descriptor is accepted when a job table entry is free and, for a job
+that passes the checks, when all its channel pages are free. A refused
+descriptor takes an entry but no page. ``job_ready`` is high in the first
+cycle in which both are available, and at the earliest in the cycle after
+``job_valid`` rises, so a descriptor that waited for pages or an entry is
+taken in the cycle after the free. Descriptors are taken at most every
+second cycle,
+and after a job of P channel pages with P > 1 the next one is taken P + 1
+cycles later at the earliest.
 
 3 LLR beats
 ===========
 
 A job's beats follow its descriptor, and the jobs' beats come in the order
 of their descriptors. Beat b carries LLRs 8b to 8b + 7 at bits 8k + 7 to 8k
-for LLR 8b + k. ``llr_ready`` is low while no accepted job is waiting for
-beats. An LLR of -128 is taken as -127.
+for LLR 8b + k. An LLR of -128 is taken as -127. ``llr_ready`` is low while
+no accepted job is waiting for beats, so a job's first beat is taken at
+the earliest in the cycle after its descriptor. The port can take a beat
+every cycle.
 
 4 Results
 =========
@@ -131,22 +151,25 @@ bit 31. Bits beyond c(A - 1) are zero.
 5 Registers
 ===========
 
-The registers are 32 bits wide and are reached over AHB-Lite with
-``ahb_hsize`` = 2 (32-bit). Other sizes, and addresses not in the table,
-are answered OKAY, reads return zero and writes have no effect. Counters
-count on ``clk`` and wrap. The register map is given in the following
-table.
+5.1 Register map
+----------------
+
+The registers are 32 bits wide and are mapped at offsets 0x000 to 0x02C.
+In the Type column, RO is read-only, RW read-write, WO write-only with
+reads returning zero, and WC a read-only value that a write of any value
+clears. Unused bits read zero, and counters count on ``clk`` and wrap. The
+register map is given in the following table.
 
 ======  =============  ====  ===============================================
 Offset  Name           Type  Function
 ======  =============  ====  ===============================================
-0x000   ID             RO    0x5044_4543
-0x004   ENGINES        RO    NUM_ENGINES in bits 3:0
+0x000   ID             RO    0x5044_4543 ("PDEC")
+0x004   ENGINES        RO    NUM_ENGINES in bits 3:0, 3 in this design
 0x008   STATUS         RO    Bit 0: a job is in the table. Bit 1: the
                              frozen-set builder is busy
 0x00C   REL_INDEX      RW    Bits 9:0, index of the next reliability entry
-                             written, even; increments by 2 on each
-                             REL_DATA write
+                             written. Bit 0 is always 0. Increments by 2
+                             on each REL_DATA write, from 1022 to 0
 0x010   REL_DATA       WO    Entry REL_INDEX in bits 9:0 and entry
                              REL_INDEX + 1 in bits 25:16. The memory row
                              (4 entries) is written on the write with
@@ -154,21 +177,63 @@ Offset  Name           Type  Function
 0x014   NOW            RO    Deadline counter, bits 23:0
 0x018   JOBS_DONE      RO    Results sent
 0x01C   JOBS_REFUSED   RO    Results sent with a non-zero error code
-0x020   SORT_TRIP_MAX  RC    Longest sorter round trip in cycles since the
-                             last write; a write clears it
-0x024   ALLOC_PAGES    RC    Pages granted, all pools; a write clears it
-0x028   ALLOC_CYCLES   RC    Sum over the pools of the cycles in which the
-                             pool had pages still to grant; a write clears
-                             it
-0x02C   FREE_TO_GRANT  RO    Cycles from the last free of a channel page
-                             to the next channel grant, latched when a
-                             descriptor was waiting for pages at the free
+0x020   SORT_TRIP_MAX  WC    Bits 4:0, longest sorter round trip in cycles
+                             since the last write
+0x024   ALLOC_PAGES    WC    Pages granted, all pools
+0x028   ALLOC_CYCLES   WC    Sum over the pools of the cycles in which the
+                             pool had pages still to grant
+0x02C   FREE_TO_GRANT  RO    Cycles from the last free of channel pages
+                             that a waiting descriptor saw to the next
+                             channel grant
 ======  =============  ====  ===============================================
 
-The deadline counter NOW starts at zero in the first cycle after the core
-reset is released and increments every ``clk`` cycle. A job's urgency is
-its deadline minus NOW, taken as a signed 24-bit number, and the
-scheduler's earliest deadline is the smallest urgency.
+A job is in the table from the cycle after its descriptor is taken until
+the cycle after its last result word is taken. JOBS_DONE and JOBS_REFUSED
+count a result when its last word is taken, and a code 5 result counts as
+refused. The round trip of SORT_TRIP_MAX runs from the first cycle of an
+engine's sorter request to the cycle in which the engine applies the
+survivors, both counted, and saturates at 31. FREE_TO_GRANT is 1 when the
+channel page is granted in the cycle after the free, and zero until the
+first such free after a core reset.
+
+5.2 Access
+----------
+
+An access is mapped when ``ahb_hsize`` = 2 (32-bit), the address is
+word-aligned, bits 15:6 of the address are zero and the offset is at most
+0x02C. Every other access is answered OKAY at once, with no wait state.
+Its read data is zero and a write has no effect, also during a core reset.
+
+A mapped access crosses into the core domain and back, so its data phase
+has wait states. After an idle bus the data phase takes about 6 ``hclk``
+cycles. An access that follows another mapped access waits until the
+acknowledge of the one before has read low for four ``hclk`` cycles, and
+its data phase takes about 10 to 11 ``hclk`` cycles. The core reads the
+register in the cycle in which it performs the access. A write to an RO
+register and a read of REL_DATA take the same time and have no effect.
+Only bits 9:0 and 25:16 of the write data are used. A mapped access that
+meets a core reset ends with the two-cycle ERROR response of AHB-Lite
+(section 7.1).
+
+5.3 Reliability sequence
+------------------------
+
+The reliability memory is not cleared by any reset and must be loaded
+after power-up before the first descriptor, with STATUS = 0. It is loaded
+by writing REL_INDEX = 0 and then the 1,024 entries of the sequence, least
+reliable first, two in each of 512 REL_DATA writes. Every second write
+writes a memory row from the pair that it carries and the pair of the
+write before it, so the two writes of a row must follow one another.
+REL_INDEX reads 0 again after the 512th write.
+
+5.4 Deadline counter
+--------------------
+
+The deadline counter NOW is zero in the first cycle after the core leaves
+reset, which is the cycle after the third rising edge of ``clk`` after
+``rst_n`` rises, and increments every ``clk`` cycle. A job's urgency is its
+deadline minus NOW, taken as a signed 24-bit number, and the scheduler's
+earliest deadline is the smallest urgency.
 
 6 Where requests meet
 =====================
@@ -180,23 +245,36 @@ table.
 Case                                Outcome
 ==================================  ========================================
 Two ready jobs with one deadline    The lower job table entry first
-Earliest job cannot be dispatched   Nothing is dispatched until it can be;
-                                    no later job overtakes it
-Two engines on one memory           Round-robin; order free to the ports,
-                                    no effect on results
+Earliest job cannot be dispatched   Nothing is dispatched until it can be,
+                                    and no later job overtakes it
+A job becomes ready just before a   The dispatch decision sees the table
+dispatch                            as it stood three cycles earlier. A job
+                                    that became ready in those three cycles
+                                    can be passed by a job with a later
+                                    deadline that was ready before it.
+Two engines on one memory           Round-robin. The order is free to the
+                                    ports and has no effect on results.
 Two engines finish in one cycle     Lower engine's result first
-Engines on the sorters              Up to two grants a cycle, round-robin;
-                                    order free, no effect on results
-Allocator requests of one pool      One grant a cycle, the request of the
-                                    lower engine first
-Result port held not ready          The result waits; engines that finish
-                                    meanwhile wait with their pages held
+Engines on the sorters              Up to two grants a cycle, round-robin.
+                                    The order is free and has no effect on
+                                    results.
+Pages of several jobs               The allocator serves one descriptor's
+                                    channel pages and one dispatched job's
+                                    internal and decision pages at a time,
+                                    one grant a cycle in each pool
+Result port held not ready          The result waits. An engine that
+                                    finishes meanwhile keeps its job, with
+                                    its channel and decision pages, until
+                                    the result unit takes it, and frees its
+                                    internal pages when decoding ends.
 Descriptor with no free channel     job_ready stays low until pages are
-pages                               freed; granted the cycle after the
-                                    free
+pages or no free table entry        freed. It rises in the cycle after the
+                                    free, and the first page is granted in
+                                    that cycle.
 Reliability write while building    The builder uses a mix of old and new
-a mask                              entries: reload only with STATUS = 0
-Control access during core reset    Ends with ERROR and no effect
+a mask                              entries. Reload only with STATUS = 0.
+Mapped access during core reset     Ends with ERROR and no effect
+Other access during core reset      Answered OKAY with zero at once
 ==================================  ========================================
 
 7 Resets
@@ -205,23 +283,38 @@ Control access during core reset    Ends with ERROR and no effect
 7.1 Core reset
 --------------
 
-While ``rst_n`` is low, and until it has been released through the
-synchronizer, ``llr_ready``, ``job_ready`` and ``res_valid`` are low and
-the job table, the pages and every counter on ``clk`` are cleared. The
-reliability memory keeps its contents. An AHB access to any register that
-is open when the core reset is asserted, or started while it is asserted,
-ends with an ERROR response and has no effect. The fabric side learns of
-the core reset through an ``hclk`` synchronizer that ``rst_n`` sets
-directly, so a pulse of one ``clk`` cycle is seen. It starts no new access
-to the core until that flag has cleared and the core's acknowledge is low,
-and the core takes no request until it has seen the request low after its
-reset.
+The core is in reset from the first rising edge of ``clk`` after ``rst_n``
+falls until the third rising edge of ``clk`` after ``rst_n`` rises.
+``llr_ready``, ``job_ready`` and ``res_valid`` are low over that time. They
+are gated by the core's reset register, so they fall at the first rising
+edge of ``clk`` after ``rst_n`` falls. After ``rst_n`` rises, ``job_ready``
+can rise at the earliest after the fourth rising edge of ``clk``, when a
+descriptor is waiting, ``llr_ready`` one cycle after the first descriptor
+is taken, and ``res_valid`` with the first result.
+
+The reset clears the job table, the pages, the engines and every register
+and counter on ``clk``, REL_INDEX and a half-written pair of reliability
+entries included. Jobs that were in the block are lost without a result.
+The reliability memory keeps its contents.
+
+A mapped access that is open when ``rst_n`` falls, or that starts while the
+fabric's core-reset flag is set, ends with an ERROR response and has no
+effect. A REL_DATA write that the core had performed before ``rst_n`` fell
+may still have written its memory row. The flag is set by ``rst_n``
+directly, so a pulse of one ``clk`` cycle is seen, and it clears on the
+second rising edge of ``hclk`` after ``rst_n`` rises. The fabric side
+starts no new request to the core until the core's acknowledge has read
+low for four ``hclk`` cycles, and the core takes no request until it has
+seen the request low after its reset, so a mapped access that starts after
+the flag has cleared is served, with more wait states.
 
 7.2 Fabric reset
 ----------------
 
-While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` low.
-The core goes on decoding. A write that is open when ``hresetn`` falls is
-either completed with the written value or not performed, and no other
-register changes. The first transfer in the cycle after ``hresetn`` rises
-is served.
+From the first rising edge of ``hclk`` with ``hresetn`` low,
+``ahb_hreadyout`` is high and ``ahb_hresp`` low. The core goes on decoding
+and its registers keep their values. A write that is open when ``hresetn``
+falls is either completed with the written value or not performed, and no
+other register changes, because the registers that hold an access for the
+core have no reset. An open read is abandoned. The first transfer in the
+cycle after ``hresetn`` rises is served.

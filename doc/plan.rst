@@ -21,16 +21,17 @@ The block is a flat ASAP7 block. The core runs on ``clk`` at 900 MHz
 (2.222 ns), asynchronous to ``clk``. Both clocks run at 100 MHz in the scan
 shift mode.
 
-The number of SCL engines is the parameter ``NUM_ENGINES`` (3 or 4, see
-section 4.4). The ports, formats and registers are given in the interface
-specification (doc/interface.rst).
+The number of SCL engines is the parameter ``NUM_ENGINES``, which may be 3
+or 4 and is 3 in this design (section 5.1). The ports, formats, registers
+and reset behaviour are given in the interface specification, and the
+ports and handshakes of each unit in the unit interface specification.
 
 2 Function
 ==========
 
 The block's result is defined bit-exactly by the algorithm of this section.
-The reference model (model/) implements it, and every result that the
-testbench checks comes from that model.
+The reference model implements it, and every result that the testbench
+checks comes from that model.
 
 2.1 Numbers
 -----------
@@ -41,8 +42,8 @@ The following table gives the number formats.
 Quantity                      Format
 ============================  ===========================================
 LLR                           8-bit two's complement, saturated to
-                              [-127, +127]; an input of -128 is taken as
-                              -127; positive favours bit 0
+                              [-127, +127]. An input of -128 is taken
+                              as -127. Positive values favour bit 0.
 Path metric                   12-bit unsigned, saturated at 4095
 Hard decision hd(x)           1 when x < 0, otherwise 0
 Penalty of a decision u       \|x\| when u differs from hd(x), otherwise 0
@@ -61,7 +62,7 @@ The descriptor gives n = log2 N, K (payload plus CRC bits), the CRC type
 and the rate-matched length E. The CRC length L\ :sub:`crc` is 6 or 11 and
 the payload length is A = K - L\ :sub:`crc`.
 
-Parity-check bits: with CRC6, n\ :sub:`PC` = 3, and n\ :sub:`PC`\ :sup:`wm`
+Parity-check bits. With CRC6, n\ :sub:`PC` = 3, and n\ :sub:`PC`\ :sup:`wm`
 = 1 when E - K + 3 > 192, otherwise 0. With CRC11, n\ :sub:`PC` = 0.
 
 Pre-frozen set. J(m) = P(floor(32 m / N)) (N / 32) + (m mod N / 32) is the
@@ -84,10 +85,10 @@ its entries from the most reliable down and skipping pre-frozen positions,
 the first K + n\ :sub:`PC` positions are picked. Of these:
 
 * the last n\ :sub:`PC` - n\ :sub:`PC`\ :sup:`wm` picks are parity-check
-  positions;
+  positions,
 * when n\ :sub:`PC`\ :sup:`wm` = 1, the position of minimum row weight
   2\ :sup:`popcount(i)` among the first K picks is also a parity-check
-  position, and of several such positions the earliest pick is taken;
+  position, and of several such positions the earliest pick is taken,
 * the remaining K picks are information positions.
 
 Every other position is frozen.
@@ -117,9 +118,9 @@ At each bit index i, every slot first rotates its parity register
 (y0 <- y1, y1 <- y2, y2 <- y3, y3 <- y4, y4 <- old y0). Then, with x the
 slot's leaf LLR:
 
-* Frozen bit: u = 0 and the metric adds the penalty.
-* Parity-check bit: u = y0 of the slot and the metric adds the penalty.
-* Information bit: sixteen candidates are formed. Candidate c < 8 extends
+* Frozen bit. u = 0 and the metric adds the penalty.
+* Parity-check bit. u = y0 of the slot and the metric adds the penalty.
+* Information bit. Sixteen candidates are formed. Candidate c < 8 extends
   slot c with u = hd(x) at its metric. Candidate c >= 8 extends slot c - 8
   with u = 1 - hd(x) at sat(metric + \|x\|). The eight best candidates
   survive, where a candidate is better than another when its metric is
@@ -142,7 +143,7 @@ metric, or of several equal ones the lowest slot. When no slot passes, it is
 the slot with the lowest metric, or the lowest such slot, and the result is
 flagged as failed. The payload is the path's first A information bits
 c(0) to c(A - 1), in decoding order. The status and payload word formats are
-in the interface specification.
+in the interface specification, section 4.
 
 3 Units and data flow
 =====================
@@ -173,7 +174,7 @@ Page allocator  pdec_palloc    Free vectors, one grant a cycle per pool,
                                page ownership
 Frozen-set      pdec_fsb       Mask of each job from the reliability
 builder                        sequence
-SCL engine      pdec_engine    Eight f/g lanes, partial sums, path metrics,
+SCL engine      pdec_engine    32 f/g units, partial sums, path metrics,
                                lazy path copy, CRC and parity registers
 Sorter          pdec_sorter    Best 8 of 16 candidates, two instances
 Sorter arbiter  pdec_sort_arb  Engine requests onto the two sorters
@@ -185,7 +186,293 @@ Control         pdec_ctl       AHB-Lite slave on hclk, clock crossing,
 
 The SRAMs, clock gates and synchronizers stand behind the wrappers
 ``pdec_sram_256x64``, ``pdec_sram_64x256``, ``pdec_clock_gate`` and
-``pdec_sync``.
+``pdec_sync``. The top level holds the core reset register, the clock gate
+of each engine and the gating of the handshake outputs during a core reset.
+
+3.1 Intake
+----------
+
+The intake checks a descriptor while it is presented, in the order given
+in the interface specification, section 2. It accepts the descriptor when
+the job table has a free entry and, for a job that passes the checks, when
+the channel pool holds all of the job's pages. A refused descriptor needs
+an entry only. The decision is taken a cycle ahead from the entries and
+pages that will be free in the next cycle, so ``job_ready`` comes from a
+register and is high in the transfer cycle alone.
+
+The job's channel pages are granted one a cycle, starting in the transfer
+cycle, and the next descriptor is not taken before the last of them is
+granted. Descriptors are therefore taken at most every second cycle, and
+for a job of P channel pages with P > 1 every (P + 1)th cycle.
+
+Accepted jobs wait for their beats in a queue kept in descriptor order.
+Each beat is labelled with the job at the head of that queue, its beat
+index and whether its tag matches the job's, and enters a buffer of two
+beats, so the port can take a beat every cycle. An LLR of -128 becomes -127 on
+entry. Beat b of a good job is written as row b mod 32 of the job's
+channel page number b / 32, through the crossbar, where the intake comes
+first on the channel memories. A beat with a foreign tag marks the job for
+error code 5 but is written like any other, so the job's beat count does
+not change.
+
+The beats of a refused job are taken from the buffer and dropped. A
+dropped beat leaves the buffer only while no write is pending, so that two
+jobs never complete in one cycle. When the last beat of a job has been
+written, or dropped, the intake reports the job complete to the scheduler
+together with the foreign-tag flag.
+
+3.2 Scheduler
+-------------
+
+The job table holds 16 entries. A descriptor takes the lowest free entry
+in its transfer cycle, and the entry is freed when the job's last result
+word is taken. Each entry keeps the descriptor fields, the error code, the
+channel pages, a ready flag and the job's urgency. The urgency is loaded
+with the deadline minus NOW and counts down with NOW, so it is always the
+deadline minus NOW as a signed 24-bit number. A job becomes ready when all
+its beats are written and no error was found. A refused job, or one with a
+foreign beat, is handed to the result unit directly (a drain) and is never
+dispatched.
+
+The earliest-deadline search takes two pipeline stages. The first
+compares the 16 entries in four groups of four and registers the four
+winners, and the second registers the overall winner, by lowest urgency
+and then lowest entry. A third register holds the winner's descriptor
+fields and page needs, so a dispatch decision in cycle t rests on the
+table as it stood in cycle t - 3. A dispatch clears the three stages.
+
+The head job is dispatched to the lowest-numbered engine that is idle and
+whose pages are free, following section 4.4, and only after the previous
+job has passed from the allocator to the builder. While the head job
+cannot be dispatched, nothing is dispatched.
+
+A dispatch pulses ``disp_valid`` to the chosen engine and asks the
+allocator for the job's pages. When the allocator is done and the builder
+is free, the job passes to the builder, and the allocator can take the next
+dispatch. The engine's ``start`` pulse comes in the cycle after the builder
+has written the last mask row. In the workload run an N = 256, K = 60 job
+took 208 cycles from dispatch to start, most of them in the builder's walk.
+
+3.3 Page allocator
+------------------
+
+The allocator keeps three pools. The channel pool has 16 pages in two banks
+of eight (u_chan0 and u_chan1), the internal pool 40 pages in five banks
+(u_llr0 to u_llr3 for LLR pages 0 to 31, and u_llr4 for the partial-sum
+pages 32 to 35 on the west side and 36 to 39 on the east side), and the
+decision pool 16 pages in two banks (u_dec0 and u_dec1).
+
+Each pool has a free vector with one bank a memory. A grant takes the
+lowest free page of the first bank that the job may use and has a free
+page, and clears it in the same cycle, after the banked select-and-update
+loop of Gray and Smith, Towards an Area-Efficient Implementation of a High
+ILP EDGE Soft Processor, section III.D. Each pool grants at most one page a
+cycle, back to back, and a page freed in one cycle can be granted in the
+next.
+
+Channel pages are requested by the intake and granted in the same cycle.
+The internal and decision pages of a dispatched job are granted in two
+sequences that run side by side. The internal sequence grants the LLR
+pages, then the partial-sum pages, then for N = 1024 the mask page. The
+decision sequence grants the mask page (N <= 512) and then the record
+pages. Each grant is written into the engine's page table in the next
+cycle, and the allocator reports the job done, with the mask page, a cycle
+after the last grant of both sequences.
+
+Channel and decision pages are owned by the job's table entry, and
+internal pages by the engine. All pages of an owner are freed in one cycle:
+the internal pages on the engine's ``int_free`` pulse, and the channel and
+decision pages when the result unit ends the job. For the dispatch checks
+the allocator registers the number of free pages in each bank.
+
+3.4 Frozen-set builder
+----------------------
+
+The builder makes one mask at a time from the job's n, K, CRC type and E
+and the location of its mask page. In its first cycle it works out the
+parity-check counts, the rate-matching mode and the puncturing bound T of
+section 2.2.
+
+The walk then reads the reliability memory u_rel one row of four entries a
+cycle, from row 255 down, which is the sequence from the most reliable
+entry down. An entry is a candidate when it is below N and not
+pre-frozen, which is tested through the inverse of the sub-block pattern.
+Rows that hold a candidate enter a queue of four rows, and one candidate
+is picked a cycle, the most reliable first, until K + n\ :sub:`PC` are
+picked. An information pick sets its bit in a local 1,024-bit bitmap. The
+last picks fill three parity-position registers. Among the first K picks
+the builder keeps the one of least row weight, the earliest winning a tie.
+When n\ :sub:`PC`\ :sup:`wm` = 1, that pick is cleared from the bitmap and
+becomes the third parity-check position once the walk ends.
+
+The mask rows are written from the bitmap and the parity registers. For
+N <= 512 they are N / 32 rows of 32 codes in the decision page, and for
+N = 1024 eight rows of 128 codes in the mask's internal page. The builder
+reports the mask done when the last row is granted. A row written from the
+control port takes u_rel before the walk and holds the walk for that cycle.
+
+3.5 SCL engine
+--------------
+
+An engine holds eight path slots and 32 f/g units, which process four LLRs
+of each slot in a cycle. Engine 0 decodes every size up to N = 1024, and
+the other engines decode up to N = 256, which keeps their page tables and
+pointer sets small. Inside the engine LLRs are sign and magnitude, with
+zero always positive. Channel LLRs are converted as they are read, -128
+becoming -127, so f is a compare of magnitudes and g an addition or
+subtraction of magnitudes that saturates at 127.
+
+Each slot keeps in registers its path metric, CRC register, parity
+register, leaf LLR, the two LLRs of level 1 (L1), the four LLRs of level 2
+(L2) and the partial sums of levels 0 to 4 (31 bits). Levels 3 to n - 1 of
+the LLR tree and the partial sums of levels 5 to n - 1 stand in the
+engine's internal pages, where level l holds the inputs of the node of
+size 2\ :sup:`l` that is being decoded at that level. A row holds four
+LLRs or 32 partial sums of each of the eight slots. The layout of the
+logical rows is given in the following table.
+
+=====================  ===================  ==============  ============
+Contents               First logical row    Rows            Page table
+                                                            entries
+=====================  ===================  ==============  ============
+LLR level l,           2\ :sup:`l-2` - 2    2\ :sup:`l-2`   0 to 31
+3 <= l <= n - 1
+Partial-sum level l,   2\ :sup:`l-5` - 1    2\ :sup:`l-5`   32 to 35
+5 <= l <= n - 1
+Mask (N = 1024)        0                    8               36
+=====================  ===================  ==============  ============
+
+Logical row r of the LLR levels lies in row r mod 8 of the page in entry
+r / 8, and logical row r of the partial sums in row r mod 8 of the page in
+entry 32 + r / 8. The LLR levels take N / 4 - 2 rows and the partial-sum
+levels N / 32 - 1 rows.
+
+An operation at level l reads rows r and r + 2\ :sup:`l-3` of level l and
+writes row r of level l - 1, for r from 0 to 2\ :sup:`l-3` - 1. Bit 0
+starts at the root with f operations. Any other bit i starts with a g at
+level t + 1, where t is the number of trailing zeros of i, and f
+operations follow down to level 3, whose results load L2 instead of
+memory. L1 is taken from L2 and the leaf LLR from L1, in the same way. The
+operation at the root reads the channel rows of the job in pairs (rows p
+and p + N / 16) instead of a memory level and writes two rows of level
+n - 1 for each pair. A g at level l takes the left child's partial sums
+from the registers for l <= 5 and from the partial-sum rows of level l - 1
+above that. Before such a g with t >= 5, the partial sums of the node of
+size 2\ :sup:`t` that bit i - 1 completed are written to memory. For
+t = 5 the 32 sums formed in the registers go to level 5, and for larger t
+they are combined with the stored rows of levels 5 to t - 1 into the rows
+of level t.
+
+Path copies are lazy. For each level pair every slot has a 3-bit pointer
+to the slot whose rows it uses, and a read picks, for each slot, the 32-bit
+lane of the slot that its pointer names. When the survivors are applied,
+each slot takes its parent's registers and pointers, and no memory row is
+copied. When an operation writes a level, that level's pointers point to
+their own slots again. LLR level l and partial-sum level l - 1 share a
+pointer, because a sort never finds both of them live. L1 is not carried
+to the survivors but taken again from L2.
+
+The engine issues at most one internal-memory request a cycle. Results
+wait in a two-entry write queue and go to memory ahead of reads. A read
+waits only until the row it needs has been written, so an operation starts
+reading while the one before it is still writing, and reads stream without
+waiting for each other. The mask codes of each window of 32 bits are read
+from the mask page when the bit index enters the window, and each pair of
+decision records is written to the decision memory once both are known.
+
+At a frozen or parity-check bit the slots decide at once and add their
+penalties in the next cycle. At an information bit the engine registers
+its 16 candidate metrics, requests a sorter, and applies the survivors
+(section 3.6). After the last bit the engine waits until its record writes
+and reads in flight are done. It then raises ``fin_valid`` and pulses
+``int_free`` in the same cycle, so the allocator frees its internal pages
+at once. ``fin_valid`` stays high until the result unit takes the job with
+``fin_ack``, and the engine is idle from the next cycle. An N = 256,
+K = 60 job takes 2,426 cycles from start to ``fin_valid`` when no other
+engine contends for its memories.
+
+Each engine runs on its own clock gate, which passes the clock while the
+engine is busy, while it is being dispatched, and during a core reset.
+
+3.6 Sorter
+----------
+
+A sorter takes the 16 candidate metrics of one engine in a cycle and
+returns the indices of the 8 survivors in ascending order. It contains an
+input register and four pipeline stages. The first three stages hold two
+8-input odd-even merge sorting networks, one for the 8 hard-decision
+candidates and one for the 8 flip candidates, with two compare-exchange
+levels a stage. Ties go to the lower slot. The fourth stage merges the two
+sorted halves, where hard candidate i meets flip candidate 7 - i and wins
+a tie, and puts the survivors in ascending candidate index. A request taken
+in cycle t returns in cycle t + 5.
+
+The sorter arbiter grants up to two engine requests a cycle, one to each
+sorter, in round-robin order from the engine after the last one served,
+and returns each result to its engine five cycles after the grant. An
+engine raises its request in the cycle after it registers its candidates
+and applies the survivors in the cycle after they return. The round trip
+that SORT_TRIP_MAX measures, from the first cycle of the request to the
+cycle the survivors are applied, both counted, is therefore 7 cycles
+without contention.
+
+3.7 Crossbar
+------------
+
+A client of the crossbar holds a request (memory, row, write, data) in
+registers until it is granted. The crossbar grants at most one request a
+memory a cycle, registers the winner in the slice beside the memory, and
+returns read data in a register beside the memory. Read data is valid at
+the client in the third cycle after the grant (grant in cycle t, memory
+access in cycle t + 1, data in cycle t + 3, flagged by ``rvalid``). A read
+granted after a write to the same row returns the new data.
+
+On one memory, the intake, the frozen-set builder and the result unit, in
+that order, come before the engines, and the engines that reach the memory
+are served in round-robin order. An engine reaches only the memories that
+its pages can lie in (unit interface specification, section 8.2), and only
+those paths are built. Each reader has its own three-cycle delay line for
+its ``rvalid``, so the return to a client is a single AND-OR of the return
+registers.
+
+3.8 Result unit
+---------------
+
+The result unit keeps the order in which jobs finish in a queue of 16
+places. A drained job enters it when the scheduler hands it over, and a
+decoded job when its engine raises ``fin_valid``. Of two in one cycle, the
+drained job goes first, and of two engines the lower one.
+
+For a decoded job the unit copies the engine's fields and pulses
+``fin_ack``, which frees the engine. It then scans the eight slots in
+eight cycles for the lowest key (failed CRC, metric), the lower slot
+winning a tie, and sends the status word as soon as the port is free. The
+traceback makes two passes over the decision records, two records a row.
+The first pass follows the path from record K - 1 down to record 0 and
+keeps the path's slot at the top record of each 32-bit payload word. Each
+word is then traced again from its own top record down to its first, and
+sent. The words thus leave in order without a buffer for the whole
+payload. When the last word is taken the unit ends the job, which frees
+the table entry and the channel and decision pages.
+
+A drained job is answered with its status word alone, sent in the cycle
+after the unit takes it.
+
+3.9 Control unit
+----------------
+
+The control unit is an AHB-Lite slave on ``hclk``. An access to a mapped
+register holds its register number, direction and write data in ``hclk``
+registers without reset and raises a request level, which crosses into the
+core through a two-stage synchronizer. The core performs the access, with
+the read data in a ``clk`` register, and raises an acknowledge level,
+which crosses back through a two-stage synchronizer and ends the access.
+The request then falls, and the acknowledge follows it. A new request is
+raised only after the acknowledge has read low for four ``hclk`` cycles,
+which clears an acknowledge left over from an access that a fabric reset
+cut short. The registers, the counters and the pairing of reliability
+entries into u_rel rows are on the core side. The timing of an access is
+given in the interface specification, section 5.
 
 4 Memories and pages
 ====================
@@ -205,11 +492,11 @@ u_chan0, u_chan1   fakeram_256x64    8 LLRs     32 rows     Channel LLRs,
                                                             8-15
 u_llr0 .. u_llr4   fakeram7_64x256   4 LLRs or  8 rows      Internal LLRs
                                      32 bits                and partial
-                                     for each                sums, pages
+                                     for each               sums, pages
                                      of the 8               8m to 8m+7 in
                                      slots                  u_llr<m>
 u_dec0, u_dec1     fakeram_256x64    32 mask    32 rows     Masks and
-                                     codes or                decision
+                                     codes or               decision
                                      2 records              records, pages
                                                             0-7 and 8-15
 u_rel              fakeram_256x64    4 entries  not paged   Reliability
@@ -218,26 +505,35 @@ u_rel              fakeram_256x64    4 entries  not paged   Reliability
 
 A page p of a pool lies in memory p / 8 of that pool at rows
 (p mod 8) x R to (p mod 8) x R + R - 1, where R is the page's row count.
-In an internal row, slot j owns bits 32j + 31 to 32j; an LLR row holds the
-slot's four LLRs at bits 32j + 8k + 7 to 32j + 8k for k = 0 to 3.
+In an internal row, slot j owns bits 32j + 31 to 32j. An LLR row holds the
+slot's four LLRs at bits 32j + 8k + 7 to 32j + 8k for k = 0 to 3. Row r of
+u_rel holds entry 4r + k of the sequence at bits 16k + 9 to 16k. u_rel is
+written only from the control port and keeps its contents over a core
+reset, so the sequence must be loaded once after power-up before the first
+descriptor.
 
 4.2 Pages of a job
 ------------------
 
-The pages that a job needs are given in the following table.
+The pages that a job needs are given in the following table, with the
+workload job (N = 256, K = 60) and the largest job (N = 1024, K = 1011) as
+examples.
 
-==========  ====================================  ===========  =========
-Pool        Pages                                 N = 256      N = 1024
-==========  ====================================  ===========  =========
+==========  ====================================  ===========  ==========
+Pool        Pages                                 N = 256,     N = 1024,
+                                                  K = 60       K = 1011
+==========  ====================================  ===========  ==========
 Channel     max(1, N / 256)                       1            4
-Internal    ceil((N - 8) / 32) LLR pages and      8 + 1        32 + 4,
-            ceil((N - 8) / 256) partial-sum                    + 1 mask
-            pages
-Decision    1 mask page and ceil(K / 64) record   1 + 1        16
-            pages; at N = 1024 the mask takes an               records
-            internal page and all 16 decision
-            pages may hold records
-==========  ====================================  ===========  =========
+Internal    ceil((N - 8) / 32) LLR pages,         8 + 1        32 + 4 + 1
+            ceil((N - 8) / 256) partial-sum
+            pages, and for N = 1024 the mask
+            page
+Decision    1 mask page for N <= 512, and         1 + 1        16
+            ceil(K / 64) record pages
+==========  ====================================  ===========  ==========
+
+Because an N = 1024 job keeps its mask in an internal page, all 16
+decision pages can hold its records.
 
 4.3 Mask and decision records
 -----------------------------
@@ -248,7 +544,7 @@ row i / 32 of the mask page, or, for N = 1024, at bits 2(i mod 128) + 1 to
 1 information and 2 parity-check.
 
 Decision record. Information bit number r (0 to K - 1) writes a 32-bit
-record: bit j holds the decided bit of slot j and bits 8 + 3j + 2 to
+record. Bit j holds the decided bit of slot j and bits 8 + 3j + 2 to
 8 + 3j hold the slot's parent. Record r lies in record page r / 64 (the
 engine's decision page table entry 1 + r / 64), row (r mod 64) / 2, bits
 31 to 0 for even r and 63 to 32 for odd r. The engine writes a row once
@@ -264,75 +560,279 @@ engines 2 and 3 on the east side with u_dec1 and pages 36 to 39. The
 allocator takes pages as in the following table.
 
 ==============  =======================  ===============  ================
-Job             LLR pages                Partial-sum       Decision pages
+Job             LLR pages                Partial-sum      Decision pages
                                          pages, mask
 ==============  =======================  ===============  ================
-N <= 256 on     home memory              own side of       own side's
-engine e                                 u_llr4            memory
-N = 512,        u_llr0, then u_llr1      west side of      u_dec0, then
-engine 0 only                            u_llr4            u_dec1
-N = 1024,       u_llr0 to u_llr3         west side of      u_dec0, then
-engine 0 only                            u_llr4; mask in   u_dec1
-                                         east side
+N <= 256 on     home memory              own side of      own side's
+engine e                                 u_llr4           memory
+N = 512,        u_llr0, then u_llr1      west side of     u_dec0, then
+engine 0 only                            u_llr4           u_dec1
+N = 1024,       u_llr0 to u_llr3         west side of     u_dec0, then
+engine 0 only                            u_llr4, mask     u_dec1
+                                         in east side
 ==============  =======================  ===============  ================
 
-Four N = 256 jobs take 36 of the 40 internal pages, so at most four
-engines can be busy on the sustained workload, and ``NUM_ENGINES`` is 3 or
-4. With three engines, u_llr3 serves only engine 0's large jobs.
+An N = 512 job is dispatched only when u_llr0 and u_llr1 are wholly free,
+so it waits for engine 1 to finish, and an N = 1024 job waits until
+u_llr0 to u_llr3 are free and runs alone. With three engines, u_llr3
+serves only engine 0's N = 1024 jobs.
 
-5 Timing of the engine loop
-===========================
+5 Sizes and margins
+===================
 
-5.1 Memory access
------------------
+5.1 Engine count
+----------------
 
-A client of the crossbar holds a request (memory, row, write, data) in
-registers until it is granted. The crossbar grants at most one request a
-memory a cycle, registers the winner in the slice beside the memory, and
-returns read data in a register beside the memory. Read data is valid at
-the client in the third cycle after the grant (grant in cycle t, data in
-cycle t + 3, flagged by rvalid). A read granted after a write to the same
-row returns the new data.
+An N = 256 job takes 9 of the 40 internal pages (8 LLR pages and one
+partial-sum page). Four such jobs take 36 pages and a fifth does not fit,
+so at most four engines can be busy on the sustained workload. The
+requirement asks for at least three engines, so ``NUM_ENGINES`` is 3 or 4.
 
-On one memory, the intake, the frozen-set builder and the result unit, in
-that order, come before the engines, and the engines are served in
-round-robin order.
+The value is chosen from the synthesized cell count, which is given in the
+following table. Each engine came out at about 23,500 cells, against the
+9,000 of the first estimate, so three engines give the count nearest to the
+first estimate of about 50,000 cells for the block. ``NUM_ENGINES`` is 3.
 
-5.2 Sorter
+================================================  ============
+Netlist                                           Cells
+================================================  ============
+Four engines                                      141,305
+Three engines                                     116,640
+Three engines, register enables as clock gates    106,658
+================================================  ============
+
+5.2 Cycle budget
+----------------
+
+Under the sustained workload (N = 256, K = 60, CRC11, E = 256), each
+engine must complete a codeword in at most 4,096 of its cycles, so the pool
+must deliver one codeword every 4,096 / ``NUM_ENGINES`` cycles. An engine takes 2,426
+cycles from start to finish for such a job when no other engine contends
+for its memories. Including the 208 cycles from dispatch to start and the
+hand-over to the result unit, each engine of the workload run takes a new
+job every 2,638 cycles in steady state.
+
+The workload run of the testbench measures 856.47 cycles between
+codewords with three engines, taken over its results from the fourth to the
+63rd. That is 2,569 engine cycles a codeword against 4,096, a margin of
+37%. The three engines are not spread evenly over the 2,638-cycle period,
+so this window averages slightly below the steady-state figure of 879
+cycles a codeword (2,638 engine cycles, a margin of 36%).
+
+5.3 Sorter round trip
+---------------------
+
+The sorter round trip is budgeted at 10 cycles without contention. The
+design returns the survivors five cycles after the grant and applies them
+one cycle later, so the round trip is 7 cycles (section 3.6), which is also
+the value that the sorter run of the testbench reads from SORT_TRIP_MAX.
+
+5.4 Page allocation
+-------------------
+
+Each pool is budgeted at one page a cycle while pages are due, and a page
+freed in one cycle must be grantable in the next. The allocation run of the
+testbench reads ALLOC_CYCLES / ALLOC_PAGES = 1.00 and FREE_TO_GRANT = 1.
+
+6 Floorplan and clocking
+========================
+
+6.1 Outline
+-----------
+
+The die size follows from the synthesized area at RTL freeze. The core
+holds the synthesized cells and memories at 46% utilization and has an
+aspect ratio of 4:1, with its long edges north and south, and a margin of
+6.48 µm on every side takes the supply ring. The core rows are cut a halo
+of 2 µm away from each memory, and row pieces narrower or lower than
+14 µm are dropped because they could not hold a tap. Tap cells stand at
+most 25 µm apart.
+
+6.2 Memories
+------------
+
+The memories stand in columns that follow the data flow, every one against
+the north or the south core edge, with pins facing the logic that uses
+them. The fakeram pins lie on the west edge of the macro in R0, and the
+MY orientation turns them east. The placement from west to east is given
+in the following table.
+
+=========  ==============================  ======  ======  ===========
+Memory     Column                          Edge    Orient  Pins face
+=========  ==============================  ======  ======  ===========
+u_rel      West, after a 20 µm control     South   MY      East
+           strip
+u_dec0     West                            North   MY      East
+u_llr0     West inner, after a 24 µm       South   MY      East
+           channel
+u_llr1     West inner                      North   MY      East
+u_llr4     Against the center line, west   South   MY      East
+u_chan0    Against the center line, east   North   R0      West
+u_chan1    East of u_chan0, a halo apart   North   MY      East
+u_dec1     East inner                      North   R0      West
+u_llr2     East edge, after a 24 µm        South   R0      West
+           channel
+u_llr3     East edge                       North   R0      West
+=========  ==============================  ======  ======  ===========
+
+The control strip is kept free of memories for the control unit, next to
+the AHB-Lite pins. u_rel and u_dec0 stand in the far west next to it, and
+u_llr0 and u_llr1 face the west engines in the middle of their half,
+because the other way round the pins of u_llr0 and u_llr1 would face the
+pinless backs of u_rel and u_dec0. The 24 µm channels carry the pins of
+the outer memories past the inner ones. u_llr4, which both halves use,
+stands just west of the center line and the two channel memories just east
+of it, on the other edge, so that no two middle memories stand over one
+another on the center line. Each of them keeps 4 µm from the center line.
+The channel memories stand back to back a halo apart, because a fakeram is
+not a whole number of sites wide. Every memory is fixed on the site and
+track grid before global placement, and a hard blockage of 2 µm around it
+keeps cells off its pins.
+
+6.3 Pins
+--------
+
+The pins are placed by interface, as shown in the following table. Pins on
+the north and south edges are on M5 and those on the west edge on M4, and
+every pin keeps at least 7.48 µm from the die corners.
+
+==============================  ======  ==================================
+Ports                           Edge    Place
+==============================  ======  ==================================
+clk, rst_n                      North   Within 1 µm of the center line
+llr_*                           North   2 µm to 24 µm west of the center
+job_*                           North   26 µm to 48 µm west of the center
+res_*                           South   1 µm to 21 µm east of the center
+scan_*                          South   60% to 80% of the die width from
+                                        the west edge
+ahb_*, hclk, hresetn            West    Anywhere along the edge
+==============================  ======  ==================================
+
+The LLR and descriptor ports enter over the intake, which sits west of
+the channel memories, and the result port leaves just east of u_llr4.
+
+6.4 Power grid
+--------------
+
+Signals are routed on M2 to M7 and the supply stands on M8 and M9 alone.
+The supply grid contains the following parts:
+
+* M1 rails along the cell rows, doubled on M2 because M1 alone is too
+  resistive to hold the drop between straps to the budget,
+* M9 straps north to south, 1.6 µm wide at a pitch of 7.2 µm, which run
+  over the memories,
+* a ring of 1.6 µm on M8 (north and south sides) and M9 (west and east
+  sides), in the core margin 1.2 µm from the core edge, on which the straps
+  end and which joins the columns of rows that the memories cut apart,
+* via stacks from M2 to M9 with one cut a level, so that each stack takes
+  only a track or two of the signal layers,
+* the memories' M4 supply pins joined to the M9 straps over them.
+
+M8 carries no straps over the rows, because the grid builder cannot close
+the rows that lie between parallel M8 straps. The static drop budget is 3%
+of the supply on each net. The drop analysis takes 5 mW for each
+fakeram7_64x256 and 2 mW for each fakeram_256x64.
+
+6.5 Placement and routing
+-------------------------
+
+Global placement runs timing-driven and routability-driven at a target
+density of 0.60. Clock nets are routed on M4 and above. The clock tree,
+the detailed routing and the fill are not decided yet.
+
+6.6 Clocks and constraints
+--------------------------
+
+The clocks of the two modes are given in the following table.
+
+======  ======  ========  ===============  ==============
+Mode    Clock   Period    Setup            Hold
+                          uncertainty      uncertainty
+======  ======  ========  ===============  ==============
+Func    clk     1.111 ns  33.3 ps          8 ps
+Func    hclk    2.222 ns  66.7 ps          8 ps
+Shift   clk     10 ns     300 ps           8 ps
+Shift   hclk    10 ns     300 ps           8 ps
+======  ======  ========  ===============  ==============
+
+In mission mode ``scan_en`` and ``scan_mode`` are held at 0, and in shift
+mode both at 1, so that every scan flop shifts, every clock gate is open
+and ``rst_n`` reaches the core without its synchronizer. The port budgets
+are the same in both modes and are given in the following table. Each is
+the share of the clock period taken outside the block, counted from the
+mean arrival of the clock at the block's registers, so the clock tree's
+latency does not eat into it.
+
+=============================  ======  ===============  ===============
+Ports                          Clock   Input delay      Output delay
+                                       (max)            (max)
+=============================  ======  ===============  ===============
+llr_*, job_*                   clk     500 ps           500 ps
+res_*                          clk     445 ps           445 ps
+scan_in, scan_out bits 0-14    clk     500 ps           500 ps
+ahb_*, hresetn                 hclk    1,220 ps         1,220 ps
+scan_in, scan_out bit 15       hclk    1,220 ps         1,220 ps
+scan_en, scan_mode             both    500 ps           None
+=============================  ======  ===============  ===============
+
+Every minimum delay is 0. Every input is driven by a BUFx4 cell, and every
+output drives 5 fF, or 10 fF on the AHB-Lite outputs.
+
+On-chip variation is covered by derates of 5% early and late on cell and
+net delays, and of 10% on the memories, whose timing view is typical only.
+
+``clk`` and ``hclk`` are asynchronous and meet only in the control unit.
+Each direction between them is bounded by a maximum delay of 1.111 ns
+without clock latency, so that a held word settles before its synchronized
+strobe, and hold is not checked between them. ``rst_n`` is bounded in the
+same way, with no hold check, because it is asserted without a clock.
+
+7 Resets and test
+=================
+
+7.1 Resets
 ----------
 
-A sorter takes the 16 candidate metrics of one engine in a cycle and
-returns the indices of the 8 survivors, in ascending order, four cycles
-later. It compares the 8 hard-decision candidates and the 8 flip candidates
-in two 8-input sorting networks of 6 levels each and keeps the best 8 in
-one merge level. The sorter arbiter grants up to two engine requests a
-cycle, one to each sorter, by round-robin priority. The round trip, from
-the cycle the candidates leave the engine's register to the cycle the
-survivors are applied, is at most 10 cycles without contention.
-
-5.3 Page allocator
-------------------
-
-Each pool keeps a free vector with one bank a memory. A bank selects its
-lowest free page and clears it in the same cycle, after the banked
-select-and-update loop of Gray and Smith, Towards an Area-Efficient
-Implementation of a High ILP EDGE Soft Processor, section III.D. Each pool
-grants at most one page a cycle, back to back, and a page freed in one
-cycle can be granted in the next.
-
-6 Clocks, resets and test
-=========================
-
 The core and fabric domains meet only in ``pdec_ctl``. The reset
-behaviour of each domain is part of the interface specification.
+behaviour of each domain is part of the interface specification, section
+7.
 
 ``rst_n`` is asserted asynchronously and released through a two-stage
-synchronizer of asynchronous-reset flip-flops. Every other flip-flop has a
-synchronous reset. ``hresetn`` is used as delivered, released on an
-``hclk`` edge, and timed as an ``hclk`` input.
+synchronizer of the kit's asynchronous-set-and-reset flip-flops, followed
+by one more register, whose output is the core's synchronous reset. The
+same ``rst_n`` directly sets a second such synchronizer on ``hclk``, the
+fabric's core-reset flag. Every other flip-flop has a synchronous reset or
+none. ``hresetn`` is used as delivered, released on an ``hclk`` edge, and
+timed as an ``hclk`` input. It resets the fabric side of the control unit
+only, and the registers that hold an access for the core have no reset.
 
-Full scan uses 16 chains, 15 on ``clk`` and one on ``hclk``, stitched by
-location after global placement. Clock gates are the kit's ICG cells with
-the test enable on ``scan_en``. ``scan_mode`` bypasses the reset
-synchronizer. The scan ports stand in the RTL, with outputs tied low until
-the chains are stitched.
+7.2 Scan
+--------
+
+Full scan uses 16 chains, 15 on ``clk`` and one on ``hclk``. The scan
+ports stand in the RTL, with the outputs tied low until the chains are
+stitched. After the floorplan, every flip-flop is swapped for the scan
+flip-flop of the same drive and threshold voltage, with its scan input on
+its D net, and its scan enable on ``scan_en``. Only the four stages of the
+two reset synchronizers, which use the kit's asynchronous flip-flop, stay
+out of scan.
+
+The chains are stitched by location after global placement. Each ``clk``
+chain takes an equal share of the ``clk`` flip-flops in a vertical band of
+the core, climbs the west half of the band and comes down its east half in
+rows of 5 µm, so that both of its ends lie near the scan pins on the south
+edge. A chain never ends on a flip-flop whose D input comes from the
+other clock or from a port, such as the first stage of a synchronizer.
+``scan_mode`` bypasses both reset synchronizers, so that ``rst_n`` is
+controllable during test.
+
+7.3 Clock gating
+----------------
+
+Every clock gate is the kit's ICG cell with its test enable on
+``scan_en``, so that the clock runs through every gate during shift. Each
+engine has its own gate in the RTL (section 3.5), and synthesis turns
+register enables into further gates, about 1,900 of them, which took some
+10,000 cells out of the netlist (section 5.1). Synthesis leaves the test
+enable of the gates that it adds tied low, and it is moved to ``scan_en``
+together with the scan swap after the floorplan.
