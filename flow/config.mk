@@ -40,6 +40,7 @@ export CORE_UTILIZATION  = 46
 export CORE_ASPECT_RATIO = 0.25
 export CORE_MARGIN       = 6.48
 
+export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/dont_use.tcl
 export FOOTPRINT_TCL        = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
@@ -70,8 +71,9 @@ export MAX_ROUTING_LAYER     = M7
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-export PLACE_DENSITY          = 0.60
-export GPL_TIMING_DRIVEN      = 1
-export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
-export SKIP_REPORT_METRICS    = 1
+export PLACE_DENSITY                    = 0.60
+export GPL_TIMING_DRIVEN                = 1
+export GPL_ROUTABILITY_DRIVEN           = 1
+export POST_GLOBAL_PLACE_TCL            = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
+export SKIP_REPORT_METRICS              = 1

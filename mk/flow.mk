@@ -58,9 +58,9 @@ $(STAMPS)/$(1).sum: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-FLOOR_SCRIPTS = flow/config.mk flow/set_rc.tcl flow/pins.tcl flow/scan_swap.tcl \
-                flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_SCRIPTS = flow/config.mk flow/set_rc.tcl flow/scan_stitch.tcl
+FLOOR_SCRIPTS = flow/config.mk flow/set_rc.tcl flow/dont_use.tcl flow/pins.tcl \
+                flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_SCRIPTS = flow/config.mk flow/set_rc.tcl flow/dont_use.tcl flow/scan_stitch.tcl
 
 $(eval $(call content_stamp,synthesis,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC) constraints/pdec_common.sdc,$(SYNTH_DONT_USE) $(SYNTH_CELL_LIBS) $(SYNTH_EFFORT)))
 $(eval $(call content_stamp,floorplan,$(NETLIST) $(FUNC_SDC) constraints/pdec_common.sdc $(FLOOR_SCRIPTS),$(PNR_DONT_USE)))
