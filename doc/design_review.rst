@@ -98,7 +98,9 @@ covers each.
      - Minor
      - The budget is about 3,050 cycles a codeword against 4,096, and
        internal pages are freed when the last bit is decided.
-     - Bench run ``workload`` (codeword interval)
+     - Bench run ``workload`` (codeword interval): 856.47 cycles between
+       codewords with three engines; 2,638 engine cycles a codeword in
+       steady state
    * - R9
      - With every engine able to reach every memory, the center line
        carries about 2,960 wires.
