@@ -3,7 +3,7 @@
 # ==============================================================================
 EQCHECK       ?= eqcheck
 EQUIV_THREADS ?= 4
-EQUIV_WALL    ?= 900
+EQUIV_WALL    ?= 600
 
 # $(1) netlist or .odb, $(2) folder of the run
 define run_equivalence

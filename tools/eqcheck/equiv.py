@@ -95,13 +95,19 @@ def hint_keys(hints_dir):
 
 def job_text(args, design, keys):
     active = {"low": 0, "high": 1}
+    constants = []
+    for constant in args.constant:
+        match = re.match(r"^(\w+)=([01])$", constant)
+        if not match:
+            raise Failed(f"constant {constant} is not PORT=0 or PORT=1")
+        constants.append(match.groups())
     resets = [design["reset"]] + design.get("more_resets", [])
     fields = {
         "top": design["top"],
-        "libraries": ", ".join(f"'{path}'" for path in args.lib),
+        "libraries": ", ".join(f"'{os.path.realpath(path)}'" for path in args.lib),
         "clocks": ", ".join(f"'{clock['port']}'" for clock in design["clocks"]),
         "resets": ", ".join(f"{reset['port']}: {active[reset['active']]}" for reset in resets),
-        "constants": ", ".join(constant.replace("=", ": ") for constant in args.constant),
+        "constants": ", ".join(f"{port}: {value}" for port, value in constants),
         "threads": args.threads,
         "wall": args.wall,
     }
@@ -128,7 +134,7 @@ def main():
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--constant", action="append", default=[], help="PORT=0 or PORT=1")
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--wall", type=int, default=900, help="wall budget of eqcheck in s")
+    parser.add_argument("--wall", type=int, default=600, help="wall budget of eqcheck in s")
     parser.add_argument("--gatesyn", default="gatesyn")
     parser.add_argument("--laypnr", default="laypnr")
     parser.add_argument("--eqcheck", default="eqcheck")
@@ -141,9 +147,11 @@ def main():
     # eqcheck refuses any path through a symbolic link
     work = os.path.realpath(args.work)
     inputs = os.path.join(work, "in")
+    if os.path.commonpath([work, os.path.realpath(os.getcwd())]) == work:
+        raise Failed(f"{work} holds the current folder and is not emptied")
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(inputs)
-    keys = hint_keys(args.hints)
+    job = job_text(args, design, hint_keys(args.hints))
 
     # Reference
     command = [args.gatesyn, "ref", "--top", top, "-o", os.path.join(inputs, "ref.v"),
@@ -164,7 +172,7 @@ def main():
     netlist = os.path.realpath(args.netlist)
     if netlist.endswith(".odb"):
         written = os.path.join(work, "placed.v")
-        environment = dict(os.environ, EQUIV_ODB=netlist, EQUIV_NETLIST=written)
+        environment = dict(os.environ, EQUIV_ODB=netlist, EQUIV_VERILOG=written)
         log = os.path.join(work, "netlist.log")
         command = [args.laypnr, "-exit", "-no_init", "-no_splash", "-threads", str(args.threads),
                    os.path.join(HERE, "write_netlist.tcl")]
@@ -177,8 +185,8 @@ def main():
 
     # Hints and job
     shutil.copytree(args.hints, os.path.join(inputs, "hints"))
-    with open(os.path.join(work, "job.yaml"), "w") as job:
-        job.write(job_text(args, design, keys))
+    with open(os.path.join(work, "job.yaml"), "w") as job_file:
+        job_file.write(job)
 
     # Proof
     log = os.path.join(work, "eqcheck.out")

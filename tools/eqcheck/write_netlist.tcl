@@ -3,4 +3,4 @@
 # ==============================================================================
 # Taps and end caps carry no logic and have no Liberty view, so they are left out.
 read_db $::env(EQUIV_ODB)
-write_verilog -remove_cells {TAPCELL*} $::env(EQUIV_NETLIST)
+write_verilog -remove_cells {TAPCELL*} $::env(EQUIV_VERILOG)
