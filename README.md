@@ -50,6 +50,30 @@ The cell count is more than twice the estimate: each engine synthesizes to
 about 23,500 cells against the plan's 9,000, so `NUM_ENGINES` is 3, the count
 nearest the estimate (runs/r01_engine_count.rst).
 
+## Open items and known weaknesses
+
+- Clock tree, routing, fill, GDS and the whole sign-off run have not been
+  done; hold at the fast corner, shift-mode timing, DRC, LVS and the routed
+  IR drop are unmeasured. RTL freeze has not been declared.
+- Setup after global placement is -297 ps; only the placement timing repair
+  closes it. The long paths are listed in runs/r04_worst_paths.txt.
+- Global route after placement overflows by 7,045 tracks, mostly over u_llr4
+  and at the middle memories' pins, and 3,334 nets cross the center line
+  against about 2,200 in the plan (runs/r04_three_engines_placed.rst).
+- The placed cell count is 2.5 times the 50,000-cell estimate.
+- The grid doubles the M1 rails on M2, and M8 carries only the ring, because
+  M8 straps over the rows stop the grid builder; the specification asks for
+  M1 rails and M8 and M9 straps.
+- Mutant survivors: the slot-1 flip metric bit of value 1,024 in engine 0 and
+  one sorter merge term, which the model's list structure appears to keep out
+  of reach (not proved); the asynchronous set of the first stage of the
+  fabric's core-reset flag, which the second stage covers at the ports; and
+  three enables of engine 2's memory selects.
+- The scan chains are stitched but not yet flushed by a simulation, and the
+  four-state check of control outputs after reset is not written yet.
+- The equivalence proof holds scan_en at 0 and leaves out the clock-domain
+  crossing (tools/eqcheck/README.rst).
+
 ## Layout
 
 | Item | Where |
