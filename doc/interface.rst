@@ -57,7 +57,7 @@ A transfer on a valid/ready port takes place in a cycle in which both
 signals are high. A source keeps valid and its data until the transfer.
 ``llr_ready``, ``job_ready``, ``res_valid``, ``res_data`` and ``res_last``
 come from registers. ``job_ready`` is high only in the cycle in which a
-descriptor is taken, which is at the earliest the cycle after
+descriptor is taken, which is at the earliest the second cycle after
 ``job_valid`` rises.
 
 A transfer of type NONSEQ or SEQ with ``ahb_hsel`` and ``ahb_hready`` high
@@ -107,12 +107,11 @@ answered with a status word of code 5 without decoding.
 A descriptor is accepted when a job table entry is free and, for a job
 that passes the checks, when all its channel pages are free. A refused
 descriptor takes an entry but no page. ``job_ready`` is high in the first
-cycle in which both are available, and at the earliest in the cycle after
-``job_valid`` rises, so a descriptor that waited for pages or an entry is
-taken in the cycle after the free. Descriptors are taken at most every
-second cycle,
-and after a job of P channel pages with P > 1 the next one is taken P + 1
-cycles later at the earliest.
+cycle in which both are available, and at the earliest in the second
+cycle after ``job_valid`` rises, so a descriptor that waited for pages or
+an entry is taken in the cycle after the free. Descriptors are taken at
+most every third cycle, and after a job of P channel pages with P > 1 the
+next one is taken P + 1 cycles later at the earliest.
 
 3 LLR beats
 ===========
@@ -288,7 +287,7 @@ falls until the third rising edge of ``clk`` after ``rst_n`` rises.
 ``llr_ready``, ``job_ready`` and ``res_valid`` are low over that time. They
 are gated by the core's reset register, so they fall at the first rising
 edge of ``clk`` after ``rst_n`` falls. After ``rst_n`` rises, ``job_ready``
-can rise at the earliest after the fourth rising edge of ``clk``, when a
+can rise at the earliest after the fifth rising edge of ``clk``, when a
 descriptor is waiting, ``llr_ready`` one cycle after the first descriptor
 is taken, and ``res_valid`` with the first result.
 

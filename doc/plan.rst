@@ -192,18 +192,20 @@ of each engine and the gating of the handshake outputs during a core reset.
 3.1 Intake
 ----------
 
-The intake checks a descriptor while it is presented, in the order given
-in the interface specification, section 2. It accepts the descriptor when
-the job table has a free entry and, for a job that passes the checks, when
-the channel pool holds all of the job's pages. A refused descriptor needs
-an entry only. The decision is taken a cycle ahead from the entries and
-pages that will be free in the next cycle, so ``job_ready`` comes from a
-register and is high in the transfer cycle alone.
+The intake registers the descriptor at the port and checks the registered
+copy, in the order given in the interface specification, section 2. It
+accepts the descriptor when the job table has a free entry and, for a job
+that passes the checks, when the channel pool holds all of the job's
+pages. A refused descriptor needs an entry only. The decision is taken a
+cycle ahead from the entries and pages that will be free in the next
+cycle, so ``job_ready`` comes from a register and is high in the transfer
+cycle alone.
 
 The job's channel pages are granted one a cycle, starting in the transfer
 cycle, and the next descriptor is not taken before the last of them is
-granted. Descriptors are therefore taken at most every second cycle, and
-for a job of P channel pages with P > 1 every (P + 1)th cycle.
+granted. Because a new descriptor is registered before it is checked,
+descriptors are taken at most every third cycle, and for a job of P
+channel pages with P > 1 every (P + 1)th cycle.
 
 Accepted jobs wait for their beats in a queue kept in descriptor order.
 Each beat is labelled with the job at the head of that queue, its beat

@@ -52,12 +52,12 @@ new_valid          out  1        Pulse, equal to job_ready. The scheduler
                                  writes the entry at the end of the cycle
 new_entry          out  4        Entry of the descriptor, registered with
                                  the decision
-new_tag            out  8        Descriptor field, from job_data
-new_n              out  4        Descriptor field, from job_data
-new_k              out  10       Descriptor field, from job_data
-new_crc11          out  1        Descriptor field, from job_data
-new_e              out  14       Descriptor field, from job_data
-new_dline          out  24       Descriptor field, from job_data
+new_tag            out  8        Descriptor field, registered
+new_n              out  4        Descriptor field, registered
+new_k              out  10       Descriptor field, registered
+new_crc11          out  1        Descriptor field, registered
+new_e              out  14       Descriptor field, registered
+new_dline          out  24       Descriptor field, registered
 new_error          out  3        Error code 0 to 4, registered with the
                                  decision
 table_tag          in   16 x 8   Tag of each entry

@@ -212,6 +212,8 @@ module pdec_engine
   // ==========================================================================
 
   state_t     state_q;
+  state_t     state_d;
+  op_t        op_kind_d;
   logic [9:0] bit_q;
   logic [3:0] next_zeros_q;
   logic       leaf_g_q;
@@ -229,6 +231,8 @@ module pdec_engine
   logic [6:0] root_pair_q;
   logic       root_side_q;
   logic [7:0] root_row_q;
+  logic       root_left_q;
+  logic       root_last_q;
   logic       root_sums_q;
   logic       root_asked_q;
 
@@ -479,9 +483,9 @@ module pdec_engine
 
   // Room is judged without this cycle's write grant, which arrives late
   assign root_g_sums = op_g_q && !job_n32_q;
-  assign root_go     = root_on_q && (root_row_q != job_rows_q) && (chn_count_q >= 3'd2) && (fifo_count_q != 2'd2)
+  assign root_go     = root_on_q && root_left_q && (chn_count_q >= 3'd2) && (fifo_count_q != 2'd2)
                      && (!root_g_sums || root_sums_q);
-  assign root_end = root_go && (root_row_q + 8'd1 == job_rows_q);
+  assign root_end = root_go && root_last_q;
   assign node_go  = (op_kind_q == OP_PUSH) && !read_valid_q && (owed_q == 2'd0) && (fifo_count_q != 2'd2);
 
   // ==========================================================================
@@ -490,32 +494,65 @@ module pdec_engine
 
   logic [31:0] chn_a;
   logic [31:0] chn_b;
-  logic        lane_g;
-  src_t        lane_source;
-  logic [2:0]  lane_row;
-  logic        mode_leaf_q;
-  logic        mode_l1_q;
 
-  // Channel pair p stands in the A hold from bit 128(p mod 2) up
-  assign chn_a = hold_a_q[128*int'(root_row_q[1]) + 32*int'(root_row_q[0]) +: 32];
-  assign chn_b = hold_a_q[128*int'(root_row_q[1]) + 64 + 32*int'(root_row_q[0]) +: 32];
+  // Channel pair p stands in the A hold from bit 128(p mod 2) up. The
+  // pair of the row is picked by a one-hot copy of the low row bits, which
+  // steps with root_row_q, to keep the row count off the lane inputs.
+  logic [3:0] chn_pick_q;
 
-  always_comb begin
-    if (mode_leaf_q) begin
-      lane_g = leaf_g_q;
-    end else if (mode_l1_q) begin
-      lane_g = l2_g_q;
-    end else if (root_on_q) begin
-      lane_g = op_g_q;
-    end else begin
-      lane_g = data_tag_q.g;
+  always_ff @(posedge clk) begin
+    if (early_valid) begin
+      chn_pick_q <= 4'b0001;
+    end else if (root_go) begin
+      chn_pick_q <= {chn_pick_q[2:0], chn_pick_q[3]};
     end
   end
 
-  assign lane_source = root_on_q ? (job_n32_q ? SRC_S4 : SRC_HOLD) : data_tag_q.src;
-  assign lane_row    = root_on_q ? root_row_q[2:0] : data_tag_q.row;
+  always_comb begin
+    chn_a = '0;
+    chn_b = '0;
+    for (int row = 0; row < 4; row++) begin
+      chn_a = chn_a | (hold_a_q[128*(row/2) + 32*(row%2) +: 32] & {32{chn_pick_q[row]}});
+      chn_b = chn_b | (hold_a_q[128*(row/2) + 64 + 32*(row%2) +: 32] & {32{chn_pick_q[row]}});
+    end
+  end
 
   for (genvar j = 0; j < 8; j++) begin : g_slot
+    // Copies of the lane selects for each slot, to keep their fan-out low
+    logic       slot_leaf_q;
+    logic       slot_l1_q;
+    logic       slot_root_q;
+    logic       slot_g;
+    src_t       slot_source;
+    logic [2:0] slot_row;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        slot_leaf_q <= 1'b0;
+        slot_l1_q   <= 1'b0;
+        slot_root_q <= 1'b0;
+      end else begin
+        slot_leaf_q <= state_d == S_LEAF;
+        slot_l1_q   <= state_d == S_L2;
+        slot_root_q <= op_kind_d == OP_ROOT;
+      end
+    end
+
+    always_comb begin
+      if (slot_leaf_q) begin
+        slot_g = leaf_g_q;
+      end else if (slot_l1_q) begin
+        slot_g = l2_g_q;
+      end else if (slot_root_q) begin
+        slot_g = op_g_q;
+      end else begin
+        slot_g = data_tag_q.g;
+      end
+    end
+
+    assign slot_source = slot_root_q ? (job_n32_q ? SRC_S4 : SRC_HOLD) : data_tag_q.src;
+    assign slot_row    = slot_root_q ? root_row_q[2:0] : data_tag_q.row;
+
     for (genvar k = 0; k < 4; k++) begin : g_lane
       logic [7:0] lane_a;
       logic [7:0] lane_b;
@@ -523,25 +560,25 @@ module pdec_engine
       logic       row_u;
 
       always_comb begin
-        case (lane_source)
+        case (slot_source)
           SRC_S2:  row_u = sum2[4*j + k];
-          SRC_S3:  row_u = sum3[8*j + 4*int'(lane_row[0]) + k];
-          SRC_S4:  row_u = sum4[16*j + 4*int'(lane_row[1:0]) + k];
-          default: row_u = hold_sums_q[32*j + 4*int'(lane_row) + k];
+          SRC_S3:  row_u = sum3[8*j + 4*int'(slot_row[0]) + k];
+          SRC_S4:  row_u = sum4[16*j + 4*int'(slot_row[1:0]) + k];
+          default: row_u = hold_sums_q[32*j + 4*int'(slot_row) + k];
         endcase
       end
 
       if (k == 0) begin : g_leaf
         always_comb begin
-          if (mode_leaf_q) begin
+          if (slot_leaf_q) begin
             lane_a = l1[16*j +: 8];
             lane_b = l1[16*j + 8 +: 8];
             lane_u = sum0[j];
-          end else if (mode_l1_q) begin
+          end else if (slot_l1_q) begin
             lane_a = l2[32*j +: 8];
             lane_b = l2[32*j + 16 +: 8];
             lane_u = sum1[2*j];
-          end else if (root_on_q) begin
+          end else if (slot_root_q) begin
             lane_a = chn_a[7:0];
             lane_b = chn_b[7:0];
             lane_u = row_u;
@@ -553,11 +590,11 @@ module pdec_engine
         end
       end else if (k == 1) begin : g_l1
         always_comb begin
-          if (mode_l1_q) begin
+          if (slot_l1_q) begin
             lane_a = l2[32*j + 8 +: 8];
             lane_b = l2[32*j + 24 +: 8];
             lane_u = sum1[2*j + 1];
-          end else if (root_on_q) begin
+          end else if (slot_root_q) begin
             lane_a = chn_a[15:8];
             lane_b = chn_b[15:8];
             lane_u = row_u;
@@ -568,13 +605,13 @@ module pdec_engine
           end
         end
       end else begin : g_row
-        assign lane_a = root_on_q ? chn_a[8*k +: 8] : hold_a_q[32*j + 8*k +: 8];
-        assign lane_b = root_on_q ? chn_b[8*k +: 8] : data_q[32*j + 8*k +: 8];
+        assign lane_a = slot_root_q ? chn_a[8*k +: 8] : hold_a_q[32*j + 8*k +: 8];
+        assign lane_b = slot_root_q ? chn_b[8*k +: 8] : data_q[32*j + 8*k +: 8];
         assign lane_u = row_u;
       end
 
       pdec_engine_fg u_fg (
-        .g_sel (lane_g),
+        .g_sel (slot_g),
         .u     (lane_u),
         .a     (lane_a),
         .b     (lane_b),
@@ -596,6 +633,7 @@ module pdec_engine
   logic         pop_if_granted;
   logic         pop;
   logic [255:0] node_value;
+  logic         node_pick;
   logic [255:0] push_data;
   logic [13:0]  push_dest;
   logic [13:0]  push_place;
@@ -608,8 +646,13 @@ module pdec_engine
   assign push           = push_read || root_go || node_go;
   assign pop_if_granted = int_req_q && int_we_q;
   assign pop            = pop_if_granted && int_gnt;
-  assign node_value     = node_go ? hold_sums_q : ((data_tag_q.first ? hold_sums_q : hold_a_q) ^ data_q);
+  assign node_value     = node_pick ? hold_sums_q : ((data_tag_q.first ? hold_sums_q : hold_a_q) ^ data_q);
   assign push_data      = (root_on_q || got_b) ? lane_out : node_value;
+
+  // The node value is read only with a node beat or a node push, so its wide
+  // select can leave node_go out when no node beat is in. That keeps the
+  // select's fan-out off node_go, which leads into the next start.
+  assign node_pick = node_go || !got_node;
 
   assign node_width    = 3'(op_level_q - 4'd5);
   assign node_last_row = low_mask(node_width);
@@ -809,7 +852,7 @@ module pdec_engine
 
       // One partial-sum row serves eight root rows
       OP_ROOT: begin
-        if (root_g_sums && !root_sums_q && !root_asked_q && (root_row_q != job_rows_q)) begin
+        if (root_g_sums && !root_sums_q && !root_asked_q && root_left_q) begin
           issue_valid    = 1'b1;
           issue.key      = {1'b1, op_level_q - 4'd1};
           issue.row      = {3'd0, root_row_q[6:3]};
@@ -1045,8 +1088,6 @@ module pdec_engine
   assign start_level = chain ? op_level_q - 4'd1 : early_level;
   assign start_g     = !chain && early_g;
 
-  op_t op_kind_d;
-
   always_comb begin
     op_kind_d = op_kind_q;
     if (start_valid) begin
@@ -1098,6 +1139,27 @@ module pdec_engine
       if (root_go) begin
         root_row_q <= root_row_q + 8'd1;
       end
+    end
+  end
+
+  // Row compares against the job's size, kept in registers beside the row
+  // count because they lead into the start of the next operation.
+  // root_left_q is root_row_q != job_rows_q, root_last_q is
+  // root_row_q + 1 == job_rows_q.
+  logic [7:0] rows_next;
+
+  assign rows_next = (disp_valid && idle) ? 8'(9'd1 << (disp_n - 4'd3)) : job_rows_q;
+
+  always_ff @(posedge clk) begin
+    if (early_valid) begin
+      root_left_q <= rows_next != 8'd0;
+      root_last_q <= rows_next == 8'd1;
+    end else if (root_go) begin
+      root_left_q <= root_row_q + 8'd1 != rows_next;
+      root_last_q <= root_row_q + 8'd2 == rows_next;
+    end else begin
+      root_left_q <= root_row_q != rows_next;
+      root_last_q <= root_row_q + 8'd1 == rows_next;
     end
   end
 
@@ -1395,8 +1457,6 @@ module pdec_engine
     endcase
   end
 
-  state_t state_d;
-
   always_comb begin
     state_d = state_q;
     case (state_q)
@@ -1461,16 +1521,11 @@ module pdec_engine
     end
   end
 
-  // The lanes' input selects come straight from flags beside the state
   always_ff @(posedge clk) begin
     if (rst) begin
-      state_q     <= S_IDLE;
-      mode_leaf_q <= 1'b0;
-      mode_l1_q   <= 1'b0;
+      state_q <= S_IDLE;
     end else begin
-      state_q     <= state_d;
-      mode_leaf_q <= state_d == S_LEAF;
-      mode_l1_q   <= state_d == S_L2;
+      state_q <= state_d;
     end
   end
 

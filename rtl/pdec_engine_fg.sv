@@ -18,10 +18,12 @@ module pdec_engine_fg (
   logic [6:0] magnitude_b;
   logic       a_less;
   logic [6:0] magnitude_min;
-  logic [6:0] magnitude_max;
   logic [7:0] magnitude_sum;
+  logic [6:0] difference_ab;
+  logic [6:0] difference_ba;
   logic       sign_y;
   logic [6:0] magnitude_y;
+  logic       nonzero_y;
 
   // The a term of g carries the decided bit in its sign
   assign sign_a        = a[7] ^ (g_sel & u);
@@ -30,22 +32,29 @@ module pdec_engine_fg (
   assign magnitude_b   = b[6:0];
   assign a_less        = magnitude_a < magnitude_b;
   assign magnitude_min = a_less ? magnitude_a : magnitude_b;
-  assign magnitude_max = a_less ? magnitude_b : magnitude_a;
   assign magnitude_sum = {1'b0, magnitude_a} + {1'b0, magnitude_b};
+
+  // Both differences are formed beside the compare, which then only picks
+  assign difference_ab = magnitude_a - magnitude_b;
+  assign difference_ba = magnitude_b - magnitude_a;
 
   always_comb begin
     if (!g_sel) begin
       sign_y      = a[7] ^ b[7];
       magnitude_y = magnitude_min;
+      nonzero_y   = magnitude_a != 7'd0 && magnitude_b != 7'd0;
     end else if (sign_a == sign_b) begin
       sign_y      = sign_b;
       magnitude_y = magnitude_sum[7] ? 7'd127 : magnitude_sum[6:0];
+      nonzero_y   = magnitude_a != 7'd0 || magnitude_b != 7'd0;
     end else begin
       sign_y      = a_less ? sign_b : sign_a;
-      magnitude_y = magnitude_max - magnitude_min;
+      magnitude_y = a_less ? difference_ba : difference_ab;
+      nonzero_y   = magnitude_a != magnitude_b;
     end
   end
 
-  assign y = {sign_y && (magnitude_y != 7'd0), magnitude_y};
+  // The zero test is taken on the inputs, off the subtract
+  assign y = {sign_y && nonzero_y, magnitude_y};
 
 endmodule

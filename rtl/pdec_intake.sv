@@ -57,6 +57,26 @@ module pdec_intake
 );
 
   // ==========================================================================
+  // Descriptor register
+  // ==========================================================================
+
+  // Every check reads the registered copy, so that no path runs from the
+  // port into the job table. The data is held by the source until the
+  // transfer, which makes the copy equal to job_data in the transfer cycle.
+  logic [63:0] desc_q;
+  logic        desc_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      desc_q       <= '0;
+      desc_valid_q <= 1'b0;
+    end else begin
+      desc_q       <= job_data;
+      desc_valid_q <= job_valid && !job_ready;
+    end
+  end
+
+  // ==========================================================================
   // Descriptor checks
   // ==========================================================================
 
@@ -69,10 +89,10 @@ module pdec_intake
   logic [2:0]  desc_error;
   logic [2:0]  desc_pages;
 
-  assign desc_n      = job_data[DESC_N_LSB +: 4];
-  assign desc_k      = job_data[DESC_K_LSB +: 10];
-  assign desc_crc11  = job_data[DESC_CRC11_BIT];
-  assign desc_e      = job_data[DESC_E_LSB +: 14];
+  assign desc_n      = desc_q[DESC_N_LSB +: 4];
+  assign desc_k      = desc_q[DESC_K_LSB +: 10];
+  assign desc_crc11  = desc_q[DESC_CRC11_BIT];
+  assign desc_e      = desc_q[DESC_E_LSB +: 14];
   assign desc_size   = 11'(desc_k) + (desc_crc11 ? 11'd0 : 11'd3);
   assign desc_length = 11'd1 << desc_n[3:0];
 
@@ -119,10 +139,10 @@ module pdec_intake
   // Decided a cycle ahead, so job_ready is high only in the transfer cycle.
   // A descriptor that waits for pages sees a free in this cycle through
   // chan_spare_next and is taken in the next.
-  assign accept_next = job_valid && !job_ready && setup_left_next == 3'd0 &&
+  assign accept_next = desc_valid_q && !job_ready && setup_left_next == 3'd0 &&
                        entry_spare_next && 5'(desc_pages) <= chan_spare_next;
 
-  assign desc_waiting = job_valid && !job_ready && desc_error == 3'd0 &&
+  assign desc_waiting = desc_valid_q && !job_ready && desc_error == 3'd0 &&
                         5'(desc_pages) > chan_spare;
 
   always_ff @(posedge clk) begin
@@ -151,12 +171,12 @@ module pdec_intake
 
   assign new_valid = job_ready;
   assign new_entry = accept_entry;
-  assign new_tag   = job_data[DESC_TAG_LSB +: 8];
+  assign new_tag   = desc_q[DESC_TAG_LSB +: 8];
   assign new_n     = desc_n;
   assign new_k     = desc_k;
   assign new_crc11 = desc_crc11;
   assign new_e     = desc_e;
-  assign new_dline = job_data[DESC_DLINE_LSB +: DEADLINE_W];
+  assign new_dline = desc_q[DESC_DLINE_LSB +: DEADLINE_W];
   assign new_error = accept_error;
 
   // ==========================================================================

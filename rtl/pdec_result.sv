@@ -128,6 +128,7 @@ module pdec_result
   logic [95:0] job_metric;
   logic [7:0]  job_pass;
   logic [67:0] job_pages;
+  logic [8:0]  top_pair;
   logic [3:0]  scan_count;
   logic [2:0]  scan_slot;
   logic [12:0] best_key;
@@ -166,6 +167,7 @@ module pdec_result
       job_metric <= '0;
       job_pass   <= '0;
       job_pages  <= '0;
+      top_pair   <= 9'h1FF;
     end else if (take) begin
       job_error <= head.drained;
       if (head.drained) begin
@@ -178,6 +180,7 @@ module pdec_result
         job_metric <= fin_metric[head_engine];
         job_pass   <= fin_pass[head_engine];
         job_pages  <= fin_dec_pages[head_engine];
+        top_pair   <= 9'((fin_k[head_engine] - 10'd1) >> 1);
       end
     end
   end
@@ -213,7 +216,13 @@ module pdec_result
   logic [8:0]       read_pair;
   logic             read_more;
   logic [8:0]       trace_pair;
-  logic [8:0]       top_pair;
+  logic             pair_top;
+  logic             pair_low_in;
+  logic             pair_high_in;
+  logic             run_init_next;
+  logic             run_init_q;
+  logic             tracing_next;
+  logic             tracing_on;
   logic [2:0]       trace_slot;
   logic             tracing;
   logic [31:0][2:0] word_slot;
@@ -231,24 +240,23 @@ module pdec_result
   logic [31:0]      word_next;
   logic [3:0]       page;
 
-  assign top_pair  = 9'((job_k - 10'd1) >> 1);
   assign word_top  = {word_index, 4'hF};
-  assign run_init  = (state == SELECT && scan_count[3]) || state == LOAD;
+  assign run_init  = run_init_q;
   assign run_first = state == SELECT || word_top > top_pair ? top_pair : word_top;
   assign run_slot  = state == SELECT ? best_slot : word_slot[word_index];
-  assign tracing   = (state == TRACE || state == WORD) && rsd_rvalid;
+  assign tracing   = tracing_on && rsd_rvalid;
 
   assign page        = job_pages[4 * (5'd1 + 5'(read_pair[8:5])) +: 4];
   assign record_low  = rsd_rdata[31:0];
   assign record_high = rsd_rdata[63:32];
 
   // The top row holds one record when K is odd
-  assign high_valid   = trace_pair != top_pair || !job_k[0];
+  assign high_valid   = !pair_top || !job_k[0];
   assign high_parent  = high_valid ? record_high[8 + 3*trace_slot +: 3] : trace_slot;
   assign decided_low  = record_low[7:0];
   assign decided_high = record_high[7:0];
-  assign bit_high     = decided_high[trace_slot] && high_valid && (10'({trace_pair, 1'b1}) < job_a);
-  assign bit_low      = decided_low[high_parent] && (10'({trace_pair, 1'b0}) < job_a);
+  assign bit_high     = decided_high[trace_slot] && high_valid && pair_high_in;
+  assign bit_low      = decided_low[high_parent] && pair_low_in;
   assign low_parent   = record_low[8 + 3*high_parent +: 3];
   assign field        = trace_pair[3:0];
 
@@ -300,6 +308,25 @@ module pdec_result
     end
   end
 
+  // Compares of the record pair against the top pair and the payload size,
+  // taken with the pair itself. The job's K is loaded at the take, before
+  // the first run starts.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pair_top     <= 1'b0;
+      pair_low_in  <= 1'b0;
+      pair_high_in <= 1'b0;
+    end else if (run_init) begin
+      pair_top     <= run_first == top_pair;
+      pair_low_in  <= 10'({run_first, 1'b0}) < job_a;
+      pair_high_in <= 10'({run_first, 1'b1}) < job_a;
+    end else if (tracing) begin
+      pair_top     <= trace_pair - 9'd1 == top_pair;
+      pair_low_in  <= 10'({trace_pair - 9'd1, 1'b0}) < job_a;
+      pair_high_in <= 10'({trace_pair - 9'd1, 1'b1}) < job_a;
+    end
+  end
+
   // Slot at the top record of each word, from the first pass
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -314,6 +341,44 @@ module pdec_result
   // ==========================================================================
   // Result words and sequence
   // ==========================================================================
+
+  // Run start and tracing come from registers of their own, decoded from the
+  // next state, because the word register sits far from the state register
+  always_comb begin
+    run_init_next = 1'b0;
+    tracing_next  = 1'b0;
+    case (state)
+      SELECT: begin
+        run_init_next = scan_count == 4'd7;
+        tracing_next  = scan_count[3];
+      end
+      TRACE: begin
+        run_init_next = trace_done && status_sent;
+        tracing_next  = !(trace_done && status_sent);
+      end
+      LOAD: begin
+        tracing_next = 1'b1;
+      end
+      WORD: begin
+        tracing_next = !trace_done;
+      end
+      SEND: begin
+        run_init_next = out_free && word_index != word_last;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      run_init_q <= 1'b0;
+      tracing_on <= 1'b0;
+    end else begin
+      run_init_q <= run_init_next;
+      tracing_on <= tracing_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
