@@ -21,6 +21,9 @@ r02   Placement repair           +41.1     0         --        4     --        -
 r03   Mutant check (function)    --        --        --        4     --        --   --          848f79b
 r04   Global placement           -297.0    -49.5     --        3     --        --   125,215     dceb05c
 r04   Placement repair           +31.4     0         --        3     7,045     --   125,215     dceb05c
+r05   Global placement           -100.4    -3.8      --        3     --        --   126,770     7a2f6bc
+r05   Legal placement            -54.4     -0.9      --        3     --        --   126,770     7a2f6bc
+r05   Placement repair           +29.3     0         --        3     13,346    --   126,770     7a2f6bc
 ====  =========================  ========  ========  ========  ====  ========  ===  ==========  =======
 
 Cells are synthesis counts for synthesis runs and placed standard cells

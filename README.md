@@ -10,7 +10,7 @@ layout at 900 MHz, with an AHB-Lite control port at 450 MHz.
 
 ![Placed layout](runs/pictures/placed.png)
 
-The picture shows the placement of run r04: control strip and reliability and
+The picture shows the placement of run r05: control strip and reliability and
 decision memories in the west, the engines, crossbar and sorters in the
 middle, the east memories facing inward. The green line is the center line.
 
@@ -29,20 +29,20 @@ sign-off command's bench check; layout figures from the flow (runs/runs.rst).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup slack >= 0 | +31.4 ps after placement repair, -297 ps after global placement (no tree, no routing) | r04, dceb05c |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup slack >= 0 | +29.3 ps after placement repair, -54.4 ps at legal placement, -100.4 ps after global placement (no tree, no routing) | r05, 7a2f6bc |
 | Hold at FF | >= 0 | not measured (no clock tree) | |
-| Fabric clock | 2.222 ns | +465 ps after placement | r04, dceb05c |
+| Fabric clock | 2.222 ns | +533 ps after placement | r05, 7a2f6bc |
 | Throughput, N = 256, K = 60 | interval x engines <= 4,096 cycles | 856.47 x 3 = 2,569 cycles (2,638 a codeword per engine in steady state) | bench workload, 9ec5284 |
 | Engines | 3 to 6 | 3 (read from ENGINES) | bench workload, 78f2711 |
 | Sorter round trip, no contention | <= 10 cycles | 7 cycles | bench sorter, 78f2711 |
 | Allocator, back-to-back grants | 1 page a cycle | 1.00 cycles a page | bench alloc, 78f2711 |
 | Allocator, free to grant | next cycle | 1 cycle | bench alloc, 78f2711 |
-| Result bit-exact with the model | all runs | 12 of 12 bench runs pass | bench, 9ec5284 |
-| Line and branch coverage | >= 90% | met (sign-off coverage check) | 9ec5284 |
-| Mutants | 26 of 30 general, 14 of 20 control | 27 of 30 and 17 of 20 | 9ec5284 |
-| Placed cells | about 50,000 (estimate) | 125,215 cells and 6,072 taps (synthesis 106,658) | r04, dceb05c |
-| Outline | 4:1, 46% starting utilization | core 480.4 x 119.9 um, 46.1% | r04, dceb05c |
-| SLVT share | <= 25% of cells | 3.87% of placed cells (scripts/check_vt.py) | r04, dceb05c |
+| Result bit-exact with the model | all runs | 12 of 12 bench runs pass | bench, 7a2f6bc |
+| Line and branch coverage | >= 90% | 99.85% of lines, 99.18% of branches | 7a2f6bc |
+| Mutants | 26 of 30 general, 14 of 20 control | 26 of 30 and 17 of 20 | 7a2f6bc |
+| Placed cells | about 50,000 (estimate) | 126,770 cells and 6,072 taps (synthesis 108,915) | r05, 7a2f6bc |
+| Outline | 4:1, 46% starting utilization | core 58,101 um2 at 4:1 (about 482 x 120.5 um), 46.1%; die 495.453 x 133.583 um | r05, 7a2f6bc |
+| SLVT share | <= 25% of cells | 3.20% of placed cells (scripts/check_vt.py) | r05, 7a2f6bc |
 | Static IR drop | 3% per rail | 2.42% VDD, 2.26% VSS after placement at SS (estimate, no routed grid) | r04, dceb05c |
 | Signal layers | M1 to M7, M8 and M9 for power | set in flow/config.mk and flow/pdn.tcl | |
 
@@ -55,11 +55,12 @@ nearest the estimate (runs/r01_engine_count.rst).
 - Clock tree, routing, fill, GDS and the whole sign-off run have not been
   done; hold at the fast corner, shift-mode timing, DRC, LVS and the routed
   IR drop are unmeasured. RTL freeze has not been declared.
-- Setup after global placement is -297 ps; only the placement timing repair
-  closes it. The long paths are listed in runs/r04_worst_paths.txt.
-- Global route after placement overflows by 7,045 tracks, mostly over u_llr4
-  and at the middle memories' pins, and 3,334 nets cross the center line
-  against about 2,200 in the plan (runs/r04_three_engines_placed.rst).
+- Setup is -100.4 ps after global placement and -54.4 ps at legal placement;
+  the placement timing repair closes it. The sorter's last stage (30 cells)
+  and the engine's leaf-to-metric path lead (runs/r05_worst_paths.txt).
+- Global route after placement overflows by 13,346 tracks, mostly over
+  u_llr4 and at the middle memories' pins, and 3,508 nets cross the center
+  line against about 2,200 in the plan (runs/r05_rtl_paths.rst).
 - The placed cell count is 2.5 times the 50,000-cell estimate.
 - The grid doubles the M1 rails on M2, and M8 carries only the ring, because
   M8 straps over the rows stop the grid builder; the specification asks for
