@@ -73,7 +73,7 @@ nearest the estimate (runs/r01_engine_count.rst).
 - The scan chains are stitched but not yet flushed by a simulation, and the
   four-state check of control outputs after reset is not written yet.
 - The equivalence proof holds scan_en at 0 and leaves out the clock-domain
-  crossing (tools/eqcheck/README.rst).
+  crossing (see the equivalence notes under tools/).
 
 ## Layout
 
