@@ -36,11 +36,12 @@ covers each.
        release, performs the write, and its stale acknowledge makes every
        later access complete one access early.
      - Serious
-     - The core takes no request after its reset until it has seen the
-       request low. The fabric side learns of a core reset through an
-       ``hclk`` synchronizer set directly by ``rst_n``, ends the access
-       with ERROR and no effect, and starts no new request until the flag
-       has cleared and the acknowledge is low.
+     - The core holds its acknowledge after its reset until it has seen
+       the fabric's core-reset flag set and clear. The fabric side learns
+       of a core reset through an ``hclk`` pair set directly by ``rst_n``
+       and two further stages, ends the access with ERROR and no effect,
+       and starts no new request until the flag has cleared and the
+       acknowledge is low.
      - Bench run ``reset_core`` (pulses of 2 and 20 cycles during a
        write and a read, the next four accesses checked)
    * - R2
@@ -69,8 +70,8 @@ covers each.
      - The intake refuses every descriptor outside the 38.212 ranges,
        drains the refused job's beats and sends an error status.
      - Bench run ``errors`` (n = 4, 11, 12, 15, K above N, K outside each
-       CRC range, K + nPC above E, a wrong beat tag), each followed by
-       good jobs
+       CRC range, K + nPC above E, stray beats of other tags), each
+       followed by good jobs
    * - R5
      - A = 1,000 with CRC11 and E = 1,080 gives K = 1,011 at N = 1,024.
        Its mask and records need 17 of the 16 decision pages.
@@ -136,3 +137,66 @@ covers each.
        ``NUM_ENGINES`` is chosen from the first placement, and the
        memories' clock pins are reached ahead of their slice registers.
      - Cell counts at synthesis and placement in runs/
+   * - R13
+     - A core reset abandons job tag 5 (N = 256) after 10 of its 32
+       beats, while the LLR source still presents beat 11 and cannot
+       withdraw it. Job tag 6, accepted after the reset, takes the 22
+       stale beats as its own and ends with code 5 and no payload, and
+       its own beats spill into the job after it.
+     - Serious
+     - While a job waits for beats, every beat presented is taken. Only a
+       beat with the tag of the oldest job still owed beats counts, and
+       any other is dropped and counted in DROPPED_BEATS (0x030, 16 bits,
+       saturating, cleared by the core reset). Code 5 is no longer
+       produced. The source must not reuse an abandoned tag until all of
+       that job's beats have been sent.
+     - Bench run ``reset_core``, second part (the scenario above with jobs 6 to 8
+       checked against the model, stray beats of an unused, a finished
+       and the next accepted tag inside a job, 65,536 stray beats for the
+       saturation, DROPPED_BEATS read at each step) and run ``errors``
+       (three stray beats in job 32). Without the change tag 6 is
+       answered 0x06500000. With it both runs pass.
+   * - R14
+     - ``rst_n`` sets the fabric's core-reset flag asynchronously and the
+       bus logic reads it directly, so the assertion can land in the
+       setup window of several ``hclk`` flip-flops and leave a malformed
+       response or ``ahb_hreadyout`` low for good.
+     - Serious
+     - The flag passes two more ``hclk`` stages that ``rst_n`` does not
+       set, and the bus logic samples it from the third edge after
+       ``rst_n`` falls to the fourth after it rises. A request raised
+       before the flag is seen can outlive a short reset, so the core
+       holds its acknowledge high until it has seen the flag set and
+       clear.
+     - Bench run ``reset_fabric``, second part. 630 reads and writes meet ``rst_n``
+       falling from 3.3 ``hclk`` cycles before to 13 after the address
+       phase, in steps of 0.173 ns, with pulses of 1.111 to 23 ns. Each
+       must end with the two-cycle ERROR or with OKAY and correct data,
+       as the edges on which it started and ended require, REL_INDEX must
+       show no effect, and the next access is made on the first edge
+       after the flag clears. The run fails when ``ahb_hreadyout`` stays
+       low for more than 12 ``hclk`` cycles. With the two stages but
+       without the held acknowledge, REL_INDEX writes open 0.3 to 1.3 ns
+       before a one-cycle pulse ended with ERROR and were still
+       performed after the reset (6 of 210 points). With the held
+       acknowledge the run passes, at most 10 cycles with
+       ``ahb_hreadyout`` low. A zero-delay simulation cannot show the
+       setup-window fault itself.
+   * - R15
+     - Every engine is busy while job A's deadline passes, and job B
+       with a later deadline is queued. If urgencies were compared
+       unsigned, A's would wrap to near 2^24 and B, and every later job
+       not yet due, would overtake it.
+     - Serious
+     - Urgency is the deadline minus NOW as a signed 24-bit number, and
+       the smallest is dispatched first. Every deadline in the table must
+       lie within 2^23 - 1 cycles of NOW.
+     - Bench run ``ties``, last part, four rounds with one engine freed
+       about 800 cycles ahead of the others and the order read at the
+       result port: a passed deadline (urgency -1,623 against 1,763), a
+       deadline before the counter's wrap at NOW 20,464, urgencies near
+       -(2^23 - 1) and 2^23 - 1, and a job sent later that is already
+       late. It passes on the design with and without the change and
+       fails on a copy of the scheduler that compares urgencies unsigned.
+       NOW itself is not run to its wrap, which takes 16.8 million
+       cycles.

@@ -95,14 +95,12 @@ Code   Condition
 2      K outside 18 to 25 for CRC6, or outside 31 to 1023 for CRC11
 3      K + n\ :sub:`PC` > N
 4      E < N and K + n\ :sub:`PC` > E
-5      One or more of the job's beats carried another tag
+5      Reserved, never produced
 =====  ====================================================================
 
 Here n\ :sub:`PC` is 3 for CRC6 and 0 for CRC11. A refused job still takes
 its beats, max(1, 2^n / 8) of them, and discards them. It is answered with
-a status word alone, code 1 to 4, once its last beat is in. A job with
-code 5 is checked like any other, its beats are all taken, and it is
-answered with a status word of code 5 without decoding.
+a status word alone, code 1 to 4, once its last beat is in.
 
 A descriptor is accepted when a job table entry is free and, for a job
 that passes the checks, when all its channel pages are free. A refused
@@ -122,6 +120,19 @@ for LLR 8b + k. An LLR of -128 is taken as -127. ``llr_ready`` is low while
 no accepted job is waiting for beats, so a job's first beat is taken at
 the earliest in the cycle after its descriptor. The port can take a beat
 every cycle.
+
+While a job is waiting for beats, every beat presented is taken. A beat
+whose tag equals the tag of the oldest job still waiting for beats is that
+job's next beat. A beat with any other tag is dropped and counted in
+DROPPED_BEATS (section 5.1), and it does not change any job's beat count,
+so the job is decoded from its own beats. Such stray beats arise when the
+source still holds beats of a job that a core reset abandoned (section
+7.1).
+
+The source must not reuse the tag of a job that a core reset abandoned
+until all of that job's beats have been sent. Beats that the source
+discards itself at the reset count as sent. A stale beat of the old job
+would otherwise be taken as a beat of the new one.
 
 4 Results
 =========
@@ -153,11 +164,12 @@ bit 31. Bits beyond c(A - 1) are zero.
 5.1 Register map
 ----------------
 
-The registers are 32 bits wide and are mapped at offsets 0x000 to 0x02C.
+The registers are 32 bits wide and are mapped at offsets 0x000 to 0x030.
 In the Type column, RO is read-only, RW read-write, WO write-only with
 reads returning zero, and WC a read-only value that a write of any value
-clears. Unused bits read zero, and counters count on ``clk`` and wrap. The
-register map is given in the following table.
+clears. Unused bits read zero, and counters count on ``clk`` and wrap
+unless the table gives a saturation. The register map is given in the
+following table.
 
 ======  =============  ====  ===============================================
 Offset  Name           Type  Function
@@ -184,23 +196,27 @@ Offset  Name           Type  Function
 0x02C   FREE_TO_GRANT  RO    Cycles from the last free of channel pages
                              that a waiting descriptor saw to the next
                              channel grant
+0x030   DROPPED_BEATS  RO    Bits 15:0, LLR beats dropped because their tag
+                             was not that of the oldest job waiting for
+                             beats (section 3). Saturates at 0xFFFF
 ======  =============  ====  ===============================================
 
 A job is in the table from the cycle after its descriptor is taken until
 the cycle after its last result word is taken. JOBS_DONE and JOBS_REFUSED
-count a result when its last word is taken, and a code 5 result counts as
-refused. The round trip of SORT_TRIP_MAX runs from the first cycle of an
-engine's sorter request to the cycle in which the engine applies the
-survivors, both counted, and saturates at 31. FREE_TO_GRANT is 1 when the
-channel page is granted in the cycle after the free, and zero until the
-first such free after a core reset.
+count a result when its last word is taken. The round trip of
+SORT_TRIP_MAX runs from the first cycle of an engine's sorter request to
+the cycle in which the engine applies the survivors, both counted, and
+saturates at 31. FREE_TO_GRANT is 1 when the channel page is granted in
+the cycle after the free, and zero until the first such free after a core
+reset. A dropped beat is counted in the second cycle after the one in
+which it is taken. DROPPED_BEATS is cleared by the core reset alone.
 
 5.2 Access
 ----------
 
 An access is mapped when ``ahb_hsize`` = 2 (32-bit), the address is
 word-aligned, bits 15:6 of the address are zero and the offset is at most
-0x02C. Every other access is answered OKAY at once, with no wait state.
+0x030. Every other access is answered OKAY at once, with no wait state.
 Its read data is zero and a write has no effect, also during a core reset.
 
 A mapped access crosses into the core domain and back, so its data phase
@@ -232,7 +248,26 @@ The deadline counter NOW is zero in the first cycle after the core leaves
 reset, which is the cycle after the third rising edge of ``clk`` after
 ``rst_n`` rises, and increments every ``clk`` cycle. A job's urgency is its
 deadline minus NOW, taken as a signed 24-bit number, and the scheduler's
-earliest deadline is the smallest urgency.
+earliest deadline is the smallest urgency. A job whose deadline has passed
+has a negative urgency, so it stays ahead of every job whose deadline is
+still to come and is never overtaken by one.
+
+The deadline of every job in the table must lie within 2^23 - 1 cycles of
+NOW, before or after it, until the job is dispatched. That is less than
+half the counter range, and the order is correct only under this rule. A
+deadline further away is taken as lying on the other side of NOW.
+
+The following table gives examples of ready jobs A and B and the job
+dispatched first.
+
+===========  ===========  ===========  =========  =========  ============
+NOW          Deadline A   Deadline B   Urgency A  Urgency B  First
+===========  ===========  ===========  =========  =========  ============
+1,001        1,000        5,000        -1         3,999      A
+16,777,210   16,777,200   100          -10        106        A
+5            16,777,200   3            -21        -2         A
+16,777,210   4            16,777,215   10         5          B
+===========  ===========  ===========  =========  =========  ============
 
 6 Where requests meet
 =====================
@@ -244,6 +279,7 @@ table.
 Case                                Outcome
 ==================================  ========================================
 Two ready jobs with one deadline    The lower job table entry first
+A late job and a job not yet due    The late job first (section 5.4)
 Earliest job cannot be dispatched   Nothing is dispatched until it can be,
                                     and no later job overtakes it
 A job becomes ready just before a   The dispatch decision sees the table
@@ -272,6 +308,8 @@ pages or no free table entry        freed. It rises in the cycle after the
                                     that cycle.
 Reliability write while building    The builder uses a mix of old and new
 a mask                              entries. Reload only with STATUS = 0.
+Beat with a tag other than that of  Taken, dropped and counted in
+the oldest job waiting for beats    DROPPED_BEATS
 Mapped access during core reset     Ends with ERROR and no effect
 Other access during core reset      Answered OKAY with zero at once
 ==================================  ========================================
@@ -292,20 +330,46 @@ descriptor is waiting, ``llr_ready`` one cycle after the first descriptor
 is taken, and ``res_valid`` with the first result.
 
 The reset clears the job table, the pages, the engines and every register
-and counter on ``clk``, REL_INDEX and a half-written pair of reliability
-entries included. Jobs that were in the block are lost without a result.
-The reliability memory keeps its contents.
+and counter on ``clk``, REL_INDEX, DROPPED_BEATS and a half-written pair of
+reliability entries included. Jobs that were in the block are lost without
+a result. The reliability memory keeps its contents. The LLR source may
+still hold beats of a job that the reset abandoned, and cannot withdraw
+the one it presents. These beats wait at the port until a job is accepted
+and are then dropped as stray beats (section 3).
 
-A mapped access that is open when ``rst_n`` falls, or that starts while the
-fabric's core-reset flag is set, ends with an ERROR response and has no
-effect. A REL_DATA write that the core had performed before ``rst_n`` fell
-may still have written its memory row. The flag is set by ``rst_n``
-directly, so a pulse of one ``clk`` cycle is seen, and it clears on the
-second rising edge of ``hclk`` after ``rst_n`` rises. The fabric side
-starts no new request to the core until the core's acknowledge has read
-low for four ``hclk`` cycles, and the core takes no request until it has
-seen the request low after its reset, so a mapped access that starts after
-the flag has cleared is served, with more wait states.
+The fabric side learns of a core reset from its core-reset flag. ``rst_n``
+sets the first two stages of the flag directly, so a pulse of one ``clk``
+cycle is seen, and the flag reaches the bus logic through two more
+``hclk`` stages that ``rst_n`` does not set. The flag is set on the second
+rising edge of ``hclk`` after ``rst_n`` falls and cleared on the fourth
+rising edge of ``hclk`` after ``rst_n`` rises. Each of these edges can come
+one ``hclk`` cycle later when the change of ``rst_n`` lands within the
+setup or recovery time of the first rising edge of ``hclk`` after it. The
+last two stages have no reset, so a fabric reset leaves the flag as it is.
+
+The bus logic samples the flag set on every rising edge of ``hclk`` from
+the third edge after ``rst_n`` falls to the fourth edge after it rises,
+with the same allowance of one edge at either end. A mapped access ends
+with ERROR and has no effect when its address phase is sampled on one of
+these edges, or when it is still waiting for the core's acknowledge on the
+first of them. The ERROR response takes two cycles, the first with
+``ahb_hreadyout`` low and ``ahb_hresp`` high and the second with both high,
+and its first cycle follows the first edge that samples the flag set. An
+access whose acknowledge reaches the bus logic before that edge ends OKAY,
+because the core performed it before ``rst_n`` fell. A REL_DATA write that
+the core performed up to the first rising edge of ``clk`` after ``rst_n``
+fell may still have written its memory row, even when the access ends with
+ERROR.
+
+The bus logic can raise a request to the core after ``rst_n`` falls and
+before it samples the flag set, and after a short reset that request can
+reach the core once it has left reset. The core therefore holds its
+acknowledge high from the reset until it has seen the flag set and then
+clear, and after that takes no request until it has seen the request low.
+The bus logic starts no new request until the acknowledge has read low for
+four ``hclk`` cycles. A mapped access whose address phase is sampled from
+the fifth edge of ``hclk`` after ``rst_n`` rises is therefore served, with
+more wait states.
 
 7.2 Fabric reset
 ----------------

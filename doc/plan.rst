@@ -208,20 +208,26 @@ descriptors are taken at most every third cycle, and for a job of P
 channel pages with P > 1 every (P + 1)th cycle.
 
 Accepted jobs wait for their beats in a queue kept in descriptor order.
-Each beat is labelled with the job at the head of that queue, its beat
-index and whether its tag matches the job's, and enters a buffer of two
-beats, so the port can take a beat every cycle. An LLR of -128 becomes -127 on
-entry. Beat b of a good job is written as row b mod 32 of the job's
-channel page number b / 32, through the crossbar, where the intake comes
-first on the channel memories. A beat with a foreign tag marks the job for
-error code 5 but is written like any other, so the job's beat count does
-not change.
+The tag of each beat taken is compared with that of the job at the head of
+the queue. A beat that matches is labelled with that job and its beat
+index and enters a buffer of two beats, so the port can take a beat every
+cycle. An LLR of -128 becomes -127 on entry. Beat b of a good job is
+written as row b mod 32 of the job's channel page number b / 32, through
+the crossbar, where the intake comes first on the channel memories.
+
+A beat whose tag does not match is a stray beat. It is taken but moves
+neither the beat index nor the buffer, and it is counted for DROPPED_BEATS
+in a 16-bit register that saturates at 0xFFFF. Because ``llr_tag`` arrives
+500 ps into the cycle (section 6.6), the compare only steers the buffer
+pointer, the beat index and the queue, and selects between two values of
+``llr_ready`` formed ahead. A stray beat is still written into the free
+slot of the buffer, so the buffer's enable does not wait for the compare,
+and the count is taken from a register one cycle later.
 
 The beats of a refused job are taken from the buffer and dropped. A
 dropped beat leaves the buffer only while no write is pending, so that two
 jobs never complete in one cycle. When the last beat of a job has been
-written, or dropped, the intake reports the job complete to the scheduler
-together with the foreign-tag flag.
+written, or dropped, the intake reports the job complete to the scheduler.
 
 3.2 Scheduler
 -------------
@@ -232,9 +238,8 @@ word is taken. Each entry keeps the descriptor fields, the error code, the
 channel pages, a ready flag and the job's urgency. The urgency is loaded
 with the deadline minus NOW and counts down with NOW, so it is always the
 deadline minus NOW as a signed 24-bit number. A job becomes ready when all
-its beats are written and no error was found. A refused job, or one with a
-foreign beat, is handed to the result unit directly (a drain) and is never
-dispatched.
+its beats are written and no error was found. A refused job is handed to
+the result unit directly (a drain) and is never dispatched.
 
 The earliest-deadline search takes two pipeline stages. The first
 compares the 16 entries in four groups of four and registers the four
@@ -475,6 +480,19 @@ which clears an acknowledge left over from an access that a fabric reset
 cut short. The registers, the counters and the pairing of reliability
 entries into u_rel rows are on the core side. The timing of an access is
 given in the interface specification, section 5.
+
+The bus logic learns of a core reset from the fabric's core-reset flag
+(section 7.1), which it reads only as the output of two ``hclk`` stages, so
+that an assertion of ``rst_n`` never reaches its state register, its
+request or its response outputs without a clock. Because the flag comes
+two to three cycles late, the bus logic can raise a request after
+``rst_n`` has fallen, and a short core reset can end before that request
+arrives. The core therefore holds its acknowledge high from the start of
+its reset until it has seen the flag, brought to ``clk`` through a further
+two-stage synchronizer, set and then clear again. By then the bus logic
+has answered the access with ERROR and dropped the request. The request
+synchronizer into the core has no reset, so that the core sees the real
+request level as it leaves reset.
 
 4 Memories and pages
 ====================
@@ -802,11 +820,14 @@ behaviour of each domain is part of the interface specification, section
 ``rst_n`` is asserted asynchronously and released through a two-stage
 synchronizer of the kit's asynchronous-set-and-reset flip-flops, followed
 by one more register, whose output is the core's synchronous reset. The
-same ``rst_n`` directly sets a second such synchronizer on ``hclk``, the
-fabric's core-reset flag. Every other flip-flop has a synchronous reset or
-none. ``hresetn`` is used as delivered, released on an ``hclk`` edge, and
-timed as an ``hclk`` input. It resets the fabric side of the control unit
-only, and the registers that hold an access for the core have no reset.
+same ``rst_n`` directly sets a second such synchronizer on ``hclk``, which
+catches a pulse of one ``clk`` cycle. Its output passes through two more
+``hclk`` stages, without reset, to give the fabric's core-reset flag, so
+that the fabric's live logic sees only a synchronous flag. Every other
+flip-flop has a synchronous reset or none. ``hresetn`` is used as
+delivered, released on an ``hclk`` edge, and timed as an ``hclk`` input.
+It resets the fabric side of the control unit only, and the registers that
+hold an access for the core have no reset.
 
 7.2 Scan
 --------

@@ -69,8 +69,8 @@ beats_valid        out  1        Registered pulse. All beats of a job are
                                  in, its last row write granted or its
                                  last beat dropped
 beats_entry        out  4        Entry of that job
-beats_bad          out  1        One of its beats carried another tag,
-                                 always 0 for a refused job
+dropped_beats      out  16       Beats of another tag taken and dropped,
+                                 saturating count for DROPPED_BEATS
 chan_spare         in   5        Free channel pages
 chan_spare_next    in   5        Free channel pages in the next cycle
 chan_req           out  1        Registered. High from the transfer cycle
@@ -111,7 +111,6 @@ new_dline          in   24       Its deadline
 new_error          in   3        Its error code
 beats_valid        in   1        Pulse. All beats of a job are in
 beats_entry        in   4        Entry of that job
-beats_bad          in   1        One of its beats carried another tag
 chan_gnt           in   1        One channel page granted
 chan_owner         in   4        Entry that takes it
 chan_slot          in   2        Index of the page within the job
@@ -156,7 +155,7 @@ build_page         out  6        Mask page, a decision page for N <= 512
                                  and an internal page for N = 1024
 build_done         in   1        Pulse. Last mask row granted
 drain_valid        out  1        Registered pulse, the cycle after
-                                 beats_valid of a refused or code 5 job
+                                 beats_valid of a refused job
 drain_entry        out  4        Entry of that job
 end_valid          in   1        Pulse. The result unit ended a job
 end_entry          in   4        Entry of that job
@@ -454,7 +453,7 @@ fin_crc11          in   E        CRC type
 fin_metric         in   E x 96   Slot metrics, as in section 6
 fin_pass           in   E x 8    Slots that passed their CRC
 fin_dec_pages      in   E x 68   Decision page tables, as in section 6
-drain_valid        in   1        Pulse. A refused or code 5 job to answer
+drain_valid        in   1        Pulse. A refused job to answer
 drain_entry        in   4        Its entry
 table_tag          in   16 x 8   Tag of each entry
 table_error        in   16 x 3   Error code of each entry
@@ -510,6 +509,7 @@ jobs_refused       in   32       JOBS_REFUSED
 alloc_pages        in   32       ALLOC_PAGES
 alloc_cycles       in   32       ALLOC_CYCLES
 free_to_grant      in   32       FREE_TO_GRANT
+dropped_beats      in   16       DROPPED_BEATS
 trip_valid         in   E        Pulse. An engine applied survivors
 trip_cycles        in   E x 5    Round trip of that sort
 clear_pages        out  1        Registered pulse, the cycle after a write

@@ -10,7 +10,7 @@ import math
 import sys
 import tempfile
 import textwrap
-from dataclasses import dataclass
+from dataclasses import dataclass, field
 from pathlib import Path
 
 import numpy as np
@@ -55,6 +55,7 @@ class Job:
     note: str = ""
     minus128: bool = False
     result: pm.JobResult | None = None
+    strays: list = field(default_factory=list)   # (before beat, 72-bit beat)
 
 
 def channel_values(rng, signal, snr_db, scale, limit):
@@ -194,7 +195,7 @@ def case_errors():
         (5, 33, True, 20, pm.ERROR_LENGTH),
         (6, 40, True, 39, pm.ERROR_RATE), (6, 20, False, 22, pm.ERROR_RATE),
         (5, 31, True, 0, pm.ERROR_RATE),
-        (5, 20, False, 32, pm.ERROR_TAG),
+        (5, 20, False, 32, None),
     ]
     good = [
         (5, 20, False, 23), (5, 32, True, 32), (6, 18, False, 16383), (5, 31, True, 32),
@@ -203,14 +204,18 @@ def case_errors():
         (6, 45, True, 50), (7, 60, True, 200), (5, 19, False, 64), (6, 40, True, 64),
         (7, 22, False, 128),
     ]
+    # The entry without a code is a good job with stray beats of other tags
+    # sent between its own, which the block drops
+    stray_rng = np.random.default_rng(1014)
     jobs = []
     for (n, k, crc11, e, planned), (good_n, good_k, good_crc11, good_e) in zip(bad, good, strict=True):
         tag = len(jobs)
-        if planned == pm.ERROR_TAG:
-            job = coded_job(rng, tag, n, k, crc11, e, 6.0, note=f"beat 2 carries tag {(tag + 0x80) & 0xFF}")
-            job.beats[2] = (job.beats[2] & ((1 << 64) - 1)) | (((tag + 0x80) & 0xFF) << 64)
-            job.planned_error = planned
-            job.payload = None
+        if planned is None:
+            stray_tags = [(tag + 0x80) & 0xFF, tag + 1, tag - 1]
+            job = coded_job(rng, tag, n, k, crc11, e, 6.0, note="three stray beats before beat 2")
+            for stray_tag in stray_tags:
+                job.strays += [(2, beat) for beat in pm.pack_beats(stray_rng.integers(-128, 128, 8).tolist(),
+                                                                    stray_tag)]
         else:
             job = refused_job(rng, tag, n, k, crc11, e, planned)
         jobs.append(job)
@@ -218,8 +223,9 @@ def case_errors():
         a = good_k - pm.CRC_LENGTH[good_crc11]
         jobs.append(coded_job(rng, tag + 1, good_n, good_k, good_crc11, good_e,
                               eb_to_es(5.0, a, min(good_e, 4 * (1 << good_n)))))
-    require({job.planned_error for job in jobs} == set(range(6)), "errors: codes 0 to 5 not all present")
-    return jobs, "Every error code, each refused job followed by a good one, edges of the checks"
+    require({job.planned_error for job in jobs} == set(range(5)), "errors: codes 0 to 4 not all present")
+    require(any(job.strays for job in jobs), "errors: no stray beats")
+    return jobs, "Error codes 1 to 4, each refused job followed by a good one, edges of the checks, stray beats"
 
 
 def sparse_job(rng, tag, n, k, crc11):
@@ -414,7 +420,7 @@ class Summary:
 
 def write_case(folder, name, jobs, purpose, sequence=None):
     require(0 < len(jobs) <= 256, f"{name}: {len(jobs)} jobs")
-    expect, index, beats = [], [], []
+    expect, index, beats, strays = [], [], [], []
     for number, job in enumerate(jobs):
         d = job.descriptor
         require(d.tag == number, f"{name}: job {number} has tag {d.tag}")
@@ -429,6 +435,10 @@ def write_case(folder, name, jobs, purpose, sequence=None):
         index.append((len(expect) << 8) | len(job.result.words))
         expect += [(last << 32) | data for last, data in job.result.words]
         beats += job.beats
+        for before, beat in job.strays:
+            require(0 < before < len(job.beats) and beat >> 64 != d.tag,
+                    f"{name}: tag {d.tag} stray beat {beat:x} before beat {before}")
+            strays.append((d.tag << 80) | (before << 72) | beat)
     require(len(expect) < 1 << 16, f"{name}: expect.hex too long")
 
     folder.mkdir(parents=True, exist_ok=True)
@@ -441,6 +451,8 @@ def write_case(folder, name, jobs, purpose, sequence=None):
     }
     if sequence is not None:
         files["seq.hex"] = hex_lines(sequence, 4)
+    if strays:
+        files["stray.hex"] = hex_lines(strays, 22)
     for file_name, text in files.items():
         (folder / file_name).write_text(text)
 
@@ -461,6 +473,20 @@ def write_case(folder, name, jobs, purpose, sequence=None):
     require(position == len(all_beats), f"{name}: beats.hex has {len(all_beats) - position} extra lines")
     if sequence is not None:
         require(pm.load_sequence(folder / "seq.hex") == tuple(sequence), f"{name}: seq.hex")
+
+    # Stray beats sent between a job's own are dropped and leave every job's beats whole
+    stray_lines = read_hex(folder / "stray.hex") if strays else []
+    stream, position = [], 0
+    for word in descriptors:
+        tag, count = word & 0xFF, pm.beat_count(pm.unpack_descriptor(word).n)
+        for beat in range(count):
+            stream += [line & ((1 << 72) - 1) for line in stray_lines
+                       if line >> 80 == tag and (line >> 72) & 0xFF == beat]
+            stream.append(all_beats[position + beat])
+        position += count
+    taken, dropped, left = pm.take_beats(descriptors, stream)
+    require(dropped == len(strays) and not left and sum(taken, []) == all_beats,
+            f"{name}: stray beats do not leave the jobs' own beats whole")
 
     decoded = [job for job in jobs if job.result.error == pm.ERROR_NONE]
     failed = sum(not job.result.decode.passed for job in decoded)
@@ -509,6 +535,9 @@ def readme_text(summaries, case_jobs):
              "expect.hex  all    9       {3'b000, res_last, res_data} of every result word,",
              "                           in descriptor order",
              "seq.hex     1024   4       Reliability sequence used by the case (reload only)",
+             "stray.hex   S      22      {tag [7:0], beat [7:0], llr_tag, llr_data} of each",
+             "                           of S stray beats, sent just before that beat of the",
+             "                           job of that tag (errors only)",
              "==========  =====  ======  ====================================================", "",
              "Results leave the block in completion order, so a result is matched to",
              "its job by the tag in its status word. The cases other than reload are",
@@ -542,7 +571,8 @@ def readme_text(summaries, case_jobs):
               "reload job has a different mask under the two sequences.", "",
               "4 Error case", "============", "",
               "The jobs of the errors case are given in the following table. Each",
-              "refused job is followed by a job that decodes.", "",
+              "refused job, and the job with stray beats, is followed by a job that",
+              "decodes.", "",
               "===  ==  ====  =====  =====  ====  ======================================",
               "Tag  n   K     CRC    E      Code  Note",
               "===  ==  ====  =====  =====  ====  ======================================"]
@@ -550,7 +580,15 @@ def readme_text(summaries, case_jobs):
         d = job.descriptor
         lines.append(f"{d.tag:<3}  {d.n:<2}  {d.k:<4}  {'CRC11' if d.crc11 else 'CRC6':<5}  "
                      f"{d.e:<5}  {job.result.error:<4}  {job.note}".rstrip())
-    lines += ["===  ==  ====  =====  =====  ====  ======================================", "",
+    stray_job = next(job for job in case_jobs["errors"] if job.strays)
+    stray_tags = [beat >> 64 for _, beat in stray_job.strays]
+    lines += ["===  ==  ====  =====  =====  ====  ======================================", ""]
+    lines += textwrap.wrap(
+        f"The stray beats of tag {stray_job.descriptor.tag} carry the tags "
+        + ", ".join(map(str, stray_tags[:-1])) + f" and {stray_tags[-1]}, none of them the tag of "
+        "the job then owed beats, so the block drops them, decodes the job from its own beats and "
+        f"counts {len(stray_tags)} in DROPPED_BEATS.", 76)
+    lines += ["",
               "5 Channel", "=========", "",
               "A coded job carries a random payload, encoded with its CRC and",
               "parity-check bits as in 3GPP TS 38.212, clauses 5.1 and 5.3.1.2. Its E",

@@ -18,6 +18,13 @@ Descriptors and beats
     beat_count(n)           beats that a job with n field n sends
     pack_beats(llrs, tag)   72-bit beats {tag, eight LLRs}
     beat_llrs(beats)        LLRs carried by a list of beats
+    take_beats(words, stream)
+                            beats of each job from the LLR stream, the
+                            stray beats dropped and the beats left waiting
+    dropped_register(count) DROPPED_BEATS after count stray beats
+    urgency(deadline, now)  deadline - NOW as a signed 24-bit number
+    earliest(deadlines, now)
+                            table entry that the scheduler dispatches first
 
 Code construction
     parity_bits(k, e, crc11)          (n_pc, n_pc_wm)
@@ -82,12 +89,15 @@ CRC_LENGTH = {False: 6, True: 11}
 CRC_TAPS = {False: 0x021, True: 0x621}
 K_RANGE = {False: (18, 25), True: (31, 1023)}
 
+# Code 5 is reserved and never produced
 ERROR_NONE = 0
 ERROR_N = 1
 ERROR_K = 2
 ERROR_LENGTH = 3
 ERROR_RATE = 4
-ERROR_TAG = 5
+
+DEADLINE_BITS = 24
+DROPPED_MAX = 0xFFFF
 
 SPARE_BITS = (1 << 23) | (3 << 38)
 
@@ -197,6 +207,35 @@ def pack_beats(llrs, tag):
             data |= (int(value) & 0xFF) << (8 * k)
         beats.append((tag << 64) | data)
     return beats
+
+
+def take_beats(words, stream):
+    """Beats of each job, in descriptor order, from the beats presented on the port.
+
+    A beat is compared with the oldest job still owed beats. It is that job's
+    next beat when the tags agree and is dropped otherwise. Beats presented
+    after the last job is complete are never taken. Returns the beats of each
+    job, the number of beats dropped, and the beats left at the port.
+    """
+    tags = [word & 0xFF for word in words]
+    owed = [beat_count((word >> 8) & 0xF) for word in words]
+    taken = [[] for _ in words]
+    dropped = 0
+    job = 0
+    for position, beat in enumerate(stream):
+        while job < len(words) and len(taken[job]) == owed[job]:
+            job += 1
+        if job == len(words):
+            return taken, dropped, list(stream[position:])
+        if beat >> 64 == tags[job]:
+            taken[job].append(beat)
+        else:
+            dropped += 1
+    return taken, dropped, []
+
+
+def dropped_register(count):
+    return min(count, DROPPED_MAX)
 
 
 def beat_llrs(beats):
@@ -499,6 +538,21 @@ def record_rows(records):
 
 
 # --------------------------------------------------------------------------
+# Dispatch order
+# --------------------------------------------------------------------------
+
+def urgency(deadline, now):
+    """Deadline minus NOW, modulo 2^24, as a signed number."""
+    value = (deadline - now) % (1 << DEADLINE_BITS)
+    return value - (1 << DEADLINE_BITS) if value >> (DEADLINE_BITS - 1) else value
+
+
+def earliest(deadlines, now):
+    """Entry dispatched first among ready jobs {entry: deadline}: least urgency, then lowest entry."""
+    return min(deadlines, key=lambda entry: (urgency(deadlines[entry], now), entry))
+
+
+# --------------------------------------------------------------------------
 # Results
 # --------------------------------------------------------------------------
 
@@ -528,9 +582,9 @@ def decode_job(word, beats, sequence=None):
     d = unpack_descriptor(word)
     if len(beats) != beat_count(d.n):
         raise ValueError(f"tag {d.tag}: {len(beats)} beats, expected {beat_count(d.n)}")
+    if any((beat >> 64) != d.tag for beat in beats):
+        raise ValueError(f"tag {d.tag}: a beat of another tag, which the intake drops")
     error = check_descriptor(d)
-    if error == ERROR_NONE and any((beat >> 64) != d.tag for beat in beats):
-        error = ERROR_TAG
     if error != ERROR_NONE:
         return JobResult(d, error, None, [(1, status_word(d.tag, error, False, 0))])
 

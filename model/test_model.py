@@ -291,7 +291,7 @@ def test_beats():
 
 def test_result_words():
     assert pm.status_word(0x12, 0, True, 0x345) == 0x12080345
-    assert pm.status_word(0x80, 5, False, 0) == 0x80500000
+    assert pm.status_word(0x80, 4, False, 0) == 0x80400000
     bits = [1, 0, 1] + [0] * 29 + [1]
     assert pm.payload_words(bits) == [0xA0000000, 0x80000000]
 
@@ -309,8 +309,83 @@ def test_decode_job():
     assert [data for _, data in job.words[1:]] == pm.payload_words(payload)
 
     beats[2] ^= 1 << 70
-    job = pm.decode_job(word, beats)
-    assert job.error == 5 and job.words == [(1, 0x07500000)]
+    try:
+        pm.decode_job(word, beats)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("a beat of another tag was decoded")
+
+
+# --------------------------------------------------------------------------
+# Stray beats
+# --------------------------------------------------------------------------
+
+def test_stray_beats_after_core_reset():
+    # Tag 5 (N = 256) sent 10 of its 32 beats before the reset. The other 22
+    # reach the port after the reset, when tag 6 is the only job owed beats.
+    stale = pm.pack_beats(list(range(-128, 128)), 5)[10:]
+    words = [pm.pack_descriptor(pm.Descriptor(6, 8, 60, True, 256)),
+             pm.pack_descriptor(pm.Descriptor(7, 5, 32, True, 32))]
+    own = pm.pack_beats([3] * 256, 6)
+    later = pm.pack_beats([-2] * 32, 7)
+    taken, dropped, left = pm.take_beats(words, stale + own + later)
+    assert len(stale) == 22 and dropped == 22 and left == []
+    assert taken == [own, later]
+
+
+def test_stray_beats_inside_a_job():
+    words = [pm.pack_descriptor(pm.Descriptor(tag, 5, 32, True, 32)) for tag in (1, 2)]
+    first = pm.pack_beats([1] * 32, 1)
+    second = pm.pack_beats([2] * 32, 2)
+    # the next job's tag is dropped too while job 1 is still owed beats
+    strays = [(0x90 << 64) | 0x55, second[0], 0x0101010101010101]
+    stream = first[:2] + strays + first[2:] + second + [first[0]]
+    taken, dropped, left = pm.take_beats(words, stream)
+    assert taken == [first, second] and dropped == 3 and left == [first[0]]
+    for word, beats in zip(words, taken):
+        assert pm.decode_job(word, beats).error == 0
+
+
+def test_dropped_register_saturates():
+    assert [pm.dropped_register(c) for c in (0, 3, 0xFFFE, 0xFFFF, 0x10000, 10 ** 6)] == [
+        0, 3, 0xFFFE, 0xFFFF, 0xFFFF, 0xFFFF]
+
+
+# --------------------------------------------------------------------------
+# Dispatch order
+# --------------------------------------------------------------------------
+
+def test_late_job_first():
+    assert pm.urgency(1000, 1001) == -1 and pm.urgency(5000, 1001) == 3999
+    assert pm.earliest({0: 5000, 1: 1000}, 1001) == 1
+    assert pm.earliest({0: 1000, 1: 5000}, 1001) == 0
+    # a job late by far more still goes first
+    assert pm.earliest({0: 5000, 1: (1001 - 4_000_000) % (1 << 24)}, 1001) == 1
+
+
+def test_urgency_across_the_wrap():
+    top = 1 << 24
+    now = top - 3
+    # late job before the wrap against one due after it
+    assert pm.urgency(top - 5, now) == -2 and pm.urgency(10, now) == 13
+    assert pm.earliest({0: 10, 1: top - 5}, now) == 1
+    # both due, one across the wrap
+    assert pm.earliest({0: 4, 1: top - 1}, now) == 1
+    # NOW past the wrap, deadline before it
+    assert pm.urgency(top - 5, 2) == -7
+    assert pm.earliest({0: 3, 1: top - 5}, 2) == 1
+    # equal deadlines go to the lower entry
+    assert pm.earliest({3: 7, 2: 7, 9: 8}, now) == 2
+
+
+def test_urgency_range():
+    now = 123_456
+    half = 1 << 23
+    assert pm.urgency(now + half - 1, now) == half - 1
+    assert pm.urgency(now - half + 1, now) == -(half - 1)
+    # one step outside the rule a future job reads as late
+    assert pm.urgency(now + half, now) == -half
 
 
 # --------------------------------------------------------------------------

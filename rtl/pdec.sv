@@ -84,7 +84,7 @@ module pdec
   logic [2:0]            new_error;
   logic                  beats_valid;
   logic [3:0]            beats_entry;
-  logic                  beats_bad;
+  logic [15:0]           dropped_beats;
   logic [JOBS-1:0][15:0] table_chan_pages;
   logic [JOBS-1:0][7:0]  table_tag;
   logic [JOBS-1:0][3:0]  table_n;
@@ -276,6 +276,7 @@ module pdec
     .alloc_pages    (alloc_pages),
     .alloc_cycles   (alloc_cycles),
     .free_to_grant  (free_to_grant),
+    .dropped_beats  (dropped_beats),
     .trip_valid     (trip_valid),
     .trip_cycles    (trip_cycles),
     .clear_pages    (clear_pages),
@@ -312,7 +313,7 @@ module pdec
     .table_chan_pages (table_chan_pages),
     .beats_valid      (beats_valid),
     .beats_entry      (beats_entry),
-    .beats_bad        (beats_bad),
+    .dropped_beats    (dropped_beats),
     .chan_spare       (chan_spare),
     .chan_spare_next  (chan_spare_next),
     .chan_req         (chan_req),
@@ -343,7 +344,6 @@ module pdec
     .new_error        (new_error),
     .beats_valid      (beats_valid),
     .beats_entry      (beats_entry),
-    .beats_bad        (beats_bad),
     .chan_gnt         (chan_gnt),
     .chan_owner       (chan_owner),
     .chan_slot        (chan_slot),

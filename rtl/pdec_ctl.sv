@@ -34,6 +34,7 @@ module pdec_ctl
   input  logic [31:0]                 alloc_pages,
   input  logic [31:0]                 alloc_cycles,
   input  logic [31:0]                 free_to_grant,
+  input  logic [15:0]                 dropped_beats,
   input  logic [NUM_ENGINES-1:0]      trip_valid,
   input  logic [NUM_ENGINES-1:0][4:0] trip_cycles,
   output logic                        clear_pages,
@@ -57,12 +58,15 @@ module pdec_ctl
   localparam logic [3:0] REG_ALLOC_PAGES   = 4'd9;
   localparam logic [3:0] REG_ALLOC_CYCLES  = 4'd10;
   localparam logic [3:0] REG_FREE_TO_GRANT = 4'd11;
+  localparam logic [3:0] REG_DROPPED_BEATS = 4'd12;
 
   // ==========================================================================
   // Synchronizers
   // ==========================================================================
 
+  logic core_up_async;
   logic core_up;
+  logic core_up_seen;
   logic core_reset;
   logic request;
   logic request_core;
@@ -77,22 +81,41 @@ module pdec_ctl
     .rst       (1'b0),
     .scan_mode (scan_mode),
     .d         (rst_n),
+    .q         (core_up_async)
+  );
+
+  // The pair above changes without a clock when rst_n falls, so the bus logic
+  // reads the flag only after two more stages. These have no reset, which
+  // keeps the flag true over a fabric reset.
+  pdec_sync u_core_flag_sync (
+    .clk       (hclk),
+    .rst       (1'b0),
+    .scan_mode (scan_mode),
+    .d         (core_up_async),
     .q         (core_up)
   );
 
   assign core_reset = !core_up;
 
-  // Both strobes read as high under reset, so each side waits for a real low
-  pdec_sync #(
-    .INIT (1'b1)
-  ) u_request_sync (
+  // The fabric's flag as the core sees it
+  pdec_sync u_flag_sync (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (1'b0),
+    .scan_mode (scan_mode),
+    .d         (core_up),
+    .q         (core_up_seen)
+  );
+
+  // No reset, so the core sees the real request level as it leaves reset
+  pdec_sync u_request_sync (
+    .clk       (clk),
+    .rst       (1'b0),
     .scan_mode (scan_mode),
     .d         (request),
     .q         (request_core)
   );
 
+  // Reads high under a fabric reset, so the bus waits for a real low
   pdec_sync #(
     .INIT (1'b1)
   ) u_ack_sync (
@@ -127,7 +150,7 @@ module pdec_ctl
 
   assign transfer = ahb_hsel && ahb_htrans[1] && ahb_hready;
   assign mapped   = ahb_hsize == 3'd2 && ahb_haddr[15:6] == 10'd0 &&
-                    ahb_haddr[1:0] == 2'd0 && ahb_haddr[5:2] <= REG_FREE_TO_GRANT;
+                    ahb_haddr[1:0] == 2'd0 && ahb_haddr[5:2] <= REG_DROPPED_BEATS;
 
   // An acknowledge from a request that a fabric reset cut short can still
   // arrive a few cycles after the release, so a new request waits for the
@@ -215,12 +238,31 @@ module pdec_ctl
   // ==========================================================================
 
   logic accept;
+  logic rst_q;
+  logic reset_seen;
+  logic ack_hold;
 
   // The acknowledge leaves reset high and falls only on a request seen low
   assign accept = request_core && !ack_core;
 
+  // The fabric can raise a request after rst_n has fallen and before its flag
+  // rises, and that request can reach the core after a short reset has ended.
+  // The acknowledge is therefore held high until the fabric's flag has been
+  // seen set since the reset began and has cleared again, by which time the
+  // fabric has dropped such a request.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    rst_q <= rst;
+    if (!core_up_seen) begin
+      reset_seen <= 1'b1;
+    end else if (rst && !rst_q) begin
+      reset_seen <= 1'b0;
+    end
+  end
+
+  assign ack_hold = rst || !reset_seen || !core_up_seen;
+
+  always_ff @(posedge clk) begin
+    if (ack_hold) begin
       ack_core <= 1'b1;
     end else if (!request_core) begin
       ack_core <= 1'b0;
@@ -258,6 +300,7 @@ module pdec_ctl
         REG_ALLOC_PAGES:   read_core <= alloc_pages;
         REG_ALLOC_CYCLES:  read_core <= alloc_cycles;
         REG_FREE_TO_GRANT: read_core <= free_to_grant;
+        REG_DROPPED_BEATS: read_core <= {16'd0, dropped_beats};
         default:           read_core <= '0;
       endcase
     end

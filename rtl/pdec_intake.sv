@@ -37,7 +37,7 @@ module pdec_intake
   input  logic [JOBS-1:0][15:0] table_chan_pages,
   output logic                  beats_valid,
   output logic [3:0]            beats_entry,
-  output logic                  beats_bad,
+  output logic [15:0]           dropped_beats,
 
   // Channel pages
   input  logic [4:0]            chan_spare,
@@ -195,6 +195,8 @@ module pdec_intake
   logic [11:0]          beat_index;
   logic [11:0]          beat_last_index;
   logic                 beat_take;
+  logic                 beat_match;
+  logic                 beat_keep;
   logic                 beat_last;
 
   // The job's table entry is written in the cycle it is taken, before its
@@ -204,10 +206,12 @@ module pdec_intake
   assign head_n          = table_n[head];
   assign head_good       = table_error[head] == 3'd0;
   assign beat_take       = llr_valid && llr_ready;
+  assign beat_match      = llr_tag == head_tag;
+  assign beat_keep       = beat_take && beat_match;
   assign beat_last_index = 12'hFFF >> (4'd15 - head_n);
   assign beat_last       = beat_index == beat_last_index;
 
-  assign order_count_next = order_count + 5'(job_ready) - 5'(beat_take && beat_last);
+  assign order_count_next = order_count + 5'(job_ready) - 5'(beat_keep && beat_last);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -228,7 +232,7 @@ module pdec_intake
       if (job_ready) begin
         order_wr <= order_wr + 4'd1;
       end
-      if (beat_take) begin
+      if (beat_keep) begin
         if (beat_last) begin
           order_rd   <= order_rd + 4'd1;
           beat_index <= '0;
@@ -248,7 +252,6 @@ module pdec_intake
     logic [3:0]  entry;
     logic [6:0]  index;
     logic        good;
-    logic        tag_ok;
     logic        last;
   } beat_t;
 
@@ -259,23 +262,29 @@ module pdec_intake
   logic        buffer_rd;
   logic [1:0]  buffer_count;
   logic [1:0]  buffer_count_next;
+  logic [1:0]  buffer_count_held;
+  logic [4:0]  order_count_held;
   logic        buffer_pop;
+  logic        ready_kept;
+  logic        ready_other;
 
   // An LLR of -128 is taken as -127
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       beat_in.data[8*k +: 8] = (llr_data[8*k +: 8] == 8'h80) ? 8'h81 : llr_data[8*k +: 8];
     end
-    beat_in.entry  = head;
-    beat_in.index  = beat_index[6:0];
-    beat_in.good   = head_good;
-    beat_in.tag_ok = llr_tag == head_tag;
-    beat_in.last   = beat_last;
+    beat_in.entry = head;
+    beat_in.index = beat_index[6:0];
+    beat_in.good  = head_good;
+    beat_in.last  = beat_last;
   end
 
   assign beat_out          = buffer_q[buffer_rd];
-  assign buffer_count_next = buffer_count + 2'(beat_take) - 2'(buffer_pop);
+  assign buffer_count_next = buffer_count + 2'(beat_keep) - 2'(buffer_pop);
 
+  // A beat of another tag is also written, into the slot at buffer_wr, which
+  // is free whenever llr_ready is high. The pointer does not move, so the beat
+  // is lost, and the tag compare stays off the enable of the buffer.
   always_ff @(posedge clk) begin
     if (rst) begin
       buffer_q <= '0;
@@ -284,7 +293,14 @@ module pdec_intake
     end
   end
 
-  // Registered ready: room for one more beat and a job waiting for it
+  // Registered ready: room for one more beat and a job waiting for it. Both
+  // outcomes of the tag compare are formed ahead, so the late port input only
+  // selects between them.
+  assign order_count_held  = order_count + 5'(job_ready);
+  assign buffer_count_held = buffer_count - 2'(buffer_pop);
+  assign ready_kept        = order_count_held != 5'(beat_last) && buffer_count_held != 2'd1;
+  assign ready_other       = order_count_held != 5'd0 && buffer_count_held != 2'd2;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       buffer_wr    <= 1'b0;
@@ -293,12 +309,30 @@ module pdec_intake
       llr_ready    <= 1'b0;
     end else begin
       buffer_count <= buffer_count_next;
-      llr_ready    <= order_count_next != 5'd0 && buffer_count_next != 2'd2;
-      if (beat_take) begin
+      llr_ready    <= beat_keep ? ready_kept : ready_other;
+      if (beat_keep) begin
         buffer_wr <= !buffer_wr;
       end
       if (buffer_pop) begin
         buffer_rd <= !buffer_rd;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Dropped beats
+  // ==========================================================================
+
+  logic beat_dropped;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_dropped  <= 1'b0;
+      dropped_beats <= '0;
+    end else begin
+      beat_dropped <= beat_take && !beat_match;
+      if (beat_dropped && dropped_beats != 16'hFFFF) begin
+        dropped_beats <= dropped_beats + 16'd1;
       end
     end
   end
@@ -310,25 +344,13 @@ module pdec_intake
   logic       write_free;
   logic       write_last;
   logic [3:0] write_entry;
-  logic       write_bad;
-  logic       job_bad;
   logic [3:0] beat_page;
-  logic       beat_bad;
 
   // A refused job's beat leaves only when no write is pending, so that the
   // end of two jobs never falls in one cycle
   assign write_free = !ink_req || ink_gnt;
   assign buffer_pop = buffer_count != 2'd0 && write_free && (beat_out.good || !ink_req);
   assign beat_page  = table_chan_pages[beat_out.entry][4*beat_out.index[6:5] +: 4];
-  assign beat_bad   = job_bad || !beat_out.tag_ok;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      job_bad <= 1'b0;
-    end else if (buffer_pop) begin
-      job_bad <= beat_bad && !beat_out.last;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -338,7 +360,6 @@ module pdec_intake
       ink_wdata   <= '0;
       write_last  <= 1'b0;
       write_entry <= '0;
-      write_bad   <= 1'b0;
     end else if (write_free) begin
       ink_req <= buffer_pop && beat_out.good;
       if (buffer_pop) begin
@@ -347,7 +368,6 @@ module pdec_intake
         ink_wdata   <= beat_out.data;
         write_last  <= beat_out.last;
         write_entry <= beat_out.entry;
-        write_bad   <= beat_bad;
       end
     end
   end
@@ -357,17 +377,14 @@ module pdec_intake
     if (rst) begin
       beats_valid <= 1'b0;
       beats_entry <= '0;
-      beats_bad   <= 1'b0;
     end else begin
       beats_valid <= 1'b0;
       if (ink_req && ink_gnt && write_last) begin
         beats_valid <= 1'b1;
         beats_entry <= write_entry;
-        beats_bad   <= write_bad;
       end else if (buffer_pop && !beat_out.good && beat_out.last) begin
         beats_valid <= 1'b1;
         beats_entry <= beat_out.entry;
-        beats_bad   <= 1'b0;
       end
     end
   end

@@ -22,7 +22,6 @@ module pdec_sched
   input  logic [2:0]             new_error,
   input  logic                   beats_valid,
   input  logic [3:0]             beats_entry,
-  input  logic                   beats_bad,
 
   // Channel pages
   input  logic                   chan_gnt,
@@ -114,8 +113,8 @@ module pdec_sched
   assign table_error      = error_q;
   assign table_busy       = |valid_q;
 
-  // Refused jobs and jobs with a foreign beat go straight to the result unit
-  assign drain = beats_valid && (error_q[beats_entry] != 3'd0 || beats_bad);
+  // Refused jobs go straight to the result unit
+  assign drain = beats_valid && error_q[beats_entry] != 3'd0;
 
   always_comb begin
     for (int j = 0; j < JOBS; j++) begin
@@ -154,18 +153,13 @@ module pdec_sched
       crc11_q <= '0;
       e_q     <= '0;
       error_q <= '0;
-    end else begin
-      if (new_valid) begin
-        tag_q[new_entry]   <= new_tag;
-        n_q[new_entry]     <= new_n;
-        k_q[new_entry]     <= new_k;
-        crc11_q[new_entry] <= new_crc11;
-        e_q[new_entry]     <= new_e;
-        error_q[new_entry] <= new_error;
-      end
-      if (beats_valid && beats_bad && error_q[beats_entry] == 3'd0) begin
-        error_q[beats_entry] <= 3'd5;
-      end
+    end else if (new_valid) begin
+      tag_q[new_entry]   <= new_tag;
+      n_q[new_entry]     <= new_n;
+      k_q[new_entry]     <= new_k;
+      crc11_q[new_entry] <= new_crc11;
+      e_q[new_entry]     <= new_e;
+      error_q[new_entry] <= new_error;
     end
   end
 

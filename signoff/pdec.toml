@@ -95,6 +95,11 @@ from = ["u_ctl.ack_core"]
 reason = "core acknowledge level back to hclk through u_ctl.u_ack_sync"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ctl.u_core_flag_sync"]
+reason = "fabric's core-reset flag, already synchronous to hclk, into the core through u_ctl.u_flag_sync, so that the core holds its acknowledge until it has seen the flag set and clear"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ctl.hold_index", "u_ctl.hold_write", "u_ctl.hold_wdata"]
 reason = "address, direction and write data held on hclk from before the request rises until the acknowledge; the core reads them only on the synchronized request"
@@ -115,7 +120,7 @@ reason = "scan_mode bypasses the reset synchronizers in test, so rst_n reaches t
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "asynchronous core reset, asserted directly and released through u_rst_sync on clk; it also sets the fabric's core-reset flag u_ctl.u_core_flag on hclk"
+reason = "asynchronous core reset, asserted directly and released through u_rst_sync on clk; it also sets the fabric's core-reset flag u_ctl.u_core_flag on hclk, which the bus logic reads only through the two further stages of u_ctl.u_core_flag_sync"
 
 [[crossing]]
 scheme = "other"

@@ -22,6 +22,8 @@ module pdec_tb;
   localparam logic [15:0] REG_ALLOC_PAGES   = 16'h0024;
   localparam logic [15:0] REG_ALLOC_CYCLES  = 16'h0028;
   localparam logic [15:0] REG_FREE_TO_GRANT = 16'h002C;
+  localparam logic [15:0] REG_DROPPED_BEATS = 16'h0030;
+  localparam logic [15:0] FIRST_UNMAPPED    = 16'h0034;
 
   localparam logic [31:0] ID_VALUE          = 32'h5044_4543;
   localparam logic [31:0] ALL_BITS          = 32'hFFFF_FFFF;
@@ -36,10 +38,18 @@ module pdec_tb;
   localparam int          MAX_BEATS         = 65536;
   localparam int          MAX_WORDS         = 16384;
   localparam int          MAX_TRANSFERS     = 1024;
+  localparam int          MAX_STRAYS        = 256;
   localparam int          AHB_WAIT_LIMIT    = 4000;
   localparam int          STALL_LIMIT       = 100000;
   localparam real         HCLK_PERIOD_NS    = 2.222;
   localparam real         HCLK_OFFSET_NS    = 0.3183;
+
+  // Ten wait states of the longest data phase (11 hclk cycles), one more
+  // when a core reset cuts an access short with ERROR, and one for the
+  // core-reset flag coming a cycle late
+  localparam int          HREADYOUT_LOW_LIMIT = 10 + 1 + 1;
+  localparam int          NOW_BITS            = 24;
+  localparam int          URGENCY_LIMIT       = (1 << (NOW_BITS - 1)) - 1;
 
   localparam int          JOB_IDLE          = 0;
   localparam int          JOB_WAITING       = 1;
@@ -178,6 +188,8 @@ module pdec_tb;
   logic [23:0] case_index  [MAX_JOBS];
   logic [35:0] case_expect [MAX_WORDS];
   logic [15:0] rel_entry   [1024];
+  logic [87:0] case_stray  [MAX_STRAYS];
+  int          stray_count     = 0;
   string       case_name       = "";
   int          job_count       = 0;
   int          beat_first  [MAX_JOBS];
@@ -192,6 +204,7 @@ module pdec_tb;
   int          decoded_sorted  = 0;
   longint      pages_expected  = 0;
   longint      result_cycle [$];
+  int          result_tag   [$];
   logic [31:0] result_words [$];
 
   initial begin
@@ -259,6 +272,7 @@ module pdec_tb;
     if (result_words[0][23:20] != 0) errors_seen++;
     else decoded_sorted++;
     result_cycle.push_back(cycle);
+    result_tag.push_back(tag);
   endtask
 
   // ==========================================================================
@@ -393,10 +407,24 @@ module pdec_tb;
           job_of_tag[tag] = job;
         end
 
+        // stray beats, in the cases that have them
+        file        = {folder, "stray.hex"};
+        stray_count = count_lines(file);
+        if (stray_count > MAX_STRAYS) fail($sformatf("%s has %0d lines", file, stray_count));
+        if (stray_count > 0) $readmemh(file, case_stray);
+        for (int stray = 0; stray < stray_count; stray++) begin
+          tag = case_stray[stray][87:80];
+          if (job_of_tag[tag] < 0 || case_stray[stray][79:72] == 0 ||
+              case_stray[stray][79:72] >= beat_total[job_of_tag[tag]] || case_stray[stray][71:64] == tag)
+            fail($sformatf("%s line %0d is 0x%022h", file, stray, case_stray[stray]));
+        end
+        if (stray_count < 0) stray_count = 0;
+
         foreach (job_state[job]) job_state[job] = JOB_IDLE;
         jobs_waiting = 0;
         case_results = 0;
         result_cycle.delete();
+        result_tag.delete();
         case_name = load_path;
         $display("case %s: %0d jobs, %0d beats, %0d result words", load_path, job_count, beats, words);
       end
@@ -417,7 +445,7 @@ module pdec_tb;
   // ==========================================================================
 
   int          job_queue [$];
-  int          llr_queue [$];
+  logic [71:0] llr_queue [$];
   int          job_current         = 0;
   int          job_gap_percent     = 0;
   int          llr_gap_percent     = 0;
@@ -426,7 +454,9 @@ module pdec_tb;
   int          res_stretch         = 0;
   bit          job_taken           = 1'b0;
   bit          llr_taken           = 1'b0;
-  int          beats_owed          = 0;
+  logic [7:0]  waiting_tag     [$];
+  int          waiting_beats   [$];
+  int          beats_dropped       = 0;
   longint      job_wait_cycles     = 0;
   int          low_edges           = 0;
   int          high_edges          = 0;
@@ -438,13 +468,27 @@ module pdec_tb;
   longint      reset_release_cycle = 0;
   int          held_peak           = 0;
 
-  task automatic submit(input int job);
+  task automatic send_descriptor(input int job);
     if (job_state[job] != JOB_WAITING) jobs_waiting++;
     job_state[job] = JOB_WAITING;
     job_queue.push_back(job);
-    for (int beat = 0; beat < beat_total[job]; beat++) llr_queue.push_back(beat_first[job] + beat);
     pages_expected += pages_of(job);
     watchdog_limit += 16 * (1 << case_descriptor[job][11:8]) + 32 * case_descriptor[job][21:12] + 2000;
+  endtask
+
+  // A stray beat of the case goes just ahead of the beat that it names
+  task automatic send_beats(input int job, input int first, input int last);
+    for (int beat = first; beat < last; beat++) begin
+      for (int stray = 0; stray < stray_count; stray++)
+        if (case_stray[stray][87:80] == case_descriptor[job][7:0] && case_stray[stray][79:72] == beat)
+          llr_queue.push_back(case_stray[stray][71:0]);
+      llr_queue.push_back(case_beat[beat_first[job] + beat]);
+    end
+  endtask
+
+  task automatic submit(input int job);
+    send_descriptor(job);
+    send_beats(job, 0, beat_total[job]);
   endtask
 
   // sampled on every rising edge
@@ -470,10 +514,12 @@ module pdec_tb;
 
     if (!rst_n) begin
       result_words.delete();
+      waiting_tag.delete();
+      waiting_beats.delete();
       hold_valid     = 1'b0;
       job_taken      = 1'b0;
       llr_taken      = 1'b0;
-      beats_owed     = 0;
+      beats_dropped  = 0;
       results_seen   = 0;
       errors_seen    = 0;
       decoded_sorted = 0;
@@ -488,12 +534,26 @@ module pdec_tb;
       // sources
       job_taken = job_valid && job_ready;
       llr_taken = llr_valid && llr_ready;
-      if (llr_ready && beats_owed == 0 && !job_taken)
+      if (llr_ready && waiting_tag.size() == 0 && !job_taken)
         fail("llr_ready high while no accepted job waits for beats");
       if (job_valid && !job_ready) job_wait_cycles++;
-      if (llr_taken) beats_owed--;
+
+      // A beat counts for the oldest job still waiting for beats when it
+      // carries that job's tag, and is dropped otherwise.
+      if (llr_taken) begin
+        if (waiting_tag.size() > 0 && llr_tag == waiting_tag[0]) begin
+          waiting_beats[0]--;
+          if (waiting_beats[0] == 0) begin
+            void'(waiting_tag.pop_front());
+            void'(waiting_beats.pop_front());
+          end
+        end else begin
+          beats_dropped++;
+        end
+      end
       if (job_taken) begin
-        beats_owed += beat_total[job_current];
+        waiting_tag.push_back(job_data[7:0]);
+        waiting_beats.push_back(beats_of(job_data));
         jobs_accepted++;
         if (jobs_accepted - case_results > held_peak) held_peak = jobs_accepted - case_results;
       end
@@ -533,7 +593,7 @@ module pdec_tb;
     if (llr_taken) llr_valid = 1'b0;
     llr_taken = 1'b0;
     if (!llr_valid && llr_queue.size() > 0 && $urandom_range(99) >= llr_gap_percent) begin
-      {llr_tag, llr_data} = case_beat[llr_queue.pop_front()];
+      {llr_tag, llr_data} = llr_queue.pop_front();
       llr_valid           = 1'b1;
     end
 
@@ -586,6 +646,8 @@ module pdec_tb;
   bit          transfer_error [MAX_TRANSFERS];
   longint      transfer_begin [MAX_TRANSFERS];
   longint      transfer_end   [MAX_TRANSFERS];
+  real         transfer_begin_ns [MAX_TRANSFERS];
+  real         transfer_end_ns   [MAX_TRANSFERS];
   int          transfer_count    = 0;
   int          transfer_accepted = 0;
   bit          bus_start         = 1'b0;
@@ -648,10 +710,11 @@ module pdec_tb;
             if (ahb_hresp !== 1'b0 && ahb_hresp !== 1'b1) fail("unknown hresp");
             if (!transfer_write[data_item] && ahb_hresp === 1'b0 && $isunknown(ahb_hrdata))
               fail($sformatf("unknown read data from 0x%04h", transfer_addr[data_item]));
-            transfer_rdata[data_item] = ahb_hrdata;
-            transfer_error[data_item] = ahb_hresp;
-            transfer_end[data_item]   = cycle;
-            last_progress             = cycle;
+            transfer_rdata[data_item]  = ahb_hrdata;
+            transfer_error[data_item]  = ahb_hresp;
+            transfer_end[data_item]    = cycle;
+            transfer_end_ns[data_item] = $realtime;
+            last_progress              = cycle;
           end else if (ahb_hresp !== 1'b0) begin
             fail("hresp high with no transfer in its data phase");
           end
@@ -659,10 +722,11 @@ module pdec_tb;
           waited      = 0;
           data_item   = -1;
           if (address_item < transfer_count) begin
-            data_item                 = address_item;
-            transfer_begin[data_item] = cycle;
+            data_item                    = address_item;
+            transfer_begin[data_item]    = cycle;
+            transfer_begin_ns[data_item] = $realtime;
             address_item++;
-            transfer_accepted         = address_item;
+            transfer_accepted            = address_item;
           end
         end else if (ahb_hreadyout === 1'b0) begin
           if (data_item < 0) fail("hreadyout low with no transfer in its data phase");
@@ -760,6 +824,22 @@ module pdec_tb;
     end
     fail($sformatf("STATUS still 0x%08h after 2000 reads", data));
   endtask
+
+  // longest stretch of wait states
+  int hreadyout_low_run  = 0;
+  int hreadyout_low_peak = 0;
+
+  always @(posedge hclk) begin
+    if (hresetn && ahb_hreadyout !== 1'b1) begin
+      hreadyout_low_run++;
+      if (hreadyout_low_run > hreadyout_low_peak) hreadyout_low_peak = hreadyout_low_run;
+      if (hreadyout_low_run > HREADYOUT_LOW_LIMIT)
+        fail($sformatf("hreadyout low for %0d hclk cycles in a row, at most %0d allowed", hreadyout_low_run,
+                       HREADYOUT_LOW_LIMIT));
+    end else begin
+      hreadyout_low_run = 0;
+    end
+  end
 
   // fabric reset monitor
   always @(posedge hclk) begin
@@ -1057,6 +1137,7 @@ module pdec_tb;
     if (errors_seen != refused) fail($sformatf("%0d error results, %0d expected", errors_seen, refused));
     reg_expect(REG_JOBS_REFUSED, ALL_BITS, refused);
     check_counters();
+    expect_dropped(stray_count);
 
     // sizes other than a word
     reg_expect(REG_ID, ALL_BITS, 32'd0, SIZE_HALF);
@@ -1067,11 +1148,11 @@ module pdec_tb;
     reg_expect(REG_REL_INDEX, INDEX_BITS, 32'h1F0);
 
     // addresses outside the map
-    reg_expect(16'h0030, ALL_BITS, 32'd0);
+    reg_expect(FIRST_UNMAPPED, ALL_BITS, 32'd0);
     reg_expect(16'h00FC, ALL_BITS, 32'd0);
     reg_expect(16'h4000, ALL_BITS, 32'd0);
     reg_expect(16'h800C, ALL_BITS, 32'd0);
-    reg_write(16'h0030, ALL_BITS);
+    reg_write(FIRST_UNMAPPED, ALL_BITS);
     reg_write(16'h100C, 32'h0000_0222);
     reg_expect(REG_REL_INDEX, INDEX_BITS, 32'h1F0);
 
@@ -1144,7 +1225,7 @@ module pdec_tb;
     jobs_waiting++;
     pages_expected += pages_of(first_job);
     for (int beat = 0; beat < beat_total[first_job]; beat++)
-      llr_queue.push_back(beat_first[first_job] + beat);
+      llr_queue.push_back(case_beat[beat_first[first_job] + beat]);
     job_current = first_job;
     job_data    = case_descriptor[first_job];
     job_valid   = 1'b1;
@@ -1282,6 +1363,447 @@ module pdec_tb;
   endtask
 
   // ==========================================================================
+  // Beats left over from a core reset
+  // ==========================================================================
+
+  task automatic wait_source_idle();
+    do @(negedge clk);
+    while (llr_queue.size() > 0 || llr_valid);
+  endtask
+
+  task automatic expect_dropped(input int count);
+    logic [31:0] data;
+
+    if (beats_dropped != count)
+      fail($sformatf("the bench counted %0d beats of other tags, %0d expected", beats_dropped, count));
+    reg_read(REG_DROPPED_BEATS, data);
+    if (data !== count) fail($sformatf("DROPPED_BEATS reads %0d, %0d expected", data, count));
+  endtask
+
+  task automatic run_reset_stale();
+    int          stale_job;
+    int          next_job;
+    int          stray_job;
+    logic [71:0] stray;
+
+    load_case("workload");
+    stale_job = 5;
+    next_job  = 6;
+    stray_job = 9;
+    if (case_descriptor[stale_job][7:0] != 8'd5 || case_descriptor[next_job][7:0] != 8'd6 ||
+        beat_total[stale_job] != 32 || beat_total[next_job] != 32)
+      fail("workload jobs 5 and 6 are no longer N = 256 jobs of tags 5 and 6");
+    reg_expect(REG_DROPPED_BEATS, ALL_BITS, 32'd0);
+
+    // ten beats of tag 5
+    send_descriptor(stale_job);
+    send_beats(stale_job, 0, 10);
+    wait_source_idle();
+    if (waiting_tag.size() != 1 || waiting_beats[0] != 22) fail("job 5 is not waiting for its last 22 beats");
+
+    // Beat 11 is raised after the first clk edge of the reset, when llr_ready
+    // is already low, so that no edge can take it and all 22 beats of tag 5
+    // are left over for job 6.
+    rst_n = 1'b0;
+    @(negedge clk);
+    {llr_tag, llr_data} = case_beat[beat_first[stale_job] + 10];
+    llr_valid           = 1'b1;
+    send_beats(stale_job, 11, 32);
+    repeat (2) @(negedge clk);
+    rst_n                = 1'b1;
+    reset_release_cycle  = cycle;
+    job_state[stale_job] = JOB_IDLE;
+    jobs_waiting--;
+    repeat (4) @(negedge clk);
+    if (llr_valid !== 1'b1 || llr_tag !== 8'd5) fail("beat 11 of tag 5 was not held over the core reset");
+
+    // job 6 behind the stale beats, and two more
+    submit(next_job);
+    submit(next_job + 1);
+    submit(next_job + 2);
+    wait_results();
+    expect_dropped(22);
+    $display("tag 5 reset after 10 beats: 22 stale beats dropped, tags 6 to 8 decoded");
+
+    // stray beats inside job 9
+    send_descriptor(stray_job);
+    send_descriptor(stray_job + 1);
+    send_beats(stray_job, 0, 16);
+    wait_source_idle();
+    for (int wait_cycles = 0; wait_cycles < 200 && waiting_tag.size() < 2; wait_cycles++) @(posedge clk);
+    $display("stray beats with %0d jobs waiting for beats", waiting_tag.size());
+
+    // tags 200 (no job), 6 (finished) and 10 (accepted, owed no beat yet)
+    stray        = case_beat[beat_first[20]];
+    stray[71:64] = 8'd200;
+    llr_queue.push_back(stray);
+    llr_queue.push_back(case_beat[beat_first[next_job] + 3]);
+    llr_queue.push_back(case_beat[beat_first[stray_job + 1]]);
+    send_beats(stray_job, 16, 32);
+    send_beats(stray_job + 1, 0, 32);
+    wait_results();
+    expect_dropped(25);
+
+    // read-only, and kept over a fabric reset
+    reg_write(REG_DROPPED_BEATS, 32'd0);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (3) @(negedge hclk);
+    hresetn = 1'b1;
+    expect_dropped(25);
+
+    // saturation, 65,536 foreign beats inside job 11
+    send_descriptor(stray_job + 2);
+    send_beats(stray_job + 2, 0, 8);
+    wait_source_idle();
+    watchdog_limit += 70000;
+    for (int beat = 0; beat < 65536; beat++) begin
+      stray        = case_beat[beat_first[stray_job + 3] + beat % 32];
+      stray[71:64] = 8'd201;
+      llr_queue.push_back(stray);
+    end
+    send_beats(stray_job + 2, 8, 32);
+    wait_results();
+    if (beats_dropped != 25 + 65536)
+      fail($sformatf("the bench counted %0d beats of other tags", beats_dropped));
+    reg_expect(REG_DROPPED_BEATS, ALL_BITS, 32'h0000_FFFF);
+
+    // cleared by the core reset
+    @(negedge clk);
+    core_reset(2);
+    repeat (16) @(negedge hclk);
+    expect_dropped(0);
+  endtask
+
+  // ==========================================================================
+  // Core reset against AHB accesses
+  // ==========================================================================
+
+  localparam int ACCESS_DONE  = 0;
+  localparam int ACCESS_OPEN  = 1;
+  localparam int ACCESS_MEETS = 2;
+  localparam int ACCESS_AFTER = 3;
+
+  // Rising edges of hclk on which the bus logic first and last samples the
+  // core-reset flag set, counted from the fall and from the rise of rst_n.
+  // Either can come a cycle later only through a setup or recovery time,
+  // which a zero-delay simulation does not have, so the bench holds the
+  // design to these edges.
+  localparam int FLAG_FIRST_EDGE = 3;
+  localparam int FLAG_LAST_EDGE  = 4;
+
+  string       access_kind_name [4] = '{"done by the first edge that samples the flag",
+                                        "still open on the first edge that samples the flag",
+                                        "started on an edge that samples the flag",
+                                        "started after the flag cleared"};
+  int          access_kind_count [4];
+  real         hclk_ref_ns  = 0.0;
+  real         clk_rise_ns  = 0.0;
+
+  always @(posedge clk) clk_rise_ns = $realtime;
+
+  // rising edges of hclk after from_ns, up to and including to_ns
+  function automatic int hclk_edges(input real from_ns, input real to_ns);
+    return $rtoi($floor((to_ns - hclk_ref_ns) / HCLK_PERIOD_NS + 1.0e-6)) -
+           $rtoi($floor((from_ns - hclk_ref_ns) / HCLK_PERIOD_NS + 1.0e-6));
+  endfunction
+
+  // A time within 3 ps of a rising edge of either clock is moved 7 ps later,
+  // so that the bench never has to guess the order of two events in one step.
+  function automatic real off_edges(input real at_ns);
+    real hclk_phase;
+    real clk_phase;
+
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      hclk_phase = (at_ns - hclk_ref_ns) / HCLK_PERIOD_NS;
+      hclk_phase = (hclk_phase - $floor(hclk_phase)) * HCLK_PERIOD_NS;
+      clk_phase  = (at_ns - clk_rise_ns) / clk_period_ns;
+      clk_phase  = (clk_phase - $floor(clk_phase)) * clk_period_ns;
+      if (hclk_phase > 0.003 && hclk_phase < HCLK_PERIOD_NS - 0.003 && clk_phase > 0.003 &&
+          clk_phase < clk_period_ns - 0.003)
+        return at_ns;
+      at_ns += 0.007;
+    end
+    return at_ns;
+  endfunction
+
+  // One access, and on some points a read behind it, with rst_n falling
+  // offset_ns after the address phase of the first is sampled
+  task automatic ahb_reset_point(input int point, input bit write, input real offset_ns, input real width_ns,
+                                 input bit follow, inout logic [9:0] rel_value);
+    logic [15:0] target;
+    logic [9:0]  written;
+    logic [9:0]  next_value;
+    logic [9:0]  value_before;
+    logic [9:0]  value_after;
+    logic [31:0] mask;
+    logic [31:0] expected;
+    real         fall_ns;
+    real         rise_ns;
+    int          kind;
+    int          begin_edge;
+    int          end_edge;
+    string       direction;
+    string       what;
+    string       outcome;
+
+    case (point % 3)
+      0:       target = REG_REL_INDEX;
+      1:       target = write ? REG_ID : REG_ENGINES;
+      default: target = write ? REG_REL_INDEX : REG_ID;
+    endcase
+    written = (rel_value + 10'h156) & 10'h3FE;
+    if (written == 10'd0) written = 10'h3FE;
+    transfer_count = 0;
+    transfer_add(write, target, {22'd0, written});
+    if (follow) transfer_add(1'b0, REG_REL_INDEX);
+    watchdog_limit += 400;
+
+    @(negedge hclk);
+    fall_ns = off_edges($realtime + 3.5 * HCLK_PERIOD_NS + offset_ns);
+    rise_ns = off_edges(fall_ns + width_ns);
+    fork
+      begin
+        repeat (3) @(negedge hclk);
+        ahb_run(CHECK_NONE, 1'b1);
+      end
+      begin
+        #(fall_ns - $realtime);
+        fall_ns = $realtime;
+        rst_n   = 1'b0;
+        #(rise_ns - fall_ns);
+        rise_ns             = $realtime;
+        rst_n               = 1'b1;
+        reset_release_cycle = cycle;
+      end
+    join
+
+    // responses
+    value_before = rel_value;
+    value_after  = 10'd0;
+    outcome      = "";
+    for (int item = 0; item < transfer_count; item++) begin
+      begin_edge = hclk_edges(fall_ns, transfer_begin_ns[item]);
+      end_edge   = hclk_edges(fall_ns, transfer_end_ns[item]);
+      if (begin_edge < FLAG_FIRST_EDGE && end_edge <= FLAG_FIRST_EDGE) kind = ACCESS_DONE;
+      else if (transfer_begin_ns[item] > rise_ns &&
+               hclk_edges(rise_ns, transfer_begin_ns[item]) > FLAG_LAST_EDGE) kind = ACCESS_AFTER;
+      else if (begin_edge < FLAG_FIRST_EDGE) kind = ACCESS_OPEN;
+      else kind = ACCESS_MEETS;
+      access_kind_count[kind]++;
+      direction = transfer_write[item] ? "write" : "read";
+      what = {$sformatf("%s of 0x%04h %s (rst_n low %0.3f ns from %0.3f ns after the first address phase, ",
+                        direction, transfer_addr[item], access_kind_name[kind], rise_ns - fall_ns,
+                        fall_ns - transfer_begin_ns[0]),
+              $sformatf("address phase on hclk edge %0d after the fall and %0d after the rise)", begin_edge,
+                        hclk_edges(rise_ns, transfer_begin_ns[item]))};
+      outcome = {outcome, $sformatf(", %s of 0x%04h %s on edge %0d ended %s", direction,
+                                    transfer_addr[item], access_kind_name[kind], begin_edge,
+                                    transfer_error[item] ? "ERROR" : "OKAY")};
+      if (transfer_error[item] && (kind == ACCESS_DONE || kind == ACCESS_AFTER))
+        fail({what, " ended with ERROR"});
+      if (!transfer_error[item] && (kind == ACCESS_OPEN || kind == ACCESS_MEETS))
+        fail({what, " ended OKAY"});
+      if (!transfer_error[item]) begin
+        if (!transfer_write[item]) begin
+          case (transfer_addr[item])
+            REG_ID: begin
+              mask     = ALL_BITS;
+              expected = ID_VALUE;
+            end
+            REG_ENGINES: begin
+              mask     = 32'hF;
+              expected = engines;
+            end
+            default: begin
+              mask     = INDEX_BITS;
+              expected = {22'd0, kind == ACCESS_AFTER ? value_after : value_before};
+            end
+          endcase
+          if ((transfer_rdata[item] & mask) !== expected)
+            fail($sformatf("%s read 0x%08h, expected 0x%08h", what, transfer_rdata[item], expected));
+        end else if (transfer_addr[item] == REG_REL_INDEX) begin
+          if (kind == ACCESS_AFTER) value_after = written;
+          else value_before = written;
+        end
+      end
+    end
+
+    // first accesses after the flag has cleared
+    do @(negedge hclk);
+    while (hclk_edges(rise_ns, $realtime + HCLK_PERIOD_NS / 2.0) <= FLAG_LAST_EDGE);
+    next_value = (written + 10'h0A2) & 10'h3FE;
+    transfer_count = 0;
+    transfer_add(1'b0, REG_ID);
+    transfer_add(1'b0, REG_REL_INDEX);
+    transfer_add(1'b1, REG_REL_INDEX, {22'd0, next_value});
+    transfer_add(1'b0, REG_REL_INDEX);
+    ahb_run(CHECK_OKAY, 1'b1);
+    what = $sformatf("after rst_n low %0.3f ns from %0.3f ns after the address phase%s", rise_ns - fall_ns,
+                     offset_ns, outcome);
+    if (transfer_rdata[0] !== ID_VALUE) fail($sformatf("ID read 0x%08h %s", transfer_rdata[0], what));
+    if (transfer_rdata[1][9:0] !== value_after)
+      fail($sformatf("REL_INDEX read 0x%03h %s, 0x%03h expected", transfer_rdata[1][9:0], what, value_after));
+    if (transfer_rdata[3][9:0] !== next_value)
+      fail($sformatf("REL_INDEX read 0x%03h after writing 0x%03h %s", transfer_rdata[3][9:0], next_value,
+                     what));
+    rel_value = next_value;
+  endtask
+
+  task automatic run_reset_ahb();
+    real        width_ns [4];
+    real        offset_ns;
+    logic [9:0] rel_value;
+    int         point;
+
+    width_ns = '{clk_period_ns, 2.9, 7.3, 23.0};
+    foreach (access_kind_count[kind]) access_kind_count[kind] = 0;
+    @(posedge hclk);
+    hclk_ref_ns = $realtime;
+    rel_value   = 10'h0F0;
+    reg_write(REG_REL_INDEX, {22'd0, rel_value});
+
+    // Reads, writes, then writes under the shortest pulse alone, after
+    // which the core leaves reset before the bus logic has seen the flag.
+    // rst_n falls from 3.3 hclk cycles before the address phase to 13 after
+    // it, in steps of 0.173 ns.
+    point = 0;
+    for (int pass = 0; pass < 3; pass++)
+      for (int step = 0; step < 210; step++) begin
+        offset_ns = -3.3 * HCLK_PERIOD_NS + 0.173 * step;
+        ahb_reset_point(point, pass > 0, offset_ns, width_ns[pass == 2 ? 0 : point % 4], (point / 4) % 2 == 1,
+                        rel_value);
+        point++;
+      end
+
+    for (int kind = 0; kind < 4; kind++)
+      $display("%0d accesses %s", access_kind_count[kind], access_kind_name[kind]);
+    if (access_kind_count[ACCESS_OPEN] < 20 || access_kind_count[ACCESS_MEETS] < 20)
+      fail("too few accesses met a core reset");
+  endtask
+
+  // ==========================================================================
+  // Late jobs
+  // ==========================================================================
+
+  // NOW in the current clk cycle, from the release of the last core reset
+  function automatic logic [23:0] now_value();
+    return 24'(cycle - reset_release_cycle - 3);
+  endfunction
+
+  function automatic int urgency_of(input logic [23:0] deadline, input logic [23:0] now);
+    logic signed [23:0] difference;
+
+    difference = deadline - now;
+    return int'(difference);
+  endfunction
+
+  task automatic check_now_exact();
+    logic [31:0] data;
+    logic [23:0] earliest;
+    logic [23:0] latest;
+
+    reg_read(REG_NOW, data);
+    earliest = 24'(transfer_begin[0] - reset_release_cycle - 3);
+    latest   = 24'(transfer_end[0] - reset_release_cycle - 3);
+    if (data[31:24] !== 8'd0 || data[23:0] < earliest || data[23:0] > latest)
+      fail($sformatf("NOW read 0x%08h, expected %0d to %0d from the reset release", data, earliest, latest));
+  endtask
+
+  task automatic set_deadline(input int job, input logic [23:0] deadline);
+    case_descriptor[job][63:40] = deadline;
+  endtask
+
+  // Every engine is made busy, the first about 800 cycles ahead of the
+  // others, so the first of jobs A and B to be dispatched runs alone on it
+  // and finishes long before the second. A's deadline is absolute or
+  // relative to NOW, B's is relative.
+  task automatic late_round(input string label, input int first, input bit a_absolute, input int a_deadline,
+                            input int pause, input int b_deadline, input bit a_first);
+    int          job_a;
+    int          job_b;
+    int          urgency_a;
+    int          urgency_b;
+    int          place_a;
+    int          place_b;
+    int          results_before;
+    longint      ready_cycle;
+    logic [23:0] now;
+
+    job_a = first + engines;
+    job_b = job_a + 1;
+    if (job_b >= job_count) fail("too few workload jobs for the deadline rounds");
+    results_before = result_tag.size();
+
+    // every engine busy
+    set_deadline(first, now_value() + 24'd300);
+    submit(first);
+    wait_source_idle();
+    repeat (800) @(posedge clk);
+    for (int job = first + 1; job < job_a; job++) begin
+      set_deadline(job, now_value() + 24'd300);
+      submit(job);
+    end
+    wait_source_idle();
+    repeat (100) @(posedge clk);
+
+    // A, then B
+    set_deadline(job_a, a_absolute ? 24'(a_deadline) : now_value() + 24'(a_deadline));
+    submit(job_a);
+    wait_source_idle();
+    repeat (pause) @(posedge clk);
+    set_deadline(job_b, now_value() + 24'(b_deadline));
+    submit(job_b);
+    wait_source_idle();
+    ready_cycle = cycle;
+
+    // urgencies when the first engine frees
+    while (job_state[first] != JOB_DONE) @(posedge clk);
+    now       = now_value();
+    urgency_a = urgency_of(case_descriptor[job_a][63:40], now);
+    urgency_b = urgency_of(case_descriptor[job_b][63:40], now);
+    $display("%s: NOW %0d at the first free", label, now);
+    $display("  A: tag %0d, deadline %0d, urgency %0d", case_descriptor[job_a][7:0],
+             case_descriptor[job_a][63:40], urgency_a);
+    $display("  B: tag %0d, deadline %0d, urgency %0d", case_descriptor[job_b][7:0],
+             case_descriptor[job_b][63:40], urgency_b);
+    if (result_tag.size() != results_before + 1)
+      fail({label, ": the first filler was not the first to finish"});
+    if (cycle - ready_cycle < 20)
+      fail({label, ": A and B were not both ready before the first engine freed"});
+    if (urgency_a == urgency_b || (urgency_a < urgency_b) != a_first || urgency_a < -URGENCY_LIMIT ||
+        urgency_b < -URGENCY_LIMIT || urgency_a > URGENCY_LIMIT || urgency_b > URGENCY_LIMIT)
+      fail({label, ": urgencies not as the round intends"});
+    wait_results();
+
+    // order at the result port
+    place_a = -1;
+    place_b = -1;
+    for (int place = results_before; place < result_tag.size(); place++) begin
+      if (result_tag[place] == case_descriptor[job_a][7:0]) place_a = place;
+      if (result_tag[place] == case_descriptor[job_b][7:0]) place_b = place;
+    end
+    if ((place_a < place_b) != a_first)
+      fail($sformatf("%s: tag %0d of urgency %0d was dispatched ahead of tag %0d of urgency %0d", label,
+                     case_descriptor[a_first ? job_b : job_a][7:0], a_first ? urgency_b : urgency_a,
+                     case_descriptor[a_first ? job_a : job_b][7:0], a_first ? urgency_a : urgency_b));
+  endtask
+
+  task automatic run_late_deadline();
+    int jobs;
+
+    load_case("workload");
+    check_now_exact();
+    jobs = engines + 2;
+    late_round("deadline passed", 0, 1'b0, 150, 500, 3000, 1'b1);
+    late_round("deadline before the wrap", jobs, 1'b1, (1 << NOW_BITS) - 10000, 300, 3000, 1'b1);
+    late_round("edges of the urgency range", 2 * jobs, 1'b0, -(URGENCY_LIMIT - 20000), 300,
+               URGENCY_LIMIT - 20000, 1'b1);
+    late_round("later job late", 3 * jobs, 1'b0, 5000, 300, -200, 1'b0);
+    check_now_exact();
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
 
@@ -1294,7 +1816,8 @@ module pdec_tb;
       fail("no +test=NAME given");
     end
     if (!(test_name inside {"workload", "mixed", "ratematch", "ties", "size", "errors", "reload",
-                            "reset_core", "reset_fabric", "backpressure", "alloc", "sorter"}))
+                            "reset_core", "reset_fabric", "backpressure", "alloc", "sorter", "reset_stale",
+                            "reset_ahb", "late_deadline"}))
       fail({"unknown test ", test_name});
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
@@ -1318,7 +1841,7 @@ module pdec_tb;
     load_reliability(STANDARD_SEQUENCE);
 
     case (test_name)
-      "workload":     run_workload();
+      "workload":      run_workload();
       "mixed": begin
         res_ready_mode    = 1;
         res_ready_percent = 75;
@@ -1342,25 +1865,35 @@ module pdec_tb;
         res_ready_percent = 85;
         run_case("noisy", 1);
         check_read_clear();
+        run_late_deadline();
       end
-      "size":         run_case("size");
+      "size":          run_case("size");
       "errors": begin
         llr_gap_percent   = 5;
         res_ready_mode    = 1;
         res_ready_percent = 80;
         run_errors();
       end
-      "reload":       run_reload();
-      "reset_core":   run_reset_core();
-      "reset_fabric": run_reset_fabric();
+      "reload":        run_reload();
+      "reset_core": begin
+        run_reset_core();
+        run_reset_stale();
+      end
+      "reset_fabric": begin
+        run_reset_fabric();
+        run_reset_ahb();
+      end
       "backpressure": begin
         job_gap_percent = 20;
         llr_gap_percent = 20;
         res_ready_mode  = 2;
         run_case("backpressure");
       end
-      "alloc":        run_alloc();
-      default:        run_sorter();
+      "alloc":         run_alloc();
+      "reset_stale":   run_reset_stale();
+      "reset_ahb":     run_reset_ahb();
+      "late_deadline": run_late_deadline();
+      default:         run_sorter();
     endcase
 
     // end of run
@@ -1369,6 +1902,7 @@ module pdec_tb;
     if (res_valid || result_words.size() > 0) fail("result word left after every expected result");
     wait_status_idle();
     check_counters();
+    $display("hreadyout low for at most %0d hclk cycles in a row", hreadyout_low_peak);
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
     $finish;
