@@ -36,6 +36,12 @@ endef
 # ------------------------------------------------------------------------------
 # Place and route
 # ------------------------------------------------------------------------------
+# Tree options of laypnr's own: skew bounded at 40 ps with the routing reserve,
+# register clock slew aimed well under sign-off's 60 ps at the typical corner,
+# and no rule from the builder, since post_cts.tcl gives every clock net one.
+PNR_CTS_ARGS    = -max_skew 40 -max_sink_slew 70 -apply_ndr none
+PNR_STAGE_WORDS = $(PNR_CTS_ARGS)
+
 # The stock ORFS Makefile with the router in place of OpenROAD. Each stage is
 # run by its do- target; mk/flow.mk decides when a stage is due.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -44,7 +50,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(LAYPNR) \
 	NUM_CORES=$(PNR_THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
-	DONT_USE_CELLS="$(PNR_DONT_USE)"
+	DONT_USE_CELLS="$(PNR_DONT_USE)" \
+	CTS_ARGS="$(PNR_CTS_ARGS)"
 
 # ------------------------------------------------------------------------------
 # Pictures
