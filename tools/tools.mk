@@ -39,7 +39,7 @@ endef
 # Tree options of laypnr's own: skew bounded at 40 ps with the routing reserve,
 # register clock slew aimed well under sign-off's 60 ps at the typical corner,
 # and no rule from the builder, since post_cts.tcl gives every clock net one.
-PNR_CTS_ARGS    = -max_skew 40 -max_sink_slew 70 -apply_ndr none
+PNR_CTS_ARGS    = -sink_clustering_enable -repair_clock_nets -max_skew 40 -max_sink_slew 70 -apply_ndr none
 PNR_STAGE_WORDS = $(PNR_CTS_ARGS)
 
 # The stock ORFS Makefile with the router in place of OpenROAD. Each stage is
