@@ -28,7 +28,11 @@ set scan_controls     [get_ports {scan_en scan_mode}]
 # ------------------------------------------------------------------------------
 # Drivers and loads
 # ------------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing models are written without drivers, which the chip's
+# own timing supplies.
+if {![info exists ::pdec_views] || !$::pdec_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load  5.0 [all_outputs]
 set_load 10.0 $ahb_outputs
 

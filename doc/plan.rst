@@ -218,7 +218,7 @@ the crossbar, where the intake comes first on the channel memories.
 A beat whose tag does not match is a stray beat. It is taken but moves
 neither the beat index nor the buffer, and it is counted for DROPPED_BEATS
 in a 16-bit register that saturates at 0xFFFF. Because ``llr_tag`` arrives
-500 ps into the cycle (section 6.6), the compare only steers the buffer
+500 ps into the cycle (section 6.8), the compare only steers the buffer
 pointer, the beat index and the queue, and selects between two values of
 ``llr_ready`` formed ahead. A stray beat is still written into the free
 slot of the buffer, so the buffer's enable does not wait for the compare,
@@ -686,10 +686,11 @@ u_dec0     West                            North   MY      East
 u_llr0     West inner, after a 24 µm       South   MY      East
            channel
 u_llr1     West inner                      North   MY      East
-u_llr4     Against the center line, west   South   MY      East
 u_chan0    Against the center line, east   North   R0      West
 u_chan1    East of u_chan0, a halo apart   North   MY      East
 u_dec1     East inner                      North   R0      West
+u_llr4     East inner, east edge in line   South   R0      West
+           with u_dec1's
 u_llr2     East edge, after a 24 µm        South   R0      West
            channel
 u_llr3     East edge                       North   R0      West
@@ -700,12 +701,14 @@ the AHB-Lite pins. u_rel and u_dec0 stand in the far west next to it, and
 u_llr0 and u_llr1 face the west engines in the middle of their half,
 because the other way round the pins of u_llr0 and u_llr1 would face the
 pinless backs of u_rel and u_dec0. The 24 µm channels carry the pins of
-the outer memories past the inner ones. u_llr4, which both halves use,
-stands just west of the center line and the two channel memories just east
-of it, on the other edge, so that no two middle memories stand over one
-another on the center line. Each of them keeps 4 µm from the center line.
-The channel memories stand back to back a halo apart, because a fakeram is
-not a whole number of sites wide. Every memory is fixed on the site and
+the outer memories past the inner ones. The two channel memories stand
+just east of the center line, 4 µm from it, back to back a halo apart,
+because a fakeram is not a whole number of sites wide. u_llr4, which both
+halves use, takes the free south place of the east inner column. A memory
+blocks M1 to M4, and the traffic between the two halves crosses the middle
+of the die on the horizontal layers. With u_llr4 against the center line as
+well, M2 and M4 were blocked over more than a third of the height across
+80 µm of the middle, and the global route overflowed there (runs r08, r09). Every memory is fixed on the site and
 track grid before global placement, and a hard blockage of 2 µm around it
 keeps cells off its pins.
 
@@ -729,7 +732,7 @@ ahb_*, hclk, hresetn            West    Anywhere along the edge
 ==============================  ======  ==================================
 
 The LLR and descriptor ports enter over the intake, which sits west of
-the channel memories, and the result port leaves just east of u_llr4.
+the channel memories, and the result port leaves just east of the center line.
 
 6.4 Power grid
 --------------
@@ -753,14 +756,52 @@ the rows that lie between parallel M8 straps. The static drop budget is 3%
 of the supply on each net. The drop analysis takes 5 mW for each
 fakeram7_64x256 and 2 mW for each fakeram_256x64.
 
-6.5 Placement and routing
--------------------------
+6.5 Placement
+-------------
 
 Global placement runs timing-driven and routability-driven at a target
-density of 0.60. Clock nets are routed on M4 and above. The clock tree,
-the detailed routing and the fill are not decided yet.
+density of 0.50. At a density of 0.60 the placer packed the engines and
+the crossbar into the middle of the die, where the global route overflowed
+on a fifth of the die (run r06). At 0.50 the overflow fell to about a
+quarter (run r07).
 
-6.6 Clocks and constraints
+6.6 Clock tree
+--------------
+
+``clk`` reaches about 20,000 flip-flops, 1,900 clock gates and the ten
+memories, and ``hclk`` the 70 flip-flops of the fabric side of the
+control unit. Each gets its own tree, built with buffers only, on M4 and
+above. The tree builder balances the branches behind clock gates against
+the free branches, and its skew, with a reserve for routing, is bounded
+at 40 ps. The clock slew at register pins is aimed at 70 ps at the slow
+corner, which keeps it under 60 ps at the typical corner.
+
+The memories are clocked ahead of the slice registers of the crossbar. The
+tree builder first balances each memory clock pin like a register. Then
+the pin is moved up the tree, one buffer at a time, until its late arrival
+lies at least 30 ps before the mean late arrival at the flip-flops, and
+the buffers left without loads are removed. The read path from a memory
+gains that time, and the hold time of 50 ps at the memory inputs is met
+without delay cells on about 1,600 inputs.
+
+Every clock net is routed with twice the width and twice the spacing on
+M4 to M7. Wire values for the tree are those of M5. After the tree the
+constraints are read again, so that the port budgets count from the mean
+arrival at the registers, and the timing is repaired at the slow and the
+fast corner together. Setup is repaired first. The hold repair that follows
+may use the delay cells HB1xp67 to HB4xp67, which stay barred in every
+other step, so that a short scan link between neighbouring flip-flops takes
+one delay cell rather than a string of buffers.
+
+6.7 Routing and fill
+--------------------
+
+Global routing runs with the platform's reduction of 25% on every layer.
+Setup and hold are repaired again on the global routes. Filler and decap
+cells fill every gap before detailed routing, so that no decap cell is
+added next to a routed wire. The ASAP7 technology has no antenna rules.
+
+6.8 Clocks and constraints
 --------------------------
 
 The clocks of the two modes are given in the following table.

@@ -71,9 +71,38 @@ export MAX_ROUTING_LAYER     = M7
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-export PLACE_DENSITY                    = 0.60
+export PLACE_DENSITY                    = 0.50
 export GPL_TIMING_DRIVEN                = 1
 export GPL_ROUTABILITY_DRIVEN           = 1
 export POST_GLOBAL_PLACE_TCL            = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
 export SKIP_REPORT_METRICS              = 1
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The timing repair after the tree runs in POST_CTS_TCL, once the port budgets
+# have been read again from the tree's mean arrival. SDC_FILE is unset by then.
+export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PDEC_SDC               = $(PROJECT_DIR)/constraints/pdec_func.sdc
+export MEMORY_CLOCK_LEAD_PS   = 30
+export HOLD_CELLS             = HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 5
+
+# ------------------------------------------------------------------------------
+# Routing and fill
+# ------------------------------------------------------------------------------
+# The global route leaves an overflow against the platform's 25% reserve on
+# every layer, with free tracks in each overflowing gcell edge, which detailed
+# routing clears. The flow goes on to timing repair on the global routes.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export PRE_DETAIL_ROUTE_TCL         = $(FLOW_DIR)/pre_drt.tcl

@@ -20,7 +20,7 @@ set rules {
     u_dec0   {west         north east}
     u_llr0   {west_inner   south east}
     u_llr1   {west_inner   north east}
-    u_llr4   {middle_west  south east}
+    u_llr4   {east_wide    south west}
     u_chan0  {middle_east  north west}
     u_chan1  {middle_outer north east}
     u_dec1   {east_inner   north west}
@@ -73,10 +73,11 @@ proc on_grid {value origin step other_origin other_step direction} {
 # Columns
 # ------------------------------------------------------------------------------
 # West to east: the control strip, u_rel and u_dec0, a channel for their pins,
-# u_llr0 and u_llr1, the west engines, u_llr4 and the channel memories on either
-# side of the center line, the east engines, u_dec1, a channel, u_llr2 and u_llr3.
+# u_llr0 and u_llr1, the west engines, the channel memories east of the center
+# line, the east engines, u_dec1 over u_llr4, a channel, u_llr2 and u_llr3.
 # The channel memories stand back to back, a halo apart, since a fakeram is no
-# whole number of sites wide and two cannot abut on the site grid.
+# whole number of sites wide and two cannot abut on the site grid. The middle
+# keeps M1 to M4 free over the south half for the traffic between the halves.
 set strip   [um $::env(CONTROL_STRIP_UM)]
 set channel [um $::env(MEMORY_CHANNEL_UM)]
 set gap     [um $::env(CENTER_GAP_UM)]
@@ -89,11 +90,11 @@ proc column_x {x direction} {
 
 dict set column west         [column_x [expr {[$core xMin] + $strip}] 1]
 dict set column west_inner   [column_x [expr {[dict get $column west] + [width_of u_dec0] + $channel}] 1]
-dict set column middle_west  [column_x [expr {$center - $gap - [width_of u_llr4]}] -1]
 dict set column middle_east  [column_x [expr {$center + $gap}] 1]
 dict set column middle_outer [column_x [expr {[dict get $column middle_east] + [width_of u_chan0] + $halo}] 1]
 dict set column east         [column_x [expr {[$core xMax] - [width_of u_llr2]}] -1]
 dict set column east_inner   [column_x [expr {[dict get $column east] - $channel - [width_of u_dec1]}] -1]
+dict set column east_wide    [column_x [expr {[dict get $column east] - $channel - [width_of u_llr4]}] -1]
 
 # ------------------------------------------------------------------------------
 # Placement

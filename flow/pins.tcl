@@ -33,7 +33,7 @@ set_io_pin_constraint -pin_names [ports_named {job_*}] \
 # ------------------------------------------------------------------------------
 # South edge
 # ------------------------------------------------------------------------------
-# Results just east of u_llr4, scan in the east part
+# Results just east of the center line, scan in the east part
 set_io_pin_constraint -pin_names [ports_named {res_*}] \
     -region [edge_span bottom [expr {$center + 1.0}] [expr {$center + 21.0}]]
 set_io_pin_constraint -pin_names [ports_named {scan_*}] \

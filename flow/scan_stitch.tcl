@@ -68,13 +68,17 @@ proc band_order {flops} {
 # the other clock or from a port. Such a flop is moved one place up the chain.
 # A port launches on the clock of its input delay, and the asynchronous reset
 # has none.
+# A start with no clock (an unconstrained port, or a flop's asynchronous set)
+# launches on none, so the flop it feeds cannot end a chain.
 proc launch_clocks {start} {
     if {[catch {get_property $start is_port} is_port] || $is_port} {
         set ends [find_timing_paths -from $start -path_delay max -group_path_count 1]
         if {![llength $ends]} { return {} }
-        return [get_name [get_property [lindex $ends 0] startpoint_clock]]
+        set clocks [get_property [lindex $ends 0] startpoint_clock]
+    } else {
+        set clocks [get_property $start clocks]
     }
-    get_name [get_property $start clocks]
+    lmap clock $clocks { get_name $clock }
 }
 
 proc same_domain_input {inst clock} {

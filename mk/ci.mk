@@ -10,7 +10,7 @@ CI_LOG = build/ci
 .PHONY: ci early
 
 early: $(PLACED_DEF)
-	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 ci:
 	@mkdir -p $(CI_LOG)

@@ -24,6 +24,11 @@ PLACED_ODB    = $(RESULTS)/3_place.odb
 FLOORPLAN_DEF = $(RESULTS)/2_floorplan.odb.def
 GLOBAL_DEF    = $(RESULTS)/3_3_place_gp.odb.def
 PLACED_DEF    = $(RESULTS)/3_place.odb.def
+CTS_ODB       = $(RESULTS)/4_cts.odb
+GRT_ODB       = $(RESULTS)/5_1_grt.odb
+ROUTE_ODB     = $(RESULTS)/5_route.odb
+FINAL_DEF     = $(RESULTS)/6_final.def
+FINAL_GDS     = $(RESULTS)/6_final.gds
 
 # ------------------------------------------------------------------------------
 # Cell choice
@@ -35,7 +40,12 @@ PLATFORM_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7*
 OTHER_VT_SEQUENTIAL = $(foreach vt,R SL,DFF*_ASAP7_75t_$(vt) SDF*_ASAP7_75t_$(vt) \
                         DHL*_ASAP7_75t_$(vt) DLL*_ASAP7_75t_$(vt) ICG*_ASAP7_75t_$(vt))
 SYNTH_DONT_USE = $(PLATFORM_DONT_USE) DFFHQx4* SDF* $(OTHER_VT_SEQUENTIAL)
-PNR_DONT_USE   = $(PLATFORM_DONT_USE) DFFHQx4* DFFHQN* $(OTHER_VT_SEQUENTIAL)
+
+# The delay cells HB1xp67 to HB4xp67 stay barred here with the platform's
+# other small cells; flow/post_cts.tcl frees them for the hold repair after the
+# tree alone (HOLD_CELLS), so that placement and setup repair never use them as
+# buffers.
+PNR_DONT_USE = $(PLATFORM_DONT_USE) DFFHQx4* DFFHQN* $(OTHER_VT_SEQUENTIAL)
 
 ASAP7_DIR    = $(FLOW_HOME)/platforms/asap7
 PICTURE_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -44,7 +54,7 @@ PICTURE_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 
 include tools/tools.mk
 
-.PHONY: synthesis floorplan place pictures ir-estimate check-layout check-vt FORCE
+.PHONY: synthesis floorplan place cts grt route finish gds clock-report handoff pictures routed-picture ir-estimate check-layout check-vt FORCE
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -61,10 +71,17 @@ endef
 FLOOR_SCRIPTS = flow/config.mk flow/set_rc.tcl flow/dont_use.tcl flow/pins.tcl \
                 flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/config.mk flow/set_rc.tcl flow/dont_use.tcl flow/scan_stitch.tcl
+CTS_SCRIPTS   = flow/config.mk flow/set_rc.tcl flow/pre_cts.tcl flow/post_cts.tcl \
+                $(FUNC_SDC) constraints/pdec_common.sdc
+ROUTE_SCRIPTS = flow/config.mk flow/set_rc.tcl flow/pre_drt.tcl
 
 $(eval $(call content_stamp,synthesis,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC) constraints/pdec_common.sdc,$(SYNTH_DONT_USE) $(SYNTH_CELL_LIBS) $(SYNTH_EFFORT)))
 $(eval $(call content_stamp,floorplan,$(NETLIST) $(FUNC_SDC) constraints/pdec_common.sdc $(FLOOR_SCRIPTS),$(PNR_DONT_USE)))
 $(eval $(call content_stamp,place,$(FLOORPLAN_ODB) $(PLACE_SCRIPTS),$(PNR_DONT_USE)))
+$(eval $(call content_stamp,cts,$(PLACED_ODB) $(CTS_SCRIPTS),$(PNR_DONT_USE) $(PNR_STAGE_WORDS)))
+$(eval $(call content_stamp,grt,$(CTS_ODB) $(ROUTE_SCRIPTS),$(PNR_DONT_USE) $(PNR_STAGE_WORDS)))
+$(eval $(call content_stamp,route,$(GRT_ODB) $(ROUTE_SCRIPTS),$(PNR_DONT_USE) $(PNR_STAGE_WORDS)))
+$(eval $(call content_stamp,finish,$(ROUTE_ODB) $(ROUTE_SCRIPTS),$(PNR_STAGE_WORDS)))
 $(eval $(call content_stamp,pictures,$(PLACED_DEF) flow/pictures.tcl flow/congestion_map.py,))
 
 # ------------------------------------------------------------------------------
@@ -108,6 +125,54 @@ $(REPORTS)/%_setup_slow.rpt: $(RESULTS)/%.odb flow/report_placed.tcl
 	REPORT_STAGE=$* $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=$*_report
 
 # ------------------------------------------------------------------------------
+# Clock tree: memories off the tree, the tree, memories hung back on it, the
+# clock routing rule, port budgets from the tree and the timing repair
+# ------------------------------------------------------------------------------
+cts: $(CTS_ODB)
+
+$(CTS_ODB): $(STAMPS)/cts.sum
+	$(ORFS) do-4_1_cts do-4_cts
+
+# ------------------------------------------------------------------------------
+# Global route with timing repair and antenna repair
+# ------------------------------------------------------------------------------
+grt: $(GRT_ODB)
+
+$(GRT_ODB): $(STAMPS)/grt.sum
+	$(ORFS) do-5_1_grt
+
+# ------------------------------------------------------------------------------
+# Detailed route with antenna repair, and filler cells
+# ------------------------------------------------------------------------------
+route: $(ROUTE_ODB)
+
+$(ROUTE_ODB): $(STAMPS)/route.sum
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ------------------------------------------------------------------------------
+# Final database, DEF, netlist and parasitics, and the GDS
+# ------------------------------------------------------------------------------
+finish: $(FINAL_DEF)
+
+$(FINAL_DEF): $(STAMPS)/finish.sum
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(FINAL_DEF)
+	$(ORFS) do-gds
+
+# ------------------------------------------------------------------------------
+# Picture of the routed layout
+# ------------------------------------------------------------------------------
+routed-picture: $(FINAL_DEF) flow/routed_picture.tcl
+	@mkdir -p $(PICTURE_OUT)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_DIR=$(PICTURE_OUT) \
+	PICTURE_LEFS="$(PICTURE_LEFS)" $(OPENROAD_VIEW) -exit -no_splash flow/routed_picture.tcl \
+	  > $(PICTURE_OUT)/routed_picture.log 2>&1 || { tail -20 $(PICTURE_OUT)/routed_picture.log; exit 1; }
+	@test -s $(PICTURE_OUT)/routed.png || { echo "routed-picture: no image written"; exit 1; }
+
+# ------------------------------------------------------------------------------
 # Pictures: placed layout and global-route congestion
 # ------------------------------------------------------------------------------
 pictures: $(PICTURE_OUT)/placed.png
@@ -133,3 +198,28 @@ check-layout: $(NETLIST) $(FLOORPLAN_DEF) $(PLACED_DEF)
 check-vt: $(NETLIST) $(PLACED_DEF)
 	python3 scripts/check_vt.py --max-share 25 $(NETLIST)
 	python3 scripts/check_vt.py --max-share 25 $(PLACED_DEF)
+
+# ------------------------------------------------------------------------------
+# Skew and insertion delay at a stage
+# ------------------------------------------------------------------------------
+CLOCK_STAGE ?= 4_cts
+
+clock-report: $(RESULTS)/$(CLOCK_STAGE).odb flow/report_clock.tcl
+	REPORT_STAGE=$(CLOCK_STAGE) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_clock.tcl RUN_LOG_NAME_STEM=$(CLOCK_STAGE)_clock
+	@cat $(REPORTS)/$(CLOCK_STAGE)_clock.txt
+
+# ------------------------------------------------------------------------------
+# Hand-off views: GDS, abstract, timing models at SS and FF, netlist,
+# parasitics, constraints and pin order
+# ------------------------------------------------------------------------------
+HANDOFF = $(BUILD_DIR)/handoff
+
+handoff: $(HANDOFF)/pdec_slow.lib $(HANDOFF)/pdec_fast.lib $(FINAL_GDS)
+	cp $(FINAL_GDS) $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF)/
+	cp $(FUNC_SDC) constraints/pdec_shift.sdc constraints/pdec_common.sdc $(HANDOFF)/
+	@ls -l $(HANDOFF)
+
+$(HANDOFF)/pdec_%.lib: $(FINAL_DEF) flow/write_views.tcl $(FUNC_SDC) constraints/pdec_common.sdc
+	@mkdir -p $(HANDOFF)
+	VIEW_CORNER=$* VIEW_DIR=$(abspath $(HANDOFF)) $(ORFS) CORNERS=$* \
+	    run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=6_views_$*

@@ -1,0 +1,32 @@
+# ==============================================================================
+# signoff.mk : whole sign-off of the routed block and own checks
+# ==============================================================================
+# 'make signoff' builds the block from the sources to GDS and the hand-off
+# views, runs the sign-off command on it in full, both modes and every corner,
+# records its figures in runs/signoff.csv, and then runs the project's own
+# checks of what the command does not measure.
+
+SIGNOFF_WHOLE_JOBS ?= 4
+FINAL_NETLIST       = $(RESULTS)/6_final.v
+
+.PHONY: signoff signoff-whole own-checks
+
+signoff: handoff
+	$(MAKE) signoff-whole
+	$(MAKE) own-checks
+
+signoff-whole:
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_WHOLE_JOBS) --record
+
+# ------------------------------------------------------------------------------
+# Own checks on the final layout
+# ------------------------------------------------------------------------------
+# Floorplan and utilization, SLVT share, skew and insertion delay, the scan
+# flush, the four-state check after reset and two bench runs on the final
+# netlist.
+own-checks: $(FINAL_DEF)
+	python3 scripts/check_layout.py --config flow/config.mk --netlist $(NETLIST) \
+	    --floorplan $(FLOORPLAN_DEF) --placed $(FINAL_DEF) --lef $(PICTURE_LEFS)
+	python3 scripts/check_vt.py --max-share 25 $(FINAL_DEF)
+	$(MAKE) clock-report CLOCK_STAGE=6_final
+	$(MAKE) scan-flush x-check gl-bench GL_NETLIST=$(FINAL_NETLIST)
