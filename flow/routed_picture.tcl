@@ -25,5 +25,5 @@ save_image -resolution $resolution {*}$view_options $out/routed.png
 # The densest routing lies around the center line, drawn here 60 um wide.
 set center [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 set height [expr {([$die yMax] - [$die yMin]) / double($dbu)}]
-save_image -resolution [expr {$resolution / 8}] {*}$view_options \
+save_image -resolution [expr {$height / 1600.0}] {*}$view_options \
     -area [list [expr {$center - 30}] 0 [expr {$center + 30}] $height] $out/routed_middle.png
