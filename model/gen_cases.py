@@ -381,6 +381,21 @@ def case_alloc():
     return jobs, "Ten N = 512 jobs that fill the channel pool, then one N = 1024"
 
 
+HELD = [(8, 240, True, 256), (9, 380, True, 512), (5, 31, True, 32), (8, 240, True, 256),
+        (5, 18, False, 32)]
+
+
+def case_held():
+    rng = np.random.default_rng(1013)
+    jobs = []
+    for tag, (n, k, crc11, e) in enumerate(HELD):
+        a = k - pm.CRC_LENGTH[crc11]
+        jobs.append(coded_job(rng, tag, n, k, crc11, e, eb_to_es(5.0, a, e), deadline=2000 * (tag + 1)))
+    first, last = (pm.code_mask(1 << n, k, e, crc11) for n, k, crc11, e in (HELD[2], HELD[4]))
+    require(first[1] != last[1], "held: the two N = 32 masks agree at bit 1")
+    return jobs, "Results held while an N = 512 job spills into the second decision memory"
+
+
 def case_sorter():
     rng = np.random.default_rng(1012)
     return [coded_job(rng, 0, 8, 60, True, 256, -1.0, deadline=3000)], "One N = 256 job for the sorter round trip"
@@ -391,6 +406,7 @@ CASES = [
     ("errors", case_errors), ("ties", case_ties), ("noisy", case_noisy), ("size", case_size),
     ("reload", case_reload), ("reload_std", case_reload_std), ("reset", case_reset),
     ("backpressure", case_backpressure), ("alloc", case_alloc), ("sorter", case_sorter),
+    ("held", case_held),
 ]
 
 
@@ -569,6 +585,11 @@ def readme_text(summaries, case_jobs):
               "before the case's jobs. Its descriptors are those of reload_std, which is",
               "decoded with the standard sequence once that has been loaded again. Every",
               "reload job has a different mask under the two sequences.", "",
+              "The held case is sent to a result port held low. Its first result keeps",
+              "five pages of the first decision memory while the N = 512 job of tag 1",
+              "is given its pages, so the records of that job from 128 up lie in the",
+              "second memory. The N = 32 jobs of tags 2 and 4 differ in their mask from",
+              "bit 1 on.", "",
               "4 Error case", "============", "",
               "The jobs of the errors case are given in the following table. Each",
               "refused job, and the job with stray beats, is followed by a job that",

@@ -1363,6 +1363,40 @@ module pdec_tb;
   endtask
 
   // ==========================================================================
+  // Results held at the port
+  // ==========================================================================
+
+  // The port is held low while the N = 512 job of tag 1 decodes. The first
+  // result keeps five pages of the first decision memory, so tag 1 puts its
+  // records from 128 up in the second one, and tag 2, an N = 32 job, goes to
+  // the third engine. Tag 3 keeps the second engine busy from the time the
+  // first result has left. The second result is then held until tag 4, an
+  // N = 32 job of another mask, starts on the third engine, so that the
+  // result unit reads tag 1's records from the second memory while that
+  // engine waits for its first mask row. A second hold from 550 to 640
+  // cycles gives that overlap.
+  localparam int HELD_FIRST  = 16000;
+  localparam int HELD_SECOND = 600;
+
+  task automatic run_held();
+    load_case("held");
+    res_ready_mode    = 1;
+    res_ready_percent = 0;
+    for (int job = 0; job < job_count; job++) submit(job);
+    while (res_valid !== 1'b1) @(posedge clk);
+    repeat (HELD_FIRST) @(posedge clk);
+
+    // first result out, second held
+    res_ready_mode = 0;
+    while (case_results == 0) @(posedge clk);
+    res_ready_mode = 1;
+    repeat (HELD_SECOND) @(posedge clk);
+    res_ready_mode = 0;
+    wait_results();
+    $display("case held: %0d results", case_results);
+  endtask
+
+  // ==========================================================================
   // Beats left over from a core reset
   // ==========================================================================
 
@@ -1888,6 +1922,9 @@ module pdec_tb;
         llr_gap_percent = 20;
         res_ready_mode  = 2;
         run_case("backpressure");
+        job_gap_percent = 0;
+        llr_gap_percent = 0;
+        run_held();
       end
       "alloc":         run_alloc();
       "reset_stale":   run_reset_stale();
