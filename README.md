@@ -38,8 +38,8 @@ sign-off command's bench check; layout figures from the flow (runs/runs.rst).
 | Allocator, back-to-back grants | 1 page a cycle | 1.00 cycles a page | bench alloc, 78f2711 |
 | Allocator, free to grant | next cycle | 1 cycle | bench alloc, 78f2711 |
 | Result bit-exact with the model | all runs | 12 of 12 bench runs pass | bench, 7a2f6bc |
-| Line and branch coverage | >= 90% | 99.85% of lines, 99.18% of branches | 7a2f6bc |
-| Mutants | 26 of 30 general, 14 of 20 control | 26 of 30 and 17 of 20 | 7a2f6bc |
+| Line and branch coverage | >= 90% | 99.85% of lines, 99.30% of branches | f1609d9 |
+| Mutants | 26 of 30 general, 14 of 20 control | 27 of 30 and 18 of 20 | f1609d9 |
 | Placed cells | about 50,000 (estimate) | 126,770 cells and 6,072 taps (synthesis 108,915) | r05, 7a2f6bc |
 | Outline | 4:1, 46% starting utilization | core 58,101 um2 at 4:1 (about 482 x 120.5 um), 46.1%; die 495.453 x 133.583 um | r05, 7a2f6bc |
 | SLVT share | <= 25% of cells | 3.20% of placed cells (scripts/check_vt.py) | r05, 7a2f6bc |
@@ -65,11 +65,11 @@ nearest the estimate (runs/r01_engine_count.rst).
 - The grid doubles the M1 rails on M2, and M8 carries only the ring, because
   M8 straps over the rows stop the grid builder; the specification asks for
   M1 rails and M8 and M9 straps.
-- Mutant survivors: the slot-1 flip metric bit of value 1,024 in engine 0 and
-  one sorter merge term, which the model's list structure appears to keep out
-  of reach (not proved); the asynchronous set of the first stage of the
-  fabric's core-reset flag, which the second stage covers at the ports; and
-  three enables of engine 2's memory selects.
+- Five mutants survive (runs/r11_mutant_survivors.rst). A flip metric bit of
+  engine 0, a sorter merge term, a zero test of an engine 2 g lane and the
+  channel memory select of engine 2 are equivalent by hand arguments, not
+  by a proof. Engine 2's decision memory select is caught only from a start
+  with that flip-flop at 0, which the check does not use.
 - The scan chains are stitched but not yet flushed by a simulation, and the
   four-state check of control outputs after reset is not written yet.
 - The equivalence proof holds scan_en at 0 and leaves out the clock-domain
