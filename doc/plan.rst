@@ -668,6 +668,18 @@ of 2 µm away from each memory, and row pieces narrower or lower than
 14 µm are dropped because they could not hold a tap. Tap cells stand at
 most 25 µm apart.
 
+The RTL is frozen at commit 69160ac. Its synthesis gives 106,550 cells with
+26,582 µm² of cell and memory area, and the outline that follows from it is
+given in the following table. A later change of the RTL needs a reason from
+a report, a review or a failing test.
+
+=================  ==========================  ===========
+Outline            Width x height              Area
+=================  ==========================  ===========
+Die                493.737 µm x 133.154 µm     65,743 µm²
+Core               480.762 µm x 120.150 µm     57,764 µm²
+=================  ==========================  ===========
+
 6.2 Memories
 ------------
 

@@ -106,3 +106,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export PRE_DETAIL_ROUTE_TCL         = $(FLOW_DIR)/pre_drt.tcl
+
+# ------------------------------------------------------------------------------
+# Timing ECO on the routed block
+# ------------------------------------------------------------------------------
+# On r10 the flow's extraction read the worst hold path 1.1 ps better than
+# sign-off at the fast corner, and setup 61 ps in hand at the slow one.
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN  = 4

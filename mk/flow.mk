@@ -29,6 +29,11 @@ GRT_ODB       = $(RESULTS)/5_1_grt.odb
 ROUTE_ODB     = $(RESULTS)/5_route.odb
 FINAL_DEF     = $(RESULTS)/6_final.def
 FINAL_GDS     = $(RESULTS)/6_final.gds
+ECO_RESULTS   = $(ORFS_WORK)/results/asap7/$(TOP)/eco
+ECO_ODB       = $(ECO_RESULTS)/6_1_fill.odb
+SIGNED_DEF    = $(ECO_RESULTS)/6_final.def
+SIGNED_GDS    = $(ECO_RESULTS)/6_final.gds
+SIGNED_NETLIST = $(ECO_RESULTS)/6_final.v
 
 # ------------------------------------------------------------------------------
 # Cell choice
@@ -54,7 +59,7 @@ PICTURE_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 
 include tools/tools.mk
 
-.PHONY: synthesis floorplan place cts grt route finish gds clock-report handoff pictures routed-picture ir-estimate check-layout check-vt FORCE
+.PHONY: synthesis floorplan place cts grt route finish gds eco clock-report handoff pictures routed-picture ir-estimate check-layout check-vt FORCE
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -82,6 +87,7 @@ $(eval $(call content_stamp,cts,$(PLACED_ODB) $(CTS_SCRIPTS),$(PNR_DONT_USE) $(P
 $(eval $(call content_stamp,grt,$(CTS_ODB) $(ROUTE_SCRIPTS),$(PNR_DONT_USE) $(PNR_STAGE_WORDS)))
 $(eval $(call content_stamp,route,$(GRT_ODB) $(ROUTE_SCRIPTS),$(PNR_DONT_USE) $(PNR_STAGE_WORDS)))
 $(eval $(call content_stamp,finish,$(ROUTE_ODB) $(ROUTE_SCRIPTS),$(PNR_STAGE_WORDS)))
+$(eval $(call content_stamp,eco,$(FINAL_DEF) flow/eco.tcl flow/config.mk,$(PNR_DONT_USE)))
 $(eval $(call content_stamp,pictures,$(PLACED_DEF) flow/pictures.tcl flow/congestion_map.py,))
 
 # ------------------------------------------------------------------------------
@@ -163,11 +169,25 @@ $(FINAL_GDS): $(FINAL_DEF)
 	$(ORFS) do-gds
 
 # ------------------------------------------------------------------------------
+# Timing ECO on the final database, then its final report and GDS
+# ------------------------------------------------------------------------------
+eco: $(SIGNED_GDS)
+
+$(ECO_ODB): $(STAMPS)/eco.sum
+	ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+
+$(SIGNED_DEF): $(ECO_ODB)
+	$(ORFS) FLOW_VARIANT=eco do-6_report
+
+$(SIGNED_GDS): $(SIGNED_DEF)
+	$(ORFS) FLOW_VARIANT=eco do-gds
+
+# ------------------------------------------------------------------------------
 # Picture of the routed layout
 # ------------------------------------------------------------------------------
-routed-picture: $(FINAL_DEF) flow/routed_picture.tcl
+routed-picture: $(SIGNED_DEF) flow/routed_picture.tcl
 	@mkdir -p $(PICTURE_OUT)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_DIR=$(PICTURE_OUT) \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SIGNED_DEF) PICTURE_DIR=$(PICTURE_OUT) \
 	PICTURE_LEFS="$(PICTURE_LEFS)" $(OPENROAD_VIEW) -exit -no_splash flow/routed_picture.tcl \
 	  > $(PICTURE_OUT)/routed_picture.log 2>&1 || { tail -20 $(PICTURE_OUT)/routed_picture.log; exit 1; }
 	@test -s $(PICTURE_OUT)/routed.png || { echo "routed-picture: no image written"; exit 1; }
@@ -202,11 +222,15 @@ check-vt: $(NETLIST) $(PLACED_DEF)
 # ------------------------------------------------------------------------------
 # Skew and insertion delay at a stage
 # ------------------------------------------------------------------------------
-CLOCK_STAGE ?= 4_cts
+CLOCK_STAGE   ?= 4_cts
+CLOCK_VARIANT ?= base
+CLOCK_RESULTS  = $(ORFS_WORK)/results/asap7/$(TOP)/$(CLOCK_VARIANT)
+CLOCK_REPORTS  = $(ORFS_WORK)/reports/asap7/$(TOP)/$(CLOCK_VARIANT)
 
-clock-report: $(RESULTS)/$(CLOCK_STAGE).odb flow/report_clock.tcl
-	REPORT_STAGE=$(CLOCK_STAGE) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_clock.tcl RUN_LOG_NAME_STEM=$(CLOCK_STAGE)_clock
-	@cat $(REPORTS)/$(CLOCK_STAGE)_clock.txt
+clock-report: $(CLOCK_RESULTS)/$(CLOCK_STAGE).odb flow/report_clock.tcl
+	REPORT_STAGE=$(CLOCK_STAGE) $(ORFS) FLOW_VARIANT=$(CLOCK_VARIANT) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/report_clock.tcl RUN_LOG_NAME_STEM=$(CLOCK_STAGE)_clock
+	@cat $(CLOCK_REPORTS)/$(CLOCK_STAGE)_clock.txt
 
 # ------------------------------------------------------------------------------
 # Hand-off views: GDS, abstract, timing models at SS and FF, netlist,
@@ -214,12 +238,12 @@ clock-report: $(RESULTS)/$(CLOCK_STAGE).odb flow/report_clock.tcl
 # ------------------------------------------------------------------------------
 HANDOFF = $(BUILD_DIR)/handoff
 
-handoff: $(HANDOFF)/pdec_slow.lib $(HANDOFF)/pdec_fast.lib $(FINAL_GDS)
-	cp $(FINAL_GDS) $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF)/
+handoff: $(HANDOFF)/pdec_slow.lib $(HANDOFF)/pdec_fast.lib $(SIGNED_GDS)
+	cp $(SIGNED_GDS) $(SIGNED_NETLIST) $(ECO_RESULTS)/6_final.spef $(HANDOFF)/
 	cp $(FUNC_SDC) constraints/pdec_shift.sdc constraints/pdec_common.sdc $(HANDOFF)/
 	@ls -l $(HANDOFF)
 
-$(HANDOFF)/pdec_%.lib: $(FINAL_DEF) flow/write_views.tcl $(FUNC_SDC) constraints/pdec_common.sdc
+$(HANDOFF)/pdec_%.lib: $(SIGNED_DEF) flow/write_views.tcl $(FUNC_SDC) constraints/pdec_common.sdc
 	@mkdir -p $(HANDOFF)
-	VIEW_CORNER=$* VIEW_DIR=$(abspath $(HANDOFF)) $(ORFS) CORNERS=$* \
+	VIEW_CORNER=$* VIEW_DIR=$(abspath $(HANDOFF)) $(ORFS) FLOW_VARIANT=eco CORNERS=$* \
 	    run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=6_views_$*

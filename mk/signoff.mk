@@ -7,7 +7,6 @@
 # checks of what the command does not measure.
 
 SIGNOFF_WHOLE_JOBS ?= 4
-FINAL_NETLIST       = $(RESULTS)/6_final.v
 
 .PHONY: signoff signoff-whole own-checks
 
@@ -24,9 +23,9 @@ signoff-whole:
 # Floorplan and utilization, SLVT share, skew and insertion delay, the scan
 # flush, the four-state check after reset and two bench runs on the final
 # netlist.
-own-checks: $(FINAL_DEF)
+own-checks: $(SIGNED_DEF)
 	python3 scripts/check_layout.py --config flow/config.mk --netlist $(NETLIST) \
-	    --floorplan $(FLOORPLAN_DEF) --placed $(FINAL_DEF) --lef $(PICTURE_LEFS)
-	python3 scripts/check_vt.py --max-share 25 $(FINAL_DEF)
-	$(MAKE) clock-report CLOCK_STAGE=6_final
-	$(MAKE) scan-flush x-check gl-bench GL_NETLIST=$(FINAL_NETLIST)
+	    --floorplan $(FLOORPLAN_DEF) --placed $(SIGNED_DEF) --lef $(PICTURE_LEFS)
+	python3 scripts/check_vt.py --max-share 25 $(SIGNED_DEF)
+	$(MAKE) clock-report CLOCK_STAGE=6_final CLOCK_VARIANT=eco
+	$(MAKE) scan-flush x-check gl-bench GL_NETLIST=$(SIGNED_NETLIST)

@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/pdec/synth/pdec.v"
-def = "build/pdec/orfs/results/asap7/pdec/base/6_final.def"
-gds = "build/pdec/orfs/results/asap7/pdec/base/6_final.gds"
+def = "build/pdec/orfs/results/asap7/pdec/eco/6_final.def"
+gds = "build/pdec/orfs/results/asap7/pdec/eco/6_final.gds"
 
 # Modes: the first is the main one
 [[mode]]
@@ -83,6 +83,28 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement; the RTL ties the scan outputs low"
 
+# Inputs that the specification leaves unread (Arica-PDEC interface, sections 1, 2 and 5.2)
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot"]
+reason = "the AHB-Lite slave ignores burst and protection; every access is a single word"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ are served alike and IDLE and BUSY ignored, so only bit 1 of the transfer type decides"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]",
+         "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "only bits 9:0 and 25:16 of the write data reach a register"
+
+[[allow]]
+what = "unread_input"
+names = ["job_data[23]", "job_data[38]", "job_data[39]"]
+reason = "descriptor bits 23 and 39:38 are reserved and ignored"
+
 # Clock domain crossings in the control unit
 [[crossing]]
 scheme = "synchroniser"
@@ -96,7 +118,7 @@ reason = "core acknowledge level back to hclk through u_ctl.u_ack_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ctl.u_core_flag_sync"]
+from = ["u_ctl.u_core_flag_sync.g_data.stage[1]"]
 reason = "fabric's core-reset flag, already synchronous to hclk, into the core through u_ctl.u_flag_sync, so that the core holds its acknowledge until it has seen the flag set and clear"
 
 [[crossing]]
