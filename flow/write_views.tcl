@@ -3,11 +3,12 @@
 # ==============================================================================
 # VIEW_CORNER names the one corner loaded in this session. With several
 # loaded, the fast model would take the slow clock-to-output delays.
-set corner $::env(VIEW_CORNER)
+set view_corner $::env(VIEW_CORNER)
 set out $::env(VIEW_DIR)
 set ::pdec_views 1
 set ::clock_tree_built 1
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 source $::env(PDEC_SDC)
 read_spef $::env(RESULTS_DIR)/6_final.spef
@@ -18,12 +19,12 @@ set_propagated_clock [all_clocks]
 # ------------------------------------------------------------------------------
 # The model holds the source latency, so the chip's own is added at the top.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name pdec_$corner $out/pdec_$corner.lib
+write_timing_model -library_name pdec_$view_corner $out/pdec_$view_corner.lib
 
 # ------------------------------------------------------------------------------
 # Abstract and pin order
 # ------------------------------------------------------------------------------
-if {$corner eq "slow"} {
+if {$view_corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/pdec.lef
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
