@@ -23,7 +23,7 @@ signoff-whole:
 # Floorplan and utilization, SLVT share, skew and insertion delay, the scan
 # flush, the four-state check after reset and two bench runs on the final
 # netlist.
-own-checks: $(SIGNED_DEF)
+own-checks: $(SIGNED_DEF) $(FLOORPLAN_DEF)
 	python3 scripts/check_layout.py --config flow/config.mk --netlist $(NETLIST) \
 	    --floorplan $(FLOORPLAN_DEF) --placed $(SIGNED_DEF) --lef $(PICTURE_LEFS)
 	python3 scripts/check_vt.py --max-share 25 $(SIGNED_DEF)
