@@ -809,9 +809,19 @@ one delay cell rather than a string of buffers.
 --------------------
 
 Global routing runs with the platform's reduction of 25% on every layer.
-Setup and hold are repaired again on the global routes. Filler and decap
-cells fill every gap before detailed routing, so that no decap cell is
-added next to a routed wire. The ASAP7 technology has no antenna rules.
+Against that reduction it leaves an overflow in the middle band of the die,
+with free tracks on every overflowing gcell edge, and detailed routing
+clears it, so the flow goes on past the global route. Setup and hold are
+repaired again on the global routes. Filler and decap cells fill every gap
+before detailed routing, so that no decap cell is added next to a routed
+wire. The ASAP7 technology has no antenna rules.
+
+The last timing misses are repaired by a scripted ECO on the routed and
+filled database. It reads the extracted parasitics at both corners,
+repairs setup and then hold at a margin of 4 ps with the delay cells, moves
+only the new cells, routes the touched nets again and gives the layout that
+sign-off reads. The margin covers the 1.1 ps by which the flow's extraction
+read the worst hold path better than sign-off did (run r10).
 
 6.8 Clocks and constraints
 --------------------------
