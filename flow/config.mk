@@ -112,5 +112,7 @@ export PRE_DETAIL_ROUTE_TCL         = $(FLOW_DIR)/pre_drt.tcl
 # ------------------------------------------------------------------------------
 # On r10 the flow's extraction read the worst hold path 1.1 ps better than
 # sign-off at the fast corner, and setup 61 ps in hand at the slow one.
+# The slew margin is in percent of each pin's limit.
+export ECO_SLEW_MARGIN  = 10
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN  = 4

@@ -35,9 +35,12 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
-# Setup first, then hold with the delay cells, each with the margin that the
-# difference between the flow's extraction and sign-off's calls for.
+# Slew first: on the extracted wires the scan enable's buffered nets pass the
+# slow corner's limit of 320 ps, which the estimates before routing did not
+# show. Then setup, then hold with the delay cells, each with the margin that
+# the difference between the flow's extraction and sign-off's calls for.
 global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
     -verbose
 set hold_cells [get_lib_cells $::env(HOLD_CELLS)]
