@@ -35,12 +35,16 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
-# Slew first: on the extracted wires the scan enable's buffered nets pass the
-# slow corner's limit of 320 ps, which the estimates before routing did not
-# show. Then setup, then hold with the delay cells, each with the margin that
-# the difference between the flow's extraction and sign-off's calls for.
+# Slew first, with the test controls released from their case analysis: held
+# at 0, the scan enable's buffered nets carry no transition, and no repair
+# before this one saw them pass the slow corner's limit of 320 ps. Then
+# setup, then hold with the delay cells, each with the margin that the
+# difference between the flow's extraction and sign-off's calls for.
 global_route -start_incremental
+set test_controls [get_ports {scan_en scan_mode}]
+unset_case_analysis $test_controls
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+set_case_analysis 0 $test_controls
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
     -verbose
 set hold_cells [get_lib_cells $::env(HOLD_CELLS)]
