@@ -24,8 +24,19 @@ r04   Placement repair           +31.4     0         --        3     7,045     -
 r05   Global placement           -100.4    -3.8      --        3     --        --   126,770     7a2f6bc
 r05   Legal placement            -54.4     -0.9      --        3     --        --   126,770     7a2f6bc
 r05   Placement repair           +29.3     0         --        3     13,346    --   126,770     7a2f6bc
+r06   Detailed route (stopped)   +28.9     0         +5.0      3     41,638    0    --          7a2f6bc
+r07   Global route, density 0.5  +22.6     0         --        3     11,723    --   --          7a2f6bc
+r08   Global route (stopped)     +34.2     0         --        3     26,600    --   --          69160ac
+r09   Detailed route (stopped)   +31.3     0         +7.9      3     19,462    846  --          69160ac
+r10   Routed, filled, GDS        +61.1     0         -1.0      3     13,693    0    139,143     05cb16a
+r11   Mutant check (function)    --        --        --        3     --        --   --          f1609d9
+r12   ECO, sign-off in parts     +61.1     0         +9.3      3     --        0    141,672     d147dd6
+r13   ECO with slew repair       +61.1     0         +9.3      3     --        0    141,732     7b968d0
 ====  =========================  ========  ========  ========  ====  ========  ===  ==========  =======
 
 Cells are synthesis counts for synthesis runs and placed standard cells
-(without taps) otherwise. Overflow is the total of a global route after
-placement.
+(without taps, fill and decap) otherwise. Overflow is the total of a global
+route after placement up to r05, and of the flow's own global route from r06
+on. Timing of r06 to r09 is the flow's own figure after the repair on the
+global routes (r06: after the tree), and that of r10, r12 and r13 is the
+sign-off command's on the extracted layout. DRC is the detailed router's count.
