@@ -8,7 +8,7 @@
 
 SIGNOFF_WHOLE_JOBS ?= 4
 
-.PHONY: signoff signoff-whole own-checks
+.PHONY: signoff signoff-whole own-checks layout-checks
 
 signoff: handoff
 	$(MAKE) signoff-whole
@@ -24,8 +24,14 @@ signoff-whole:
 # flush, the four-state check after reset and two bench runs on the final
 # netlist.
 own-checks: $(SIGNED_DEF) $(FLOORPLAN_DEF)
+	$(MAKE) layout-checks
+	$(MAKE) clock-report CLOCK_STAGE=6_final CLOCK_VARIANT=eco
+	$(MAKE) scan-flush x-check gl-bench GL_NETLIST=$(SIGNED_NETLIST)
+
+# Floorplan rules and SLVT share on the built files, which nothing here
+# remakes: a missing file fails. The sign-off command's fault runs call it on
+# damaged copies of the final layout.
+layout-checks:
 	python3 scripts/check_layout.py --config flow/config.mk --netlist $(NETLIST) \
 	    --floorplan $(FLOORPLAN_DEF) --placed $(SIGNED_DEF) --lef $(PICTURE_LEFS)
 	python3 scripts/check_vt.py --max-share 25 $(SIGNED_DEF)
-	$(MAKE) clock-report CLOCK_STAGE=6_final CLOCK_VARIANT=eco
-	$(MAKE) scan-flush x-check gl-bench GL_NETLIST=$(SIGNED_NETLIST)

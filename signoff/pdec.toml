@@ -148,3 +148,35 @@ reason = "asynchronous core reset, asserted directly and released through u_rst_
 scheme = "other"
 from = ["hresetn"]
 reason = "fabric reset timed as an hclk input and used as delivered; it meets the clk domain nowhere"
+
+# Faults planted in a copy of the final layout, each of which one of the
+# project's own checks must catch
+[[fault]]
+name = "slvt_share"
+build = "python3 tests/faults/damage_def.py build/pdec/orfs/results/asap7/pdec/eco/6_final.def --slvt"
+command = "make layout-checks"
+says = "check_vt: FAIL: SLVT"
+needs = ["build/pdec/orfs/results/asap7/pdec/eco/6_final.def", "build/pdec/synth/pdec.v",
+         "build/pdec/orfs/results/asap7/pdec/base/2_floorplan.odb.def"]
+
+[[fault]]
+name = "memory_turned"
+build = "python3 tests/faults/damage_def.py build/pdec/orfs/results/asap7/pdec/eco/6_final.def --turn u_llr0.u_macro"
+command = "make layout-checks"
+says = "check_layout: memories: FAIL"
+needs = ["build/pdec/orfs/results/asap7/pdec/eco/6_final.def", "build/pdec/synth/pdec.v",
+         "build/pdec/orfs/results/asap7/pdec/base/2_floorplan.odb.def"]
+
+[[fault]]
+name = "scan_link_swapped"
+build = "python3 tb/gl/mutate.py build/pdec/orfs/results/asap7/pdec/eco/6_final.v build/pdec/orfs/results/asap7/pdec/eco/6_final.v --swap-link 3:600"
+command = "make scan-flush GL_NETLIST=build/pdec/orfs/results/asap7/pdec/eco/6_final.v"
+says = "scan flops are on no chain"
+needs = ["build/pdec/orfs/results/asap7/pdec/eco/6_final.v"]
+
+[[fault]]
+name = "result_last_unreset"
+build = "python3 tb/gl/mutate.py build/pdec/orfs/results/asap7/pdec/eco/6_final.v build/pdec/orfs/results/asap7/pdec/eco/6_final.v --hold-output res_last"
+command = "make x-check GL_NETLIST=build/pdec/orfs/results/asap7/pdec/eco/6_final.v"
+says = "x check: res_last is x"
+needs = ["build/pdec/orfs/results/asap7/pdec/eco/6_final.v"]
