@@ -37,7 +37,13 @@ if {$view_corner eq "slow"} {
             foreach box [$bpin getBoxes] {
                 set x [expr {([$box xMin] + [$box xMax]) / 2}]
                 set y [expr {([$box yMin] + [$box yMax]) / 2}]
-                set edge [expr {$y >= [$die yMax] - 1000 ? "north" : $y <= [$die yMin] + 1000 ? "south" : $x <= [$die xMin] + 1000 ? "west" : "east"}]
+                # The nearest edge, so that a pin near a corner is given its own edge
+                set distances [list north [expr {[$die yMax] - $y}] south [expr {$y - [$die yMin]}] \
+                                   west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}]]
+                set edge north
+                foreach {side distance} $distances {
+                    if {$distance < [dict get $distances $edge]} { set edge $side }
+                }
                 puts $pins [format "%s,%s,%s,%s,%.3f,%.3f" [$bterm getName] [string tolower [$bterm getIoType]] \
                     $edge [[$box getTechLayer] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
             }

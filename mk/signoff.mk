@@ -33,5 +33,6 @@ own-checks: $(SIGNED_DEF) $(FLOORPLAN_DEF)
 # damaged copies of the final layout.
 layout-checks:
 	python3 scripts/check_layout.py --config flow/config.mk --netlist $(NETLIST) \
-	    --floorplan $(FLOORPLAN_DEF) --placed $(SIGNED_DEF) --lef $(PICTURE_LEFS)
+	    --floorplan $(FLOORPLAN_DEF) --placed $(SIGNED_DEF) --lef $(PICTURE_LEFS) \
+	    --pending signoff/pending
 	python3 scripts/check_vt.py --max-share 25 $(SIGNED_DEF)

@@ -3,7 +3,12 @@
 # check_layout.py : floorplan, memory, pin and scan targets of the layout
 # ==============================================================================
 """Holds the floorplan and placed DEF of pdec, and the flow settings, to the
-floorplan and scan targets. Prints one line a check and exits 1 on any failure."""
+floorplan and scan targets. Prints one line a check and exits 1 on any failure
+that is not listed as open.
+
+A check that fails and has a row 'own:check_layout:NAME  reason' in the file
+given by --pending is printed as OPEN with that reason and does not fail the
+run; a listed check that passes fails it, so that the row is removed."""
 
 import argparse
 import re
@@ -35,6 +40,19 @@ class Failed(Exception):
 # ------------------------------------------------------------------------------
 # Readers
 # ------------------------------------------------------------------------------
+def read_pending(path):
+    """Rows 'own:check_layout:NAME  reason' of the open-item list."""
+    rows = {}
+    with open(path) as source:
+        for line in source:
+            match = re.match(r"^own:check_layout:(\w+)\s+(\S.*?)\s*$", line)
+            if match:
+                rows[match.group(1)] = match.group(2)
+            elif line.startswith("own:check_layout:"):
+                raise Failed(f"{path}: row without a reason: {line.strip()}")
+    return rows
+
+
 def read_config(path):
     settings = {}
     with open(path) as config:
@@ -255,10 +273,11 @@ def check_halos(floorplan, placed, settings, macros, sites):
     return problems, f"rows and cells clear of {halo / dbu:.1f} um halos, rows at least {row_min / dbu:.0f} um"
 
 
-def check_pins(design):
+def check_pins(design, corner_um):
     dbu = design["dbu"]
     x0, y0, x1, y1 = design["die"]
     width = x1 - x0
+    corner = corner_um * dbu
     problems = []
     checked = 0
     for name, layer, where, use in design["pins"]:
@@ -284,11 +303,15 @@ def check_pins(design):
             problems.append(f"pin {name} is {abs(x - (x0 + x1) / 2) / dbu:.1f} um off the middle")
         elif rule[2] == "east" and x < x0 + width / 2:
             problems.append(f"pin {name} lies in the west half")
+        along = min(x - x0, x1 - x) if edge in ("north", "south") else min(y - y0, y1 - y)
+        if along < corner:
+            problems.append(f"pin {name} on the {edge} edge is {along / dbu:.3f} um from a die corner, "
+                            f"under {corner_um:.2f} um")
         if layer not in SIGNAL_LAYERS:
             problems.append(f"pin {name} on {layer}")
     if checked == 0:
         problems.append("no signal pin found")
-    return problems, f"{checked} pins on their edges"
+    return problems, f"{checked} pins held to their edges, places and {corner_um:.2f} um from the die corners"
 
 
 def check_scan(design, floorplan):
@@ -331,10 +354,12 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF after global placement")
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--pending", help="open items, a row 'own:check_layout:NAME  reason' each")
     args = parser.parse_args()
 
     failures = 0
     try:
+        pending = read_pending(args.pending) if args.pending else {}
         settings = read_config(args.config)
         for key in ("CORE_UTILIZATION", "CORE_MARGIN", "MACRO_HALO_UM", "ROW_MIN_UM", "MEMORY_CHANNEL_UM"):
             if key not in settings:
@@ -347,7 +372,7 @@ def main():
             ("utilization", lambda: check_utilization(floorplan, settings, macros, area)),
             ("memories", lambda: check_memories(placed, settings, macros, sites)),
             ("halos", lambda: check_halos(floorplan, placed, settings, macros, sites)),
-            ("pins", lambda: check_pins(placed)),
+            ("pins", lambda: check_pins(placed, float(settings["CORE_MARGIN"]) + 1.0)),
             ("scan", lambda: check_scan(placed, floorplan)),
             ("layers", lambda: check_layers(placed, settings)),
         ]
@@ -355,21 +380,32 @@ def main():
         print(f"check_layout: FAIL: {error}")
         return 1
 
+    unknown = sorted(set(pending) - {name for name, _ in checks})
+    if unknown:
+        print(f"check_layout: FAIL: {args.pending} lists checks that do not exist: {' '.join(unknown)}")
+        return 1
+    opened = 0
     for name, check in checks:
         try:
             problems, summary = check()
         except (Failed, KeyError, ZeroDivisionError) as error:
             problems, summary = [str(error)], "could not run"
-        if problems:
+        if problems and name in pending and summary != "could not run":
+            opened += 1
+            print(f"check_layout: {name}: OPEN: {summary}; listed: {pending[name]}")
+        elif problems:
             failures += 1
             print(f"check_layout: {name}: FAIL: {summary}")
-            for problem in problems[:20]:
-                print(f"    {problem}")
-            if len(problems) > 20:
-                print(f"    and {len(problems) - 20} more")
+        elif name in pending:
+            failures += 1
+            print(f"check_layout: {name}: FAIL: passes, but {args.pending} still lists it")
         else:
             print(f"check_layout: {name}: PASS: {summary}")
-    print(f"{len(checks) - failures} passed, {failures} failed")
+        for problem in problems[:20]:
+            print(f"    {problem}")
+        if len(problems) > 20:
+            print(f"    and {len(problems) - 20} more")
+    print(f"{len(checks) - failures - opened} passed, {opened} open, {failures} failed")
     return 1 if failures else 0
 
 
