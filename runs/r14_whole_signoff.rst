@@ -90,3 +90,13 @@ ps, mean 405.9 ps).
 
 runs/signoff.csv holds the 20 figures of this run. runs/pictures/routed.png
 and routed_middle.png were drawn from its layout.
+
+After the run, four [[fault]] entries were added to the sign-off
+configuration: every RVT cell of the final DEF made SLVT, u_llr0 turned
+by 180 degrees, a scan link of chain 3 swapped, and the register behind
+``res_last`` cut from its reset in the final netlist. The faults check
+alone (``--only faults``) on the r14 layout caught all four in 47 s. The
+floorplan check then gained the plan's rule that pins keep 7.48 um from
+the die corners; on the r14 layout it fails on the 20 pins of unread
+inputs, which stand 0.78 to 2.87 um from the west edge's corners, and the
+miss is listed in signoff/pending.

@@ -19,17 +19,27 @@ runs/pictures/routed_middle.png shows the middle 60 um.
 
 ## Status
 
-The block is **signed off**: the whole sign-off run of the command, every
-check on one layout, ended with `SIGNOFF PASS pdec: 27 passed` (run r14,
+The block is **signed off** by the sign-off command, with one rule of the
+plan that the command does not measure still missed (the pin corners,
+below). The whole sign-off run, every check on one layout, ended with
+`SIGNOFF PASS pdec: 27 passed` (run r14,
 runs/r14_whole_signoff.rst). A clean clone of commit 9effc4e rebuilt it with
 `make signoff`, from the RTL through the layout flow, the scripted timing
 ECO on the routed database and the hand-off views to the sign-off run and
 the project's own checks, in 166 minutes. The checks lock, frozen, antenna,
 rebuilt, levels, faults and record had nothing to judge (the kit has no
-antenna rules, the block holds no hardened block and lists no fault, and
-the run wrote runs/signoff.csv); the lock check, which had nothing to
-compare in the clone, passed on its own on the same commit.
-`signoff/pending` is empty.
+antenna rules, the block holds no hardened block, the configuration of
+that run listed no fault, and the run wrote runs/signoff.csv); the lock check, which had nothing to
+compare in the clone, passed on its own on the same commit. Four faults
+planted in copies of the final layout, one for each of the project's own
+layout, SLVT, scan flush and four-state checks, were each caught (the
+faults check, 4 of 4, run on its own on the same layout after r14).
+
+`signoff/pending` holds one row, of the project's own pin check: 20 pins of
+inputs that the design leaves unread stand in the corners of the west
+edge, 0.78 to 2.87 um from them, against the plan's 7.48 um. The check
+was added after r14 and fails on its layout; the fix needs a new layout
+and a whole sign-off run.
 
 The RTL is frozen at commit 69160ac (doc/plan.rst, section 6.1), with a die
 of 493.737 x 133.154 um (65,743 um2) and a core of 480.762 x 120.150 um
@@ -86,6 +96,11 @@ late and fast corner early, derates included).
 
 ## Open items and known weaknesses
 
+- The pins of the 20 unread inputs (`ahb_hburst`, `ahb_hprot`,
+  `ahb_htrans[0]`, `ahb_hwdata[15:10]` and `[31:26]`) stand 0.78 to 2.87 um
+  from the west edge's corners, against the plan's 7.48 um: the pin placer
+  puts pins without a connection outside the region that keeps the others
+  from the corners (listed in `signoff/pending`).
 - Margins are thin in three places of r14: the port skew of `clk` at SS
   is 54.8 ps against its limit of 55.55 ps, hold at FF is +9.3 ps, and
   setup at SS is +61.1 ps. A change to the tree or the ECO can break the
@@ -133,7 +148,8 @@ late and fast corner early, derates included).
   and the clock-domain crossing (see the equivalence notes under tools/);
   the scan path is covered by the project's own flush of all 16 chains.
 - The hand-off timing models and abstract are written (`make handoff`) but
-  no check compares them with the layout.
+  no check compares them with the layout. No ATPG patterns are delivered
+  and no fault coverage has been measured.
 
 
 ## Layout
@@ -143,6 +159,7 @@ late and fast corner early, derates included).
 | RTL, one module per file | `rtl/` (top `pdec`, parameters in `pdec_pkg`) |
 | Specification | `doc/plan.rst`, `doc/interface.rst`, `doc/units.rst` |
 | Design review | `doc/design_review.rst` |
+| Integration notes: hand-off set, pins, clocks, budgets, supply, scan | `doc/integration.rst` |
 | Reference model and vector generator | `model/` |
 | Bench and memory models | `tb/` |
 | Vectors from the model, fixed inputs | `tests/cases/`, `tests/fixtures/` |
