@@ -13,9 +13,9 @@ These notes give what a chip team needs to place, connect, time, power and
 test ``pdec`` at the top level. The function, ports, formats and registers
 are specified in the Arica-PDEC interface specification, and the
 floorplan, clocking, resets and test in the Arica-PDEC plan. Every figure
-below comes from the whole sign-off run r14 (runs/r14_whole_signoff.rst)
-or the project's own checks on the same layout, built from commit 9effc4e,
-unless another run is named.
+below comes from the whole sign-off run r15 (runs/r15_pin_corners.rst)
+or the project's own checks on the same layout, unless another run is
+named.
 
 2 Deliverables
 ==============
@@ -70,16 +70,15 @@ job_*                           North   x 198.92 to 220.81
 llr_*                           North   x 222.92 to 242.12
 res_*                           South   x 247.88 to 251.15
 scan_*                          South   x 296.27 to 394.96
-ahb_*, hclk, hresetn            West    y 0.78 to 132.30
+ahb_*, hclk, hresetn            West    y 39.37 to 80.65
 ==============================  ======  ==================================
 
-The plan keeps every pin 7.48 um from the die corners. Twenty west-edge
-pins break that rule: the inputs that the block leaves unread
-(``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]``, ``ahb_hwdata[15:10]``
-and ``ahb_hwdata[31:26]``) stand 0.78 to 2.87 um from the north-west and
-south-west corners. They connect to nothing inside the block, so the top
-may leave them open or tie them, but their pins must be reached in the
-corners. The miss is listed in ``signoff/pending``.
+Every pin keeps at least 7.48 um from the die corners. The 20 west-edge
+inputs that the block leaves unread (``ahb_hburst``, ``ahb_hprot``,
+``ahb_htrans[0]``, ``ahb_hwdata[15:10]`` and ``ahb_hwdata[31:26]``) stand
+at y 77.00 to 80.65 um, just north of the connected AHB-Lite pins. They
+connect to nothing inside the block, and the top may tie them to any
+level.
 
 Signals use M2 to M7 inside the block. M8 and M9 carry only the supply.
 The abstract obstructs M1 to M9 and the threshold-voltage layers over the
@@ -94,7 +93,7 @@ two-stage synchronizers. The top must declare them asynchronous.
 
 The clock insertion delay from each clock pin to the registers on the
 extracted layout is given in the following table (flow/report_clock.tcl,
-r14, with the 5% derates).
+r15, with the 5% derates).
 
 ======  ===========  ===========  ========  ===========  ===========
 Clock   Corner       Registers    Mean      Earliest     Latest
@@ -160,7 +159,7 @@ less the block's share.
 In shift mode ``scan_mode`` and ``scan_en`` are both 1, every clock gate is
 open, ``rst_n`` reaches the core without its synchronizer, and both clocks
 run at 10 ns. The 16 chains are given in the following table (the
-project's chain report on the final netlist, r14). Each runs from
+project's chain report on the final netlist, r15). Each runs from
 ``scan_in[i]`` to ``scan_out[i]``. The kit's scan flip-flop has an inverted
 output only, so a chain with an odd count of inversions delivers its data
 inverted.
@@ -195,8 +194,7 @@ delivered, and no fault coverage has been measured.
 8 Open points for the top
 =========================
 
-* The 20 unread inputs' pins in the corners of the west edge (section 3).
-* The thin margins of r14: the ``clk`` port skew (54.8 of 55.55 ps at SS)
+* The thin margins of r15: the ``clk`` port skew (54.8 of 55.55 ps at SS)
   and hold at FF (+9.3 ps). The top's hold at the ports should be judged
   on flat timing with both netlists, not on the models alone.
 * The memories have typical timing views only; the sign-off timing takes

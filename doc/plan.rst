@@ -746,6 +746,13 @@ ahb_*, hclk, hresetn            West    Anywhere along the edge
 The LLR and descriptor ports enter over the intake, which sits west of
 the channel memories, and the result port leaves just east of the center line.
 
+The pin placer keeps only connected pins out of the corners, and puts the
+20 west-edge inputs that the design leaves unread (``ahb_hburst``,
+``ahb_hprot``, ``ahb_htrans[0]``, ``ahb_hwdata[15:10]`` and
+``ahb_hwdata[31:26]``) within 3 µm of the corners (run r14). The ECO of
+section 6.7 moves them onto every second M4 track from 0.96 µm above the
+highest connected west-edge pin, before its detailed routing.
+
 6.4 Power grid
 --------------
 
@@ -818,8 +825,10 @@ wire. The ASAP7 technology has no antenna rules.
 
 The last timing misses are repaired by a scripted ECO on the routed and
 filled database. It reads the extracted parasitics at both corners,
-repairs setup and then hold at a margin of 4 ps with the delay cells, moves
-only the new cells, routes the touched nets again and gives the layout that
+repairs slew with the test controls released from their case analysis,
+then setup, then hold at a margin of 4 ps with the delay cells, moves only
+the new cells, moves the pins of the unread inputs out of the die corners
+(section 6.3), routes the touched nets again and gives the layout that
 sign-off reads. The margin covers the 1.1 ps by which the flow's extraction
 read the worst hold path better than sign-off did (run r10).
 

@@ -33,11 +33,12 @@ r11   Mutant check (function)    --        --        --        3     --        -
 r12   ECO, sign-off in parts     +61.1     0         +9.3      3     --        0    141,672     d147dd6
 r13   ECO with slew repair       +61.1     0         +9.3      3     --        0    141,732     7b968d0
 r14   Whole sign-off, PASS       +61.1     0         +9.3      3     --        0    141,732     9effc4e
+r15   Pins out of corners, PASS  +61.1     0         +9.3      3     --        0    141,732     ba2b89d
 ====  =========================  ========  ========  ========  ====  ========  ===  ==========  =======
 
 Cells are synthesis counts for synthesis runs and placed standard cells
 (without taps, fill and decap) otherwise. Overflow is the total of a global
 route after placement up to r05, and of the flow's own global route from r06
 on. Timing of r06 to r09 is the flow's own figure after the repair on the
-global routes (r06: after the tree), and that of r10, r12, r13 and r14 is the
+global routes (r06: after the tree), and that of r10 and r12 to r15 is the
 sign-off command's on the extracted layout. DRC is the detailed router's count.

@@ -10,7 +10,7 @@ layout at 900 MHz, with an AHB-Lite control port at 450 MHz.
 
 ![Routed layout](runs/pictures/routed.png)
 
-The picture shows the routed layout of run r14, the signed-off layout (signal
+The picture shows the routed layout of run r15, the signed-off layout (signal
 and clock wiring; the supply straps are hidden): the control strip and the reliability and west
 decision memories in the far west, u_llr0 and u_llr1, the engines, crossbar
 and sorters in the middle with the two channel memories just east of the
@@ -19,27 +19,24 @@ runs/pictures/routed_middle.png shows the middle 60 um.
 
 ## Status
 
-The block is **signed off** by the sign-off command, with one rule of the
-plan that the command does not measure still missed (the pin corners,
-below). The whole sign-off run, every check on one layout, ended with
-`SIGNOFF PASS pdec: 27 passed` (run r14,
-runs/r14_whole_signoff.rst). A clean clone of commit 9effc4e rebuilt it with
-`make signoff`, from the RTL through the layout flow, the scripted timing
-ECO on the routed database and the hand-off views to the sign-off run and
-the project's own checks, in 166 minutes. The checks lock, frozen, antenna,
-rebuilt, levels, faults and record had nothing to judge (the kit has no
-antenna rules, the block holds no hardened block, the configuration of
-that run listed no fault, and the run wrote runs/signoff.csv); the lock check, which had nothing to
-compare in the clone, passed on its own on the same commit. Four faults
-planted in copies of the final layout, one for each of the project's own
-layout, SLVT, scan flush and four-state checks, were each caught (the
-faults check, 4 of 4, run on its own on the same layout after r14).
+The block is **signed off**. The whole sign-off run, every check on one
+layout, ended with `SIGNOFF PASS pdec: 29 passed` (run r15,
+runs/r15_pin_corners.rst), and the project's own checks passed on the same
+layout. The run was made with `make signoff` in a checkout of commit
+ba2b89d whose build held the base layout of r14: its content stamps
+matched, so synthesis and the layout flow up to the routed base layout
+were not run again, and the ECO, the hand-off views, the sign-off run and
+the own checks took 100 minutes. r14 had rebuilt the same base layout
+from a clean clone. The checks frozen, antenna, rebuilt, levels and
+record had nothing to judge: the kit has no antenna rules, the block holds
+no hardened block, and the run wrote runs/signoff.csv. Four faults planted
+in copies of the final layout, one for each of the project's own layout,
+SLVT, scan flush and four-state checks, were each caught in the run.
+`signoff/pending` is empty.
 
-`signoff/pending` holds one row, of the project's own pin check: 20 pins of
-inputs that the design leaves unread stand in the corners of the west
-edge, 0.78 to 2.87 um from them, against the plan's 7.48 um. The check
-was added after r14 and fails on its layout; the fix needs a new layout
-and a whole sign-off run.
+r15 differs from r14 (runs/r14_whole_signoff.rst), the first whole run to
+pass, only in the places of the 20 pins of unread inputs, which the ECO
+now moves out of the die corners; the final netlist is identical.
 
 The RTL is frozen at commit 69160ac (doc/plan.rst, section 6.1), with a die
 of 493.737 x 133.154 um (65,743 um2) and a core of 480.762 x 120.150 um
@@ -50,35 +47,35 @@ listed below.
 
 The following table holds each target of the specification against the latest
 measured figure, with the run that gave it. Every figure comes from the
-whole sign-off run r14 on the layout that the committed flow builds, from
-commit 9effc4e, or from the project's own checks on the same layout.
+whole sign-off run r15 on the layout that the committed flow builds, from
+commit ba2b89d, or from the project's own checks on the same layout.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup slack >= 0 | +61.1 ps in func at SS; +236.6 ps at TT, +306.6 ps at FF | r14, 9effc4e |
-| Hold at FF | >= 0 | +9.3 ps in func and shift at FF; +21.5 ps at SS, +16.1 ps at TT | r14, 9effc4e |
-| Shift mode, 10 ns | setup and hold >= 0 | setup +396.4 ps at SS, +632.8 ps at TT, +763.4 ps at FF | r14, 9effc4e |
-| Fabric clock | 2.222 ns | met (the worst slacks above cover both clocks) | r14, 9effc4e |
-| Throughput, N = 256, K = 60 | interval x engines <= 4,096 cycles | 856.47 x 3 = 2,569 cycles (2,638 a codeword per engine in steady state) | r14 bench workload, 9effc4e |
-| Engines | 3 to 6 | 3 (read from ENGINES) | r14 bench workload, 9effc4e |
-| Sorter round trip, no contention | <= 10 cycles | 7 cycles | r14 bench sorter, 9effc4e |
-| Allocator, back-to-back grants | 1 page a cycle | 1.00 cycles a page | r14 bench alloc, 9effc4e |
-| Allocator, free to grant | next cycle | 1 cycle | r14 bench alloc, 9effc4e |
-| Result bit-exact with the model | all runs | 12 of 12 bench runs pass on the RTL; 24 of 24 gate-level runs (synthesized and final netlists) | r14, 9effc4e |
-| Line and branch coverage | >= 90% | 99.85% of lines, 99.30% of branches | r14, 9effc4e |
-| Mutants | 26 of 30 general, 14 of 20 control | 27 of 30 and 18 of 20 | r14, 9effc4e |
-| Placed cells | about 50,000 (estimate) | 141,732 logic cells, 5,995 taps and end caps, 193,204 filler and decap cells, 10 memories (synthesis 106,540) | r14, 9effc4e |
-| Outline | 4:1, 46% starting utilization | core 57,764 um2 at 4:1 (480.762 x 120.150 um), 46.0%; die 493.737 x 133.154 um | r14, 9effc4e |
-| SLVT share | <= 25% of cells | 3.80% of all instances (scripts/check_vt.py) | r14, 9effc4e |
-| Static IR drop | 3% per rail | 0.95% VDD, 0.61% VSS (sign-off ir check at 89.71 mW, workload run at TT; memory power from the specification's figures, an estimate) | r14, 9effc4e |
-| DRC and LVS | no class beyond a stock block's; LVS clean | DRC passed on 140 of 700 windows (102,141 markers in 15 rules that stock blocks also break, not judged); LVS passed by tracing metal to cell pins (the kit has no LVS deck); routing: 0 opens, shorts and rule violations | r14, 9effc4e |
-| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 (scripts/check_layout.py and the sign-off routing check) | r14, 9effc4e |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup slack >= 0 | +61.1 ps in func at SS; +236.6 ps at TT, +306.6 ps at FF | r15, ba2b89d |
+| Hold at FF | >= 0 | +9.3 ps in func and shift at FF; +21.5 ps at SS, +16.1 ps at TT | r15, ba2b89d |
+| Shift mode, 10 ns | setup and hold >= 0 | setup +396.4 ps at SS, +632.8 ps at TT, +763.4 ps at FF | r15, ba2b89d |
+| Fabric clock | 2.222 ns | met (the worst slacks above cover both clocks) | r15, ba2b89d |
+| Throughput, N = 256, K = 60 | interval x engines <= 4,096 cycles | 856.47 x 3 = 2,569 cycles (2,638 a codeword per engine in steady state) | r15 bench workload, ba2b89d |
+| Engines | 3 to 6 | 3 (read from ENGINES) | r15 bench workload, ba2b89d |
+| Sorter round trip, no contention | <= 10 cycles | 7 cycles | r15 bench sorter, ba2b89d |
+| Allocator, back-to-back grants | 1 page a cycle | 1.00 cycles a page | r15 bench alloc, ba2b89d |
+| Allocator, free to grant | next cycle | 1 cycle | r15 bench alloc, ba2b89d |
+| Result bit-exact with the model | all runs | 12 of 12 bench runs pass on the RTL; 24 of 24 gate-level runs (synthesized and final netlists) | r15, ba2b89d |
+| Line and branch coverage | >= 90% | 99.85% of lines, 99.30% of branches | r15, ba2b89d |
+| Mutants | 26 of 30 general, 14 of 20 control | 27 of 30 and 18 of 20 | r15, ba2b89d |
+| Placed cells | about 50,000 (estimate) | 141,732 logic cells, 5,995 taps and end caps, 193,204 filler and decap cells, 10 memories (synthesis 106,540) | r15, ba2b89d |
+| Outline | 4:1, 46% starting utilization | core 57,764 um2 at 4:1 (480.762 x 120.150 um), 46.0%; die 493.737 x 133.154 um | r15, ba2b89d |
+| SLVT share | <= 25% of cells | 3.80% of all instances (scripts/check_vt.py) | r15, ba2b89d |
+| Static IR drop | 3% per rail | 0.95% VDD, 0.61% VSS (sign-off ir check at 89.71 mW, workload run at TT; memory power from the specification's figures, an estimate) | r15, ba2b89d |
+| DRC and LVS | no class beyond a stock block's; LVS clean | DRC passed on 140 of 700 windows (102,141 markers in 15 rules that stock blocks also break, not judged); LVS passed by tracing metal to cell pins (the kit has no LVS deck); routing: 0 opens, shorts and rule violations | r15, ba2b89d |
+| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 (scripts/check_layout.py and the sign-off routing check) | r15, ba2b89d |
 
 The cell count is more than twice the estimate: each engine synthesizes to
 about 23,500 cells against the plan's 9,000, so `NUM_ENGINES` is 3, the count
 nearest the estimate (runs/r01_engine_count.rst).
 
-The project's own checks on the r14 layout (`make own-checks`) passed:
+The project's own checks on the r15 layout (`make own-checks`) passed:
 utilization, memories, halos, pin sides, scan structure and routing layers;
 the SLVT share; a shift of a pattern through all 16 scan chains on the final
 netlist; the four-state check that no control output is unknown after reset,
@@ -96,12 +93,10 @@ late and fast corner early, derates included).
 
 ## Open items and known weaknesses
 
-- The pins of the 20 unread inputs (`ahb_hburst`, `ahb_hprot`,
-  `ahb_htrans[0]`, `ahb_hwdata[15:10]` and `[31:26]`) stand 0.78 to 2.87 um
-  from the west edge's corners, against the plan's 7.48 um: the pin placer
-  puts pins without a connection outside the region that keeps the others
-  from the corners (listed in `signoff/pending`).
-- Margins are thin in three places of r14: the port skew of `clk` at SS
+- The pin placer puts pins without a connection into the die corners; the
+  ECO moves the 20 pins of unread inputs out of them (r15), where the
+  floorplan's own pin step should place them.
+- Margins are thin in three places of r15: the port skew of `clk` at SS
   is 54.8 ps against its limit of 55.55 ps, hold at FF is +9.3 ps, and
   setup at SS is +61.1 ps. A change to the tree or the ECO can break the
   first.
@@ -115,7 +110,7 @@ late and fast corner early, derates included).
   slew repairs do not yet release the case analysis.
 - The ECO's hold repair inserted 2,539 delay and buffer cells for 10
   endpoints under its 4 ps margin; the repair went on adding cells after
-  the worst endpoint had passed (r12, r14). The cause was not found.
+  the worst endpoint had passed (r12, r14, r15). The cause was not found.
 - The global route leaves an overflow of 13,693 tracks against the
   platform's 25% reserve, spread over the middle band; detailed routing
   clears it (r10). The hold repair on the global routes takes 7,990 buffers
@@ -128,7 +123,7 @@ late and fast corner early, derates included).
 - The grid doubles the M1 rails on M2, and M8 carries only the ring, because
   M8 straps over the rows stop the grid builder; the specification asks for
   M1 rails and M8 and M9 straps.
-- Five mutants survive (runs/r11_mutant_survivors.rst, the same five in r14). A flip metric bit of
+- Five mutants survive (runs/r11_mutant_survivors.rst, the same five in r14 and r15). A flip metric bit of
   engine 0, a sorter merge term, a zero test of an engine 2 g lane and the
   channel memory select of engine 2 are equivalent by hand arguments, not
   by a proof. Engine 2's decision memory select is caught only from a start
@@ -185,7 +180,7 @@ platform. Verilator runs the bench. Python 3 with NumPy runs the model.
 | `make cases` | Regenerates `tests/cases/` from the model |
 | `make synthesis`, `make floorplan`, `make place` | The flow up to a stage, in `build/pdec` |
 | `make cts`, `make grt`, `make route`, `make finish`, `make gds` | The clock tree, global route, detailed route with fill, final database and GDS of the base layout |
-| `make eco` | The timing ECO on the routed base layout, its final database and GDS (the layout that sign-off reads) |
+| `make eco` | The ECO on the routed base layout (slew, setup and hold repair, and the unread inputs' pins moved out of the corners), its final database and GDS (the layout that sign-off reads) |
 | `make handoff` | GDS, netlist, parasitics, constraints, a timing model for each corner, abstract LEF and pin table in `build/pdec/handoff` |
 | `make own-checks` | The project's own checks on the ECO layout: floorplan and scan structure, SLVT share, clock arrivals, scan flush, four-state check after reset and two bench runs on the final netlist |
 | `make signoff` | Everything above from the sources, the whole sign-off run with `--record`, and the own checks |
@@ -197,5 +192,6 @@ Its run from a clean clone of 05cb16a took 992 s on this machine (early sign-off
 575 s, flow through placement 277 s, equivalence 79 s, with the function
 checks beside them). A clean clone builds the signed-off layout with
 `make eco handoff` in about 10 minutes on 6 threads; `make signoff` took
-166 minutes in r14, 158 of them in the sign-off run at -j 3, where DRC,
-the gate-level runs and the mutants take the longest.
+166 minutes in r14 from a clean clone (-j 3); in r15 the sign-off run
+took 99 minutes at -j 5. DRC, the gate-level runs and the mutants take
+the longest.
