@@ -214,7 +214,7 @@ ir-estimate: $(PLACED_ODB) flow/ir_estimate.tcl
 check-layout: $(NETLIST) $(FLOORPLAN_DEF) $(PLACED_DEF)
 	python3 scripts/check_layout.py --config flow/config.mk --netlist $(NETLIST) \
 	    --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) --lef $(PICTURE_LEFS) \
-	    --pending signoff/pending
+	    --pending signoff/pending --before-eco
 
 check-vt: $(NETLIST) $(PLACED_DEF)
 	python3 scripts/check_vt.py --max-share 25 $(NETLIST)

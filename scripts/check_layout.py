@@ -130,14 +130,21 @@ def read_def(path):
         layer = re.search(r"\+\s+LAYER\s+(\S+)", item)
         place = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
         use = re.search(r"\+\s+USE\s+(\S+)", item)
+        net = re.search(r"\+\s+NET\s+(\S+)", item)
         design["pins"].append((match.group(1), layer.group(1) if layer else None,
                                (int(place.group(2)), int(place.group(3))) if place else None,
                                use.group(1) if use else "SIGNAL"))
+        design.setdefault("pin_nets", {})[match.group(1)] = net.group(1) if net else match.group(1)
 
     design["routed_layers"] = set()
     design["scan_enable_pins"] = set()
+    design["pin_only_nets"] = set()
     nets = re.search(r"^NETS\s+\d+\s*;(.*?)^END\s+NETS", text, re.S | re.M)
     if nets:
+        for statement in re.finditer(r"^\s*-\s+(\S+)((?:\s*\(\s*\S+\s+\S+\s*\))+)", nets.group(1), re.M):
+            ends = re.findall(r"\(\s*(\S+)\s+\S+\s*\)", statement.group(2))
+            if ends and all(end == "PIN" for end in ends):
+                design["pin_only_nets"].add(statement.group(1))
         design["routed_layers"] = set(re.findall(r"(?:ROUTED|NEW|FIXED)\s+(M\d+)", nets.group(1)))
         scan_enable = re.search(r"^\s*-\s+scan_en\s(.*?);", nets.group(1), re.S | re.M)
         if scan_enable:
@@ -273,11 +280,14 @@ def check_halos(floorplan, placed, settings, macros, sites):
     return problems, f"rows and cells clear of {halo / dbu:.1f} um halos, rows at least {row_min / dbu:.0f} um"
 
 
-def check_pins(design, corner_um):
+def check_pins(design, corner_um, before_eco):
+    """Before the ECO, pins that connect to nothing are left out of the corner
+    rule, since the ECO moves them out of the corners."""
     dbu = design["dbu"]
     x0, y0, x1, y1 = design["die"]
     width = x1 - x0
     corner = corner_um * dbu
+    left_to_eco = 0
     problems = []
     checked = 0
     for name, layer, where, use in design["pins"]:
@@ -304,14 +314,19 @@ def check_pins(design, corner_um):
         elif rule[2] == "east" and x < x0 + width / 2:
             problems.append(f"pin {name} lies in the west half")
         along = min(x - x0, x1 - x) if edge in ("north", "south") else min(y - y0, y1 - y)
-        if along < corner:
+        if along < corner and before_eco and design["pin_nets"].get(name) in design["pin_only_nets"]:
+            left_to_eco += 1
+        elif along < corner:
             problems.append(f"pin {name} on the {edge} edge is {along / dbu:.3f} um from a die corner, "
                             f"under {corner_um:.2f} um")
         if layer not in SIGNAL_LAYERS:
             problems.append(f"pin {name} on {layer}")
     if checked == 0:
         problems.append("no signal pin found")
-    return problems, f"{checked} pins held to their edges, places and {corner_um:.2f} um from the die corners"
+    summary = f"{checked} pins held to their edges, places and {corner_um:.2f} um from the die corners"
+    if before_eco:
+        summary += f"; {left_to_eco} pins without a connection within {corner_um:.2f} um of a corner, not judged before the ECO moves them"
+    return problems, summary
 
 
 def check_scan(design, floorplan):
@@ -355,6 +370,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--pending", help="open items, a row 'own:check_layout:NAME  reason' each")
+    parser.add_argument("--before-eco", action="store_true",
+                        help="a layout from before the ECO: pins without a connection may stand in the corners")
     args = parser.parse_args()
 
     failures = 0
@@ -372,7 +389,7 @@ def main():
             ("utilization", lambda: check_utilization(floorplan, settings, macros, area)),
             ("memories", lambda: check_memories(placed, settings, macros, sites)),
             ("halos", lambda: check_halos(floorplan, placed, settings, macros, sites)),
-            ("pins", lambda: check_pins(placed, float(settings["CORE_MARGIN"]) + 1.0)),
+            ("pins", lambda: check_pins(placed, float(settings["CORE_MARGIN"]) + 1.0, args.before_eco)),
             ("scan", lambda: check_scan(placed, floorplan)),
             ("layers", lambda: check_layers(placed, settings)),
         ]
