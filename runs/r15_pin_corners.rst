@@ -59,3 +59,9 @@ The project's own checks passed on the same layout, the pin check with
 "310 pins held to their edges, places and 7.48 um from the die corners".
 runs/signoff.csv holds the run's figures, and the layout pictures were
 drawn from it.
+
+The pin check on the placed design, which CI runs before the ECO, then
+names the 20 pins without a connection as not judged against the corners
+(be09236); the check of the final layout holds every pin to the rule. The
+faults check alone on the r15 layout after that change caught all four
+faults again (38 s).

@@ -188,9 +188,9 @@ platform. Verilator runs the bench. Python 3 with NumPy runs the model.
 | `make pictures`, `make routed-picture` | The placed layout with the congestion map, and the routed layout |
 
 The test command is `make ci`. `.ci/run` installs what it needs and calls it.
-Its run from a clean clone of 05cb16a took 992 s on this machine (early sign-off
-575 s, flow through placement 277 s, equivalence 79 s, with the function
-checks beside them). A clean clone builds the signed-off layout with
+Its run from a clean clone of be09236, with an empty HOME, took 516 s on this
+machine (early sign-off 322 s, flow through placement 126 s, equivalence
+41 s, with the function checks beside them). A clean clone builds the signed-off layout with
 `make eco handoff` in about 10 minutes on 6 threads; `make signoff` took
 166 minutes in r14 from a clean clone (-j 3); in r15 the sign-off run
 took 99 minutes at -j 5. DRC, the gate-level runs and the mutants take
