@@ -91,3 +91,8 @@ max = 1.0
 [[goal]]
 figure = "bench_alloc_free_to_grant_cycles"
 max = 1
+
+# Outline frozen with the RTL: die 493.737 x 133.154 um at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 65744
