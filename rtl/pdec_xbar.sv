@@ -416,13 +416,23 @@ module pdec_xbar
   // ==========================================================================
 
   // Only the paths of the reach table are built, so a request outside it
-  // would wait for ever. Four-state compares keep the checks quiet while
-  // the requests are still unknown before the first reset.
-  for (genvar e = 0; e < ENGINES; e++) begin : g_reach
-    assert property (@(posedge clk) rst !== 1'b0 || int_req[e] !== 1'b1 || reaches(INTERNAL, e, int'(int_mem[e])));
-    assert property (@(posedge clk) rst !== 1'b0 || dec_req[e] !== 1'b1 || reaches(DECISION, e, int'(dec_mem[e])));
+  // would wait for ever. The checks start once rst has been seen at 1,
+  // because a random power-up state can hold rst at 0 with a stray request
+  // before the first reset. Four-state compares keep them quiet while the
+  // requests are still unknown.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) reset_seen <= 1'b1;
   end
 
-  assert property (@(posedge clk) rst !== 1'b0 || fsi_req !== 1'b1 || fsi_mem < 3'(INT_MEMS));
+  for (genvar e = 0; e < ENGINES; e++) begin : g_reach
+    assert property (@(posedge clk) !reset_seen || rst !== 1'b0 || int_req[e] !== 1'b1 || reaches(INTERNAL, e, int'(int_mem[e])));
+    assert property (@(posedge clk) !reset_seen || rst !== 1'b0 || dec_req[e] !== 1'b1 || reaches(DECISION, e, int'(dec_mem[e])));
+  end
+
+  assert property (@(posedge clk) !reset_seen || rst !== 1'b0 || fsi_req !== 1'b1 || fsi_mem < 3'(INT_MEMS));
+`endif
 
 endmodule
