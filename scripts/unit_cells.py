@@ -261,17 +261,17 @@ def layout_key(name, master, units):
 # ------------------------------------------------------------------------------
 # Table
 # ------------------------------------------------------------------------------
-def table(synthesis, layout):
+def table(synthesis, flops, layout):
     logic = [key for _, keys, _ in ROWS if keys and len(keys) == 1 for key in keys if key not in PHYSICAL]
-    header = ("Unit", "First estimate", "Synthesis", "Placed")
+    header = ("Unit", "First estimate", "Flip-flops", "Synthesis", "Placed")
     body = []
     for label, keys, estimate in ROWS:
         keys = keys or logic
         if keys == ["other"] and not synthesis["other"] and not layout["other"]:
             continue
-        body.append((label, estimate, f"{sum(synthesis[key] for key in keys):,}",
-                     f"{sum(layout[key] for key in keys):,}"))
-    widths = [max(len(row[column]) for row in [header] + body) for column in range(4)]
+        body.append((label, estimate, f"{sum(flops[key] for key in keys):,}",
+                     f"{sum(synthesis[key] for key in keys):,}", f"{sum(layout[key] for key in keys):,}"))
+    widths = [max(len(row[column]) for row in [header] + body) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
 
     def line(row):
@@ -297,8 +297,9 @@ def main():
         return 1
 
     synthesis = collections.Counter(units.values())
+    flops = collections.Counter(units[name] for name, master, _, _ in cells if master.startswith(("DFF", "SDF")))
     layout = collections.Counter(layout_key(name, master, units) for name, master in components)
-    text = table(synthesis, layout)
+    text = table(synthesis, flops, layout)
     print(text)
     others = sorted({re.sub(r"\d+", "N", name) for name, master in components
                      if layout_key(name, master, units) == "other"})
