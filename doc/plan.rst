@@ -600,18 +600,19 @@ serves only engine 0's N = 1024 jobs.
 5 Sizes and margins
 ===================
 
-5.1 Engine count
-----------------
+5.1 Size and engine count
+-------------------------
 
 An N = 256 job takes 9 of the 40 internal pages (8 LLR pages and one
 partial-sum page). Four such jobs take 36 pages and a fifth does not fit,
 so at most four engines can be busy on the sustained workload. The
 requirement asks for at least three engines, so ``NUM_ENGINES`` is 3 or 4.
 
-The value is chosen from the synthesized cell count, which is given in the
-following table. Each engine came out at about 23,500 cells, against the
-9,000 of the first estimate, so three engines give the count nearest to the
-first estimate of about 50,000 cells for the block. ``NUM_ENGINES`` is 3.
+The first estimate of the architecture plan (section 8) put an engine at
+9,000 cells and the block at 53,000 to 57,000 placed cells with three
+engines, and the engine count was to bring the block nearest 50,000. The
+first synthesis gave about 23,500 cells an engine, as the following table
+shows, so ``NUM_ENGINES`` is 3, the minimum.
 
 ================================================  ============
 Netlist                                           Cells
@@ -620,6 +621,85 @@ Four engines                                      141,305
 Three engines                                     116,640
 Three engines, register enables as clock gates    106,658
 ================================================  ============
+
+The planned size is the size as built, and the estimate is kept only for
+comparison. The following table gives the cells of each unit in the
+synthesized netlist and in the r15 layout, beside the first estimate. It
+is written by ``make unit-cells``. Most synthesized cells carry no
+hierarchical name, and each of them is counted with the unit whose
+registers most of its loads lead to, so the read-data selects of the
+crossbar count with the engines that register the data. Synthesized cells
+that the repairs removed are missing from the placed column, and the
+gates that the repairs rebuilt are counted apart.
+
+=======================================  ================  ==========  =========  =======
+Unit                                     First estimate    Flip-flops  Synthesis  Placed
+=======================================  ================  ==========  =========  =======
+Engine 0 (u_engine0)                     9,000             3,562       22,720     22,115
+Engine 1 (u_engine1)                     9,000             3,282       23,344     22,823
+Engine 2 (u_engine2)                     9,000             3,282       21,482     21,106
+Sorters and arbiter (u_sort_arb)         6,000             1,856       9,068      8,808
+Crossbar (u_xbar)                        6,000             3,233       9,256      9,114
+Intake (u_intake)                                          424         1,631      1,599
+Scheduler (u_sched)                                        1,619       5,357      5,079
+Page allocator (u_palloc)                                  513         2,083      2,070
+Frozen-set builder (u_fsb)                                 1,426       6,383      6,223
+Result unit (u_result)                                     607         2,530      2,476
+Control port and resets (u_ctl)                            214         799        793
+Control units together                   10,000            4,803       18,783     18,240
+Clock gates                                                0           1,887      1,887
+Scan output buffers                                        0           0          12
+Tie cells                                                  0           0          1,933
+Clock tree buffers (clkbuf)                                0           0          1,161
+Hold buffers and delay cells (hold)                        0           0          15,630
+Clock tree and hold cells together       5,000 to 9,000    0           0          16,791
+Repair buffers and inverters (rebuffer)                    0           0          15,511
+Gates rebuilt by the repair (remap)                        0           0          2,257
+Slew and load buffers (load_slew, wire)                    0           0          894
+Port buffers (input, output)                               0           0          241
+Logic cells                              53,000 to 57,000  20,018      106,540    141,732
+Tap and end cap cells                                      0           0          5,995
+Filler cells                                               0           0          80,613
+Decap cells                                                0           0          112,591
+Memories                                 10                0           10         10
+=======================================  ================  ==========  =========  =======
+
+The large differences have the following causes.
+
+- Engines. Each engine holds 3,282 to 3,562 flip-flops. The kit's
+  flip-flop has only a QN output, so an inverter follows most of them, and
+  the survivor permutation (an 8-way select of every slot's state) and the
+  lane selects by pointer make most of the remaining logic (run r01).
+- Sorters. The input register and the four pipeline stages of each sorter
+  (section 3.6) hold 1,856 flip-flops in all, which the estimate did not
+  count.
+- Crossbar. The 3,233 flip-flops of the slices match the estimate's 3,200,
+  but an inverter follows most of them, and the arbitration and the return
+  AND-OR take about 6,000 cells against the 2,800 estimated.
+- Control units. The frozen-set builder keeps its 1,024-bit bitmap of
+  picks in flip-flops and selects the mask rows out of it (section 3.4).
+  The scheduler holds a 16-entry job table with a 24-bit urgency counter
+  for each entry and a two-stage earliest-deadline search (section 3.2).
+- Clock gates. The estimate had none. The 1,884 gates of synthesis took
+  about 10,000 enable multiplexers out of the netlist (table above), and
+  the RTL adds one for each engine.
+- Tie cells. The floorplan gives each constant input pin a tie cell of its
+  own, and 1,884 of them sit on the test enables that synthesis leaves low
+  on its clock gates. The scan swap moves those enables to ``scan_en``
+  (section 7.3), so these tie cells stay placed with nothing to drive (r15
+  final netlist).
+- Clock tree and hold cells. The tree holds 1,161 buffers, but the hold
+  repair inserted 343 cells at placement, 4,812 after the tree, 7,990 on
+  the global routes and 2,539 in the ECO (r15 logs), of which 15,630
+  remain. The repair on the global routes may not use the delay cells and
+  pads the paths with plain buffers, which gives the largest share.
+- Repair cells. The estimate left out the setup, slew and load repairs.
+  The buffers and inverters named rebuffer split the loads of many nets,
+  mostly with pairs of inverters, and 1,066 of them make up the buffer tree
+  of ``scan_en`` (r15 final netlist).
+
+Taps, end caps, fillers and decaps fill the rows of the core at its 46%
+utilization (section 6.1) and are counted apart from the logic.
 
 5.2 Cycle budget
 ----------------
