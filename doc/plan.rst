@@ -626,8 +626,8 @@ The planned size is the size as built, and the estimate is kept only for
 comparison. The following table gives the cells of each unit in the
 synthesized netlist and in the r15 layout, beside the first estimate. It
 is written by ``make unit-cells``. Most synthesized cells carry no
-hierarchical name, and each of them is counted with the unit whose
-registers most of its loads lead to, so the read-data selects of the
+hierarchical name, and each of them is counted with the unit that holds
+the registers most of its loads reach, so the read-data selects of the
 crossbar count with the engines that register the data. Synthesized cells
 that the repairs removed are missing from the placed column, and the
 gates that the repairs rebuilt are counted apart.
