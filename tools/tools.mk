@@ -38,9 +38,15 @@ endef
 # ------------------------------------------------------------------------------
 # Tree options of laypnr's own: skew bounded at 40 ps with the routing reserve,
 # register clock slew aimed well under sign-off's 60 ps at the typical corner,
-# and no rule from the builder, since post_cts.tcl gives every clock net one.
+# and no rule from the builder, since post_cts.tcl rules the trunk nets.
 PNR_CTS_ARGS    = -sink_clustering_enable -repair_clock_nets -max_skew 40 -max_sink_slew 70 -apply_ndr none
-PNR_STAGE_WORDS = $(PNR_CTS_ARGS)
+
+# Hold repairs pad only the ends that miss the margin. By default laypnr also
+# keeps slack in hand at ends that meet it, which put 2,408 cells on the ECO
+# for 8 failing ends.
+PNR_HOLD_ARGS   = -hold_missed_only
+PNR_STAGE_WORDS = $(PNR_CTS_ARGS) $(PNR_HOLD_ARGS)
+PNR_RC_FILE     = $(CURDIR)/tools/set_rc_rules.tcl
 
 # The stock ORFS Makefile with the router in place of OpenROAD. Each stage is
 # run by its do- target; mk/flow.mk decides when a stage is due.
@@ -51,7 +57,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(PNR_THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
 	DONT_USE_CELLS="$(PNR_DONT_USE)" \
-	CTS_ARGS="$(PNR_CTS_ARGS)"
+	CTS_ARGS="$(PNR_CTS_ARGS)" \
+	HOLD_REPAIR_ARGS="$(PNR_HOLD_ARGS)" \
+	LAYER_PARASITICS_FILE=$(PNR_RC_FILE)
 
 # ------------------------------------------------------------------------------
 # Pictures
