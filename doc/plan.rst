@@ -740,25 +740,30 @@ testbench reads ALLOC_CYCLES / ALLOC_PAGES = 1.00 and FREE_TO_GRANT = 1.
 6.1 Outline
 -----------
 
-The die size follows from the synthesized area at RTL freeze. The core
-holds the synthesized cells and memories at 46% utilization and has an
-aspect ratio of 4:1, with its long edges north and south, and a margin of
-6.48 µm on every side takes the supply ring. The core rows are cut a halo
-of 2 µm away from each memory, and row pieces narrower or lower than
-14 µm are dropped because they could not hold a tap. Tap cells stand at
-most 25 µm apart.
+The outline is the block's boundary, the rectangle that the chip places in
+the channel between the demapper row and the report buffer, so the die is
+4:1 with its long edges north and south. Its area is fixed by the
+synthesized area at RTL freeze. The core holds the synthesized cells and
+memories at 46% utilization, and the margin between core and die edge takes
+the supply ring, so the core is somewhat flatter than 4:1. The core rows
+are cut a halo of 2 µm away from each memory, and row pieces narrower or
+lower than 14 µm are dropped because they could not hold a tap. Tap cells
+stand at most 25 µm apart.
 
 The RTL is frozen at commit 69160ac. Its synthesis gives 106,550 cells with
-26,582 µm² of cell and memory area, and the outline that follows from it is
-given in the following table. A later change of the RTL needs a reason from
-a report, a review or a failing test.
+26,582 µm² of cell and memory area, which at 46% needs 57,787 µm² of core.
+The outline that follows is given in the following table. The core is a
+whole number of sites (9,256) and rows (428), 6.48 µm from the west edge
+and 6.21 µm (23 rows) from the south edge, which leaves 6.21 µm to 6.50 µm
+for the 5.4 µm ring on every side. A later change of the RTL needs a reason
+from a report, a review or a failing test.
 
-=================  ==========================  ===========
-Outline            Width x height              Area
-=================  ==========================  ===========
-Die                493.737 µm x 133.154 µm     65,743 µm²
-Core               480.762 µm x 120.150 µm     57,764 µm²
-=================  ==========================  ===========
+=================  ==========================  ===========  ======
+Outline            Width x height              Area         Aspect
+=================  ==========================  ===========  ======
+Die                512.800 µm x 128.200 µm     65,741 µm²   4.00:1
+Core               499.824 µm x 115.560 µm     57,760 µm²   4.33:1
+=================  ==========================  ===========  ======
 
 6.2 Memories
 ------------
@@ -780,9 +785,8 @@ u_llr0     West inner, after a 24 µm       South   MY      East
 u_llr1     West inner                      North   MY      East
 u_chan0    Against the center line, east   North   R0      West
 u_chan1    East of u_chan0, a halo apart   North   MY      East
-u_dec1     East inner                      North   R0      West
-u_llr4     East inner, east edge in line   South   R0      West
-           with u_dec1's
+u_dec1     East of u_chan1, a halo apart   North   MY      East
+u_llr4     East inner                      South   R0      West
 u_llr2     East edge, after a 24 µm        South   R0      West
            channel
 u_llr3     East edge                       North   R0      West
@@ -795,8 +799,14 @@ because the other way round the pins of u_llr0 and u_llr1 would face the
 pinless backs of u_rel and u_dec0. The 24 µm channels carry the pins of
 the outer memories past the inner ones. The two channel memories stand
 just east of the center line, 4 µm from it, back to back a halo apart,
-because a fakeram is not a whole number of sites wide. u_llr4, which both
-halves use, takes the free south place of the east inner column. A memory
+because a fakeram is not a whole number of sites wide, and u_dec1 stands
+next to them, facing the east engines. u_llr4, which both halves use,
+stands alone in the east inner column against the south edge. The pins of
+u_llr2 and u_llr3 face the channel between the east columns, so their
+traffic passes the east inner column to reach the engines. With u_dec1 above
+u_llr4, all of it crossed the 24 µm gap between the two, and the global
+route was tightest there (119% of what detailed routing can fill). With
+u_dec1 in the middle it passes north of u_llr4 over 68 µm (run r16). A memory
 blocks M1 to M4, and the traffic between the two halves crosses the middle
 of the die on the horizontal layers. With u_llr4 against the center line as
 well, M2 and M4 were blocked over more than a third of the height across
@@ -829,9 +839,9 @@ the channel memories, and the result port leaves just east of the center line.
 The pin placer keeps only connected pins out of the corners, and puts the
 20 west-edge inputs that the design leaves unread (``ahb_hburst``,
 ``ahb_hprot``, ``ahb_htrans[0]``, ``ahb_hwdata[15:10]`` and
-``ahb_hwdata[31:26]``) within 3 µm of the corners (run r14). The ECO of
-section 6.7 moves them onto every second M4 track from 0.96 µm above the
-highest connected west-edge pin, before its detailed routing.
+``ahb_hwdata[31:26]``) within 3 µm of the corners (run r14). The pin step
+of the floorplan therefore finds them by query and places them on every
+second M4 track from 0.96 µm above the highest connected west-edge pin.
 
 6.4 Power grid
 --------------
@@ -862,7 +872,17 @@ Global placement runs timing-driven and routability-driven at a target
 density of 0.50. At a density of 0.60 the placer packed the engines and
 the crossbar into the middle of the die, where the global route overflowed
 on a fifth of the die (run r06). At 0.50 the overflow fell to about a
-quarter (run r07).
+quarter (run r07). The placer's own routing estimate still ended with its
+busiest 5% of horizontal edges above its target, so it aims at 0.75 of the
+capacity rather than 1.0 (run r16).
+
+Every stage times the layout with the platform's extraction rules read, so
+that the estimates on the placement and on the global routes foretell the
+extracted parasitics. With the plain wire values alone, the estimate on
+the global routes priced the double-width clock trunks at single width. It
+put the clock arrivals about 100 ps late and 146 ps apart, against 67 ps
+apart once extracted, and the hold repair on the global routes then added
+some 5,500 cells for misses that the extracted layout did not have (run r16).
 
 6.6 Clock tree
 --------------
@@ -876,41 +896,54 @@ at 40 ps. The clock slew at register pins is aimed at 70 ps at the slow
 corner, which keeps it under 60 ps at the typical corner.
 
 The memories are clocked ahead of the slice registers of the crossbar. The
-tree builder first balances each memory clock pin like a register. Then
-the pin is moved up the tree, one buffer at a time, until its late arrival
-lies at least 30 ps before the mean late arrival at the flip-flops, and
-the buffers left without loads are removed. The read path from a memory
-gains that time, and the hold time of 50 ps at the memory inputs is met
-without delay cells on about 1,600 inputs.
+tree builder first balances each memory clock pin like a register. Each
+memory then gets a BUFx8 of its own at its clock pin, whose input is moved
+up the tree, one level at a time, until the memory's late arrival lies at
+least 30 ps before the mean late arrival at the flip-flops. Tree buffers
+left without loads are removed. The read path from a memory gains that
+time, and the hold time of 50 ps at the memory inputs is met without delay
+cells on about 1,600 inputs. The buffer keeps the memory's clock pin, 25 fF,
+and its wire off the upper levels of the tree. Moved up without it, the
+pins slowed the registers below those levels by up to 550 ps and spread the
+register arrivals over 200 ps (run r15).
 
-Every clock net is routed with twice the width and twice the spacing on
-M4 to M7. Wire values for the tree are those of M5. After the tree the
-constraints are read again, so that the port budgets count from the mean
-arrival at the registers, and the timing is repaired at the slow and the
-fast corner together. Setup is repaired first. The hold repair that follows
-may use the delay cells HB1xp67 to HB4xp67, which stay barred in every
-other step, so that a short scan link between neighbouring flip-flops takes
-one delay cell rather than a string of buffers.
+The trunk and buffer levels of the tree are routed with twice the width
+and twice the spacing on M4 to M7, and the leaf nets to the registers with
+the default rule. After the tree the constraints are read again, so that
+the port budgets count from the mean arrival at the registers. Nets of
+over 150 µm and the nets of ``scan_en`` and ``scan_mode``, with their case
+analysis released, are buffered, and the timing is repaired at the slow
+and the fast corner together. Setup is repaired first. The hold repair
+that follows may use the delay cells HB1xp67 to HB4xp67, which stay barred
+as buffers in every other step, so that a short scan link between
+neighbouring flip-flops takes one delay cell rather than a string of
+buffers. Every hold repair of the flow pads only the ends that miss its
+margin of 10 ps.
 
 6.7 Routing and fill
 --------------------
 
-Global routing runs with the platform's reduction of 25% on every layer.
-Against that reduction it leaves an overflow in the middle band of the die,
-with free tracks on every overflowing gcell edge, and detailed routing
-clears it, so the flow goes on past the global route. Setup and hold are
-repaired again on the global routes. Filler and decap cells fill every gap
-before detailed routing, so that no decap cell is added next to a routed
-wire. The ASAP7 technology has no antenna rules.
+Global routing runs with the platform's reduction of 25% on every layer
+and up to 100 rounds of rip-up. Against that reduction it still leaves an
+overflow in the middle band of the die, on M6 most, with free tracks on
+every overflowing gcell edge, and detailed routing clears it, so the flow
+goes on past the global route, and the overflow stays an open item. Setup, then
+hold, are repaired again on the global routes, and then the slew of every
+net with the test controls released from their case analysis, because the
+timing repair takes buffers out of their untimed nets. Filler and decap
+cells fill every gap before detailed routing, so that no decap cell is
+added next to a routed wire. The ASAP7 technology has no antenna rules.
 
 The last timing misses are repaired by a scripted ECO on the routed and
 filled database. It reads the extracted parasitics at both corners,
 repairs slew with the test controls released from their case analysis,
-then setup, then hold at a margin of 4 ps with the delay cells, moves only
-the new cells, moves the pins of the unread inputs out of the die corners
-(section 6.3), routes the touched nets again and gives the layout that
-sign-off reads. The margin covers the 1.1 ps by which the flow's extraction
-read the worst hold path better than sign-off did (run r10).
+then setup, then hold at a margin of 10 ps with the delay cells, moves
+only the new cells, routes the touched nets again and gives the layout
+that sign-off reads. The ECO pads only the ends that miss the margin. With
+the repair's default, which also keeps slack in hand at ends that meet it,
+it put 2,408 cells on 8 failing ends (run r16). At a margin of 4 ps, the
+ends it padded lay up to 2.3 ps short of sign-off's hold once routed, so
+the margin is 10 ps.
 
 6.8 Clocks and constraints
 --------------------------

@@ -34,11 +34,13 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# The core holds the synthesized cells and memories at 46%, long edges north and
-# south. The margin takes the supply ring.
-export CORE_UTILIZATION  = 46
-export CORE_ASPECT_RATIO = 0.25
-export CORE_MARGIN       = 6.48
+# The die is the frozen 4:1 outline, 512.800 x 128.200 um. The core holds the
+# synthesized cells and memories at 46%: 9,256 sites by 428 rows, 6.48 um from
+# the west edge and 23 rows from the south one, which leaves the supply ring
+# 6.21 to 6.50 um on every side.
+export DIE_AREA          = 0 0 512.800 128.200
+export CORE_AREA         = 6.480 6.210 506.304 121.770
+export START_UTILIZATION = 46
 
 export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/dont_use.tcl
 export FOOTPRINT_TCL        = $(FLOW_DIR)/pins.tcl
@@ -49,6 +51,7 @@ export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
 
 export PIN_LAYER_HORIZONTAL = M4
 export PIN_LAYER_VERTICAL   = M5
+export PIN_CORNER_UM        = 7.48
 export CONTROL_STRIP_UM     = 20.0
 export MEMORY_CHANNEL_UM    = 24.0
 export CENTER_GAP_UM        = 4.0
@@ -74,6 +77,10 @@ export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY                    = 0.50
 export GPL_TIMING_DRIVEN                = 1
 export GPL_ROUTABILITY_DRIVEN           = 1
+# The placer's own routing estimate ended with its busiest 5% of horizontal
+# edges at 1.07 of its target of 1.0, where the global route later overflowed.
+# It aims at 0.75 instead.
+export GLOBAL_PLACEMENT_ARGS            = -routability_target_rc_metric 0.75
 export POST_GLOBAL_PLACE_TCL            = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
 export SKIP_REPORT_METRICS              = 1
@@ -88,13 +95,17 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PDEC_SDC               = $(PROJECT_DIR)/constraints/pdec_func.sdc
 export MEMORY_CLOCK_LEAD_PS   = 30
+export MEMORY_CLOCK_BUFFER    = BUFx8_ASAP7_75t_L
 export HOLD_CELLS             = HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L
+export TEST_SLEW_MARGIN       = 30
+export MAX_WIRE_UM            = 150
+export HOLD_REPAIR_ARGS      ?=
 
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN  = 5
+export HOLD_SLACK_MARGIN  = 10
 
 # ------------------------------------------------------------------------------
 # Routing and fill
@@ -102,7 +113,9 @@ export HOLD_SLACK_MARGIN  = 5
 # The global route leaves an overflow against the platform's 25% reserve on
 # every layer, with free tracks in each overflowing gcell edge, which detailed
 # routing clears. The flow goes on to timing repair on the global routes.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose -allow_congestion
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/post_grt.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export PRE_DETAIL_ROUTE_TCL         = $(FLOW_DIR)/pre_drt.tcl
@@ -110,9 +123,9 @@ export PRE_DETAIL_ROUTE_TCL         = $(FLOW_DIR)/pre_drt.tcl
 # ------------------------------------------------------------------------------
 # Timing ECO on the routed block
 # ------------------------------------------------------------------------------
-# On r10 the flow's extraction read the worst hold path 1.1 ps better than
-# sign-off at the fast corner, and setup 61 ps in hand at the slow one.
-# The slew margin is in percent of each pin's limit.
+# Ends that the ECO padded to 4 ps of hold on its own extraction lay up to
+# 2.3 ps short of sign-off's hold once routed (r16), so the hold margin is
+# 10 ps. The slew margin is in percent of each pin's limit.
 export ECO_SLEW_MARGIN  = 10
 export ECO_SETUP_MARGIN = 10
-export ECO_HOLD_MARGIN  = 4
+export ECO_HOLD_MARGIN  = 10

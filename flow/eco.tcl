@@ -3,9 +3,8 @@
 # ==============================================================================
 # Reads the final database of the base flow with its extracted parasitics at
 # both corners, repairs what the sign-off timing misses, routes the touched
-# nets again, moves the pins of unread inputs out of the die corners and writes
-# 6_1_fill.odb of the ECO variant, from which the flow's final report and GDS
-# steps run.
+# nets again and writes 6_1_fill.odb of the ECO variant, from which the flow's
+# final report and GDS steps run.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
@@ -44,13 +43,14 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set test_controls [get_ports {scan_en scan_mode}]
 unset_case_analysis $test_controls
+report_check_types -max_slew -max_capacitance -violators
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 set_case_analysis 0 $test_controls
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
     -verbose
 set hold_cells [get_lib_cells $::env(HOLD_CELLS)]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS) -verbose
 set_dont_use $hold_cells
 
 detailed_placement
@@ -77,37 +77,6 @@ dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-
-# ------------------------------------------------------------------------------
-# Pins of unread inputs
-# ------------------------------------------------------------------------------
-# The pin placer keeps pins 7.48 um from the die corners only when they
-# connect to something, and puts the west edge's unread AHB-Lite inputs into
-# its corners. They are moved onto every second M4 track from 0.96 um above
-# the highest connected west-edge pin, and the detailed router below clears
-# any wire that meets them.
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set unread {}
-set west_top 0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-    if {[$box xMin] > [$die xMin] + $dbu} continue
-    if {[llength [$net getITerms]] == 0} {
-        lappend unread [$bterm getName]
-    } else {
-        set west_top [expr {max($west_top, ([$box yMin] + [$box yMax]) / 2)}]
-    }
-}
-set pin_y [expr {$west_top + 960}]
-foreach name [lsort -dictionary $unread] {
-    place_pin -pin_name $name -layer M4 -location [list [expr {([$die xMin] + 42) / double($dbu)}] \
-        [expr {$pin_y / double($dbu)}]] -pin_size {0.084 0.024}
-    set pin_y [expr {$pin_y + 192}]
-}
-puts "eco.tcl: [llength $unread] pins of unread inputs moved to the west edge above [expr {$west_top / double($dbu)}] um"
 
 filler_placement $::env(FILL_CELLS)
 global_connect

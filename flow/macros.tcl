@@ -23,7 +23,7 @@ set rules {
     u_llr4   {east_wide    south west}
     u_chan0  {middle_east  north west}
     u_chan1  {middle_outer north east}
-    u_dec1   {east_inner   north west}
+    u_dec1   {middle_third north east}
     u_llr2   {east         south west}
     u_llr3   {east         north west}
 }
@@ -92,6 +92,7 @@ dict set column west         [column_x [expr {[$core xMin] + $strip}] 1]
 dict set column west_inner   [column_x [expr {[dict get $column west] + [width_of u_dec0] + $channel}] 1]
 dict set column middle_east  [column_x [expr {$center + $gap}] 1]
 dict set column middle_outer [column_x [expr {[dict get $column middle_east] + [width_of u_chan0] + $halo}] 1]
+dict set column middle_third [column_x [expr {[dict get $column middle_outer] + [width_of u_chan1] + $halo}] 1]
 dict set column east         [column_x [expr {[$core xMax] - [width_of u_llr2]}] -1]
 dict set column east_inner   [column_x [expr {[dict get $column east] - $channel - [width_of u_dec1]}] -1]
 dict set column east_wide    [column_x [expr {[dict get $column east] - $channel - [width_of u_llr4]}] -1]

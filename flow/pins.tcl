@@ -48,4 +48,34 @@ set_io_pin_constraint -pin_names [ports_named {ahb_* hclk hresetn}] -region left
 
 # Pins stay beside the core, out of the corners of the die.
 place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) \
-    -corner_avoidance [expr {$::env(CORE_MARGIN) + 1.0}]
+    -corner_avoidance $::env(PIN_CORNER_UM)
+
+# ------------------------------------------------------------------------------
+# Pins of unread inputs
+# ------------------------------------------------------------------------------
+# The pin placer keeps only connected pins out of the corners, and puts the
+# unread AHB-Lite inputs into the west edge's corners. They go onto every
+# second M4 track from 0.96 um above the highest connected west-edge pin.
+set unread {}
+set west_top 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    if {[$box xMin] > [$die xMin] + $dbu} continue
+    if {[llength [$net getITerms]] == 0} {
+        lappend unread [$bterm getName]
+    } else {
+        set west_top [expr {max($west_top, ([$box yMin] + [$box yMax]) / 2)}]
+    }
+}
+set pin_y [expr {$west_top + 960}]
+foreach name [lsort -dictionary $unread] {
+    place_pin -pin_name $name -layer $::env(PIN_LAYER_HORIZONTAL) -pin_size {0.084 0.024} \
+        -location [list [expr {([$die xMin] + 42) / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+    set pin_y [expr {$pin_y + 192}]
+}
+if {$pin_y - 192 > [$die yMax] - $::env(PIN_CORNER_UM) * $dbu} {
+    error "pins.tcl: the unread inputs' pins reach the north-west corner"
+}
+puts "pins.tcl: [llength $unread] pins of unread inputs placed above [expr {$west_top / double($dbu)}] um on the west edge"

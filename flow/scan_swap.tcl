@@ -52,16 +52,33 @@ foreach inst [$block getInsts] {
 
 # Every clock gate passes the clock while scan_en is high
 set regated 0
+set freed {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set test_enable [$inst findITerm SE]
-    if {[$test_enable getNet] ne $scan_enable} {
+    set old_net [$test_enable getNet]
+    if {$old_net ne $scan_enable} {
         $test_enable disconnect
         $test_enable connect $scan_enable
         incr regated
+        if {$old_net ne "NULL"} { lappend freed $old_net }
     }
+}
+
+# The floorplan tied each gate's test enable low. Tie cells left without a load
+# are removed, with their nets.
+set untied 0
+foreach net [lsort -unique $freed] {
+    set terms [$net getITerms]
+    if {[llength $terms] != 1 || [llength [$net getBTerms]]} continue
+    set driver [[lindex $terms 0] getInst]
+    if {![string match TIE* [[$driver getMaster] getName]]} continue
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr untied
 }
 
 puts "scan_swap: $swapped flops swapped for scan flops"
 puts "scan_swap: $regated clock gates had their test enable moved to scan_en"
+puts "scan_swap: $untied tie cells left without a load removed"
 foreach other $others { puts "scan_swap: kept without scan: $other" }

@@ -73,12 +73,12 @@ $(STAMPS)/$(1).sum: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-FLOOR_SCRIPTS = flow/config.mk flow/set_rc.tcl flow/dont_use.tcl flow/pins.tcl \
+FLOOR_SCRIPTS = flow/config.mk flow/set_rc.tcl tools/set_rc_rules.tcl flow/dont_use.tcl flow/pins.tcl \
                 flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_SCRIPTS = flow/config.mk flow/set_rc.tcl flow/dont_use.tcl flow/scan_stitch.tcl
-CTS_SCRIPTS   = flow/config.mk flow/set_rc.tcl flow/pre_cts.tcl flow/post_cts.tcl \
+PLACE_SCRIPTS = flow/config.mk flow/set_rc.tcl tools/set_rc_rules.tcl flow/dont_use.tcl flow/scan_stitch.tcl
+CTS_SCRIPTS   = flow/config.mk flow/set_rc.tcl tools/set_rc_rules.tcl flow/pre_cts.tcl flow/post_cts.tcl \
                 $(FUNC_SDC) constraints/pdec_common.sdc
-ROUTE_SCRIPTS = flow/config.mk flow/set_rc.tcl flow/pre_drt.tcl
+ROUTE_SCRIPTS = flow/config.mk flow/set_rc.tcl tools/set_rc_rules.tcl flow/pre_grt.tcl flow/post_grt.tcl flow/pre_drt.tcl
 
 $(eval $(call content_stamp,synthesis,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC) constraints/pdec_common.sdc,$(SYNTH_DONT_USE) $(SYNTH_CELL_LIBS) $(SYNTH_EFFORT)))
 $(eval $(call content_stamp,floorplan,$(NETLIST) $(FUNC_SDC) constraints/pdec_common.sdc $(FLOOR_SCRIPTS),$(PNR_DONT_USE)))
@@ -87,7 +87,7 @@ $(eval $(call content_stamp,cts,$(PLACED_ODB) $(CTS_SCRIPTS),$(PNR_DONT_USE) $(P
 $(eval $(call content_stamp,grt,$(CTS_ODB) $(ROUTE_SCRIPTS),$(PNR_DONT_USE) $(PNR_STAGE_WORDS)))
 $(eval $(call content_stamp,route,$(GRT_ODB) $(ROUTE_SCRIPTS),$(PNR_DONT_USE) $(PNR_STAGE_WORDS)))
 $(eval $(call content_stamp,finish,$(ROUTE_ODB) $(ROUTE_SCRIPTS),$(PNR_STAGE_WORDS)))
-$(eval $(call content_stamp,eco,$(FINAL_DEF) flow/eco.tcl flow/config.mk,$(PNR_DONT_USE)))
+$(eval $(call content_stamp,eco,$(FINAL_DEF) flow/eco.tcl flow/config.mk tools/set_rc_rules.tcl,$(PNR_DONT_USE) $(PNR_HOLD_ARGS)))
 $(eval $(call content_stamp,pictures,$(PLACED_DEF) flow/pictures.tcl flow/congestion_map.py,))
 
 # ------------------------------------------------------------------------------
@@ -214,7 +214,7 @@ ir-estimate: $(PLACED_ODB) flow/ir_estimate.tcl
 check-layout: $(NETLIST) $(FLOORPLAN_DEF) $(PLACED_DEF)
 	python3 scripts/check_layout.py --config flow/config.mk --netlist $(NETLIST) \
 	    --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) --lef $(PICTURE_LEFS) \
-	    --pending signoff/pending --before-eco
+	    --pending signoff/pending
 
 check-vt: $(NETLIST) $(PLACED_DEF)
 	python3 scripts/check_vt.py --max-share 25 $(NETLIST)

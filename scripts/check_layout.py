@@ -130,21 +130,14 @@ def read_def(path):
         layer = re.search(r"\+\s+LAYER\s+(\S+)", item)
         place = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
         use = re.search(r"\+\s+USE\s+(\S+)", item)
-        net = re.search(r"\+\s+NET\s+(\S+)", item)
         design["pins"].append((match.group(1), layer.group(1) if layer else None,
                                (int(place.group(2)), int(place.group(3))) if place else None,
                                use.group(1) if use else "SIGNAL"))
-        design.setdefault("pin_nets", {})[match.group(1)] = net.group(1) if net else match.group(1)
 
     design["routed_layers"] = set()
     design["scan_enable_pins"] = set()
-    design["pin_only_nets"] = set()
     nets = re.search(r"^NETS\s+\d+\s*;(.*?)^END\s+NETS", text, re.S | re.M)
     if nets:
-        for statement in re.finditer(r"^\s*-\s+(\S+)((?:\s*\(\s*\S+\s+\S+\s*\))+)", nets.group(1), re.M):
-            ends = re.findall(r"\(\s*(\S+)\s+\S+\s*\)", statement.group(2))
-            if ends and all(end == "PIN" for end in ends):
-                design["pin_only_nets"].add(statement.group(1))
         design["routed_layers"] = set(re.findall(r"(?:ROUTED|NEW|FIXED)\s+(M\d+)", nets.group(1)))
         scan_enable = re.search(r"^\s*-\s+scan_en\s(.*?);", nets.group(1), re.S | re.M)
         if scan_enable:
@@ -173,9 +166,10 @@ def macro_boxes(design, macros):
 
 
 def core_box(design, settings):
-    margin = round(float(settings["CORE_MARGIN"]) * design["dbu"])
-    x0, y0, x1, y1 = design["die"]
-    return (x0 + margin, y0 + margin, x1 - margin, y1 - margin)
+    values = [round(float(value) * design["dbu"]) for value in settings["CORE_AREA"].split()]
+    if len(values) != 4:
+        raise Failed(f"CORE_AREA is not four numbers: {settings['CORE_AREA']}")
+    return tuple(values)
 
 
 def overlaps(a, b):
@@ -193,15 +187,24 @@ def check_utilization(design, settings, macros, netlist_area):
     core = core_box(design, settings)
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / design["dbu"] ** 2
     memory_area = sum(macros[box[5]][0] * macros[box[5]][1] for box in macro_boxes(design, macros).values())
-    target = float(settings["CORE_UTILIZATION"])
+    target = float(settings["START_UTILIZATION"])
     utilization = 100.0 * (netlist_area + memory_area) / core_area
+    x0, y0, x1, y1 = design["die"]
+    die_aspect = (x1 - x0) / (y1 - y0)
     aspect = (core[2] - core[0]) / (core[3] - core[1])
     problems = []
     if abs(utilization - target) > 1.0:
         problems.append(f"utilization {utilization:.1f}% against {target:.1f}%")
-    if abs(aspect - 4.0) > 0.08:
-        problems.append(f"core aspect {aspect:.2f}:1 against 4:1")
-    return problems, f"utilization {utilization:.1f}% of {core_area:.0f} um2, aspect {aspect:.2f}:1"
+    # The outline is 4:1, and the ring's margin makes the core somewhat flatter.
+    if abs(die_aspect - 4.0) > 0.01:
+        problems.append(f"die aspect {die_aspect:.3f}:1 against 4:1")
+    if not 4.0 <= aspect <= 4.5:
+        problems.append(f"core aspect {aspect:.2f}:1, not between 4:1 and 4.5:1")
+    if not (x0 < core[0] and y0 < core[1] and core[2] < x1 and core[3] < y1):
+        problems.append("core reaches the die edge")
+    return problems, (f"utilization {utilization:.1f}% of {core_area:.0f} um2, die "
+                      f"{(x1 - x0) / design['dbu']:.3f} x {(y1 - y0) / design['dbu']:.3f} um at "
+                      f"{die_aspect:.3f}:1, core at {aspect:.2f}:1")
 
 
 def netlist_cell_area(path, macros):
@@ -280,14 +283,11 @@ def check_halos(floorplan, placed, settings, macros, sites):
     return problems, f"rows and cells clear of {halo / dbu:.1f} um halos, rows at least {row_min / dbu:.0f} um"
 
 
-def check_pins(design, corner_um, before_eco):
-    """Before the ECO, pins that connect to nothing are left out of the corner
-    rule, since the ECO moves them out of the corners."""
+def check_pins(design, corner_um):
     dbu = design["dbu"]
     x0, y0, x1, y1 = design["die"]
     width = x1 - x0
     corner = corner_um * dbu
-    left_to_eco = 0
     problems = []
     checked = 0
     for name, layer, where, use in design["pins"]:
@@ -314,19 +314,14 @@ def check_pins(design, corner_um, before_eco):
         elif rule[2] == "east" and x < x0 + width / 2:
             problems.append(f"pin {name} lies in the west half")
         along = min(x - x0, x1 - x) if edge in ("north", "south") else min(y - y0, y1 - y)
-        if along < corner and before_eco and design["pin_nets"].get(name) in design["pin_only_nets"]:
-            left_to_eco += 1
-        elif along < corner:
+        if along < corner:
             problems.append(f"pin {name} on the {edge} edge is {along / dbu:.3f} um from a die corner, "
                             f"under {corner_um:.2f} um")
         if layer not in SIGNAL_LAYERS:
             problems.append(f"pin {name} on {layer}")
     if checked == 0:
         problems.append("no signal pin found")
-    summary = f"{checked} pins held to their edges, places and {corner_um:.2f} um from the die corners"
-    if before_eco:
-        summary += f"; {left_to_eco} pins without a connection within {corner_um:.2f} um of a corner, not judged before the ECO moves them"
-    return problems, summary
+    return problems, f"{checked} pins held to their edges, places and {corner_um:.2f} um from the die corners"
 
 
 def check_scan(design, floorplan):
@@ -370,15 +365,13 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--pending", help="open items, a row 'own:check_layout:NAME  reason' each")
-    parser.add_argument("--before-eco", action="store_true",
-                        help="a layout from before the ECO: pins without a connection may stand in the corners")
     args = parser.parse_args()
 
     failures = 0
     try:
         pending = read_pending(args.pending) if args.pending else {}
         settings = read_config(args.config)
-        for key in ("CORE_UTILIZATION", "CORE_MARGIN", "MACRO_HALO_UM", "ROW_MIN_UM", "MEMORY_CHANNEL_UM"):
+        for key in ("START_UTILIZATION", "CORE_AREA", "PIN_CORNER_UM", "MACRO_HALO_UM", "ROW_MIN_UM", "MEMORY_CHANNEL_UM"):
             if key not in settings:
                 raise Failed(f"{args.config} sets no {key}")
         macros, sites = read_lef(args.lef)
@@ -389,7 +382,7 @@ def main():
             ("utilization", lambda: check_utilization(floorplan, settings, macros, area)),
             ("memories", lambda: check_memories(placed, settings, macros, sites)),
             ("halos", lambda: check_halos(floorplan, placed, settings, macros, sites)),
-            ("pins", lambda: check_pins(placed, float(settings["CORE_MARGIN"]) + 1.0, args.before_eco)),
+            ("pins", lambda: check_pins(placed, float(settings["PIN_CORNER_UM"]))),
             ("scan", lambda: check_scan(placed, floorplan)),
             ("layers", lambda: check_layers(placed, settings)),
         ]
