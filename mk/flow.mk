@@ -59,7 +59,7 @@ PICTURE_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 
 include tools/tools.mk
 
-.PHONY: synthesis floorplan place cts grt route finish gds eco clock-report handoff pictures routed-picture ir-estimate check-layout check-vt FORCE
+.PHONY: synthesis floorplan place cts grt route finish gds eco clock-report handoff views pictures routed-picture ir-estimate check-layout check-vt FORCE
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -235,16 +235,49 @@ clock-report: $(CLOCK_RESULTS)/$(CLOCK_STAGE).odb flow/report_clock.tcl
 
 # ------------------------------------------------------------------------------
 # Hand-off views: GDS, abstract, timing models at SS and FF, netlist,
-# parasitics, constraints and pin order
+# parasitics, constraints that stand alone, pin order and memory power
 # ------------------------------------------------------------------------------
-HANDOFF = $(BUILD_DIR)/handoff
+# Each view starts with a header that names its generator and the final
+# layout, by the DEF's path and MD5 (LAYOUT_NAME), and holds no date, so that
+# the same layout gives the same files. views/ holds the committed copies of
+# the released views ('make views' copies them there), which the sign-off run
+# compares with the build ([[rebuilt]] of signoff/pdec.toml). GDS, netlist and
+# parasitics stay in the build.
+HANDOFF        = $(BUILD_DIR)/handoff
+VIEWS_WORK     = $(BUILD_DIR)/views
+VIEW_CORNERS   = slow fast
+VIEW_MODES     = func shift
+HANDOFF_SDCS   = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/pdec_$(mode)_$(corner).sdc))
+RELEASED_VIEWS = pdec.lef pdec_slow.lib pdec_fast.lib pdec_pins.csv pdec_sram_power.csv $(notdir $(HANDOFF_SDCS))
+LAYOUT_NAME    = $(SIGNED_DEF) $$(md5sum < $(SIGNED_DEF) | cut -c1-32)
 
-handoff: $(HANDOFF)/pdec_slow.lib $(HANDOFF)/pdec_fast.lib $(SIGNED_GDS)
+handoff: $(addprefix $(HANDOFF)/,$(RELEASED_VIEWS)) $(SIGNED_GDS)
 	cp $(SIGNED_GDS) $(SIGNED_NETLIST) $(ECO_RESULTS)/6_final.spef $(HANDOFF)/
-	cp $(FUNC_SDC) constraints/pdec_shift.sdc constraints/pdec_common.sdc $(HANDOFF)/
+	rm -f $(addprefix $(HANDOFF)/,pdec_func.sdc pdec_shift.sdc pdec_common.sdc)
 	@ls -l $(HANDOFF)
 
+views: handoff
+	@mkdir -p views
+	cp $(addprefix $(HANDOFF)/,$(RELEASED_VIEWS)) views/
+
+# Timing model of a corner; the slow session writes the abstract and pin order too
 $(HANDOFF)/pdec_%.lib: $(SIGNED_DEF) flow/write_views.tcl $(FUNC_SDC) constraints/pdec_common.sdc
 	@mkdir -p $(HANDOFF)
-	VIEW_CORNER=$* VIEW_DIR=$(abspath $(HANDOFF)) $(ORFS) FLOW_VARIANT=eco CORNERS=$* \
+	VIEW_CORNER=$* VIEW_DIR=$(abspath $(HANDOFF)) VIEW_LAYOUT="$(LAYOUT_NAME)" $(ORFS) FLOW_VARIANT=eco CORNERS=$* \
 	    run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=6_views_$*
+
+$(HANDOFF)/pdec.lef $(HANDOFF)/pdec_pins.csv: $(HANDOFF)/pdec_slow.lib
+	@test -s $@ || { echo "handoff: $@ was not written"; exit 1; }
+
+# Constraints of a mode at a corner that stand alone, and the port slacks under
+# the flow's own, which check-sdc compares with those under the written file
+$(HANDOFF)/pdec_%.sdc: $(SIGNED_DEF) scripts/handoff_sdc.tcl scripts/port_slacks.tcl \
+                       $(FUNC_SDC) constraints/pdec_shift.sdc constraints/pdec_common.sdc
+	@mkdir -p $(HANDOFF) $(VIEWS_WORK)
+	$(call run_handoff_sdc,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$@,$(VIEWS_WORK)/flow_$*.csv,$(VIEWS_WORK)/handoff_sdc_$*.log,$(LAYOUT_NAME))
+
+# Memory power figures of the sign-off run, for each memory of the final netlist
+$(HANDOFF)/pdec_sram_power.csv: $(SIGNED_DEF) scripts/sram_power.py signoff/pdec.limits.toml flow/ir_estimate.tcl
+	@mkdir -p $(HANDOFF)
+	python3 scripts/sram_power.py --limits signoff/pdec.limits.toml --estimate flow/ir_estimate.tcl \
+	    --netlist $(SIGNED_NETLIST) --layout "$(LAYOUT_NAME)" --out $@

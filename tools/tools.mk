@@ -6,6 +6,7 @@
 GATESYN       ?= gatesyn
 LAYPNR        ?= /usr/local/bin/laypnr
 OPENROAD_VIEW ?= openroad
+STA           ?= sta
 
 SYNTH_THREADS ?= 4
 PNR_THREADS   ?= 4
@@ -72,4 +73,39 @@ define run_pictures
 	  || { echo "pictures: an image was not written"; exit 1; }
 	@grep -h "overflowing\|nets_across" $(2)/congestion_map.log $(2)/center_line.txt
 	@grep -h "^Total " $(2)/pictures.log
+endef
+
+# ------------------------------------------------------------------------------
+# Timing of the hand-off views
+# ------------------------------------------------------------------------------
+# OpenSTA, the timer of the sign-off command's OpenROAD, writes the hand-off
+# constraints and times the views against the layout, in one session for each
+# mode, corner and design. Each session reads the Liberty of one corner, cells
+# of every Vt flavour and the memories, as the flow's corners do.
+STA_CELL_LIBS = $(foreach vt,$(SYNTH_VTS),$(addprefix $(ASAP7_LIB_DIR)/asap7sc7p5t_, \
+                  AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                  OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+                  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))
+STA_LIBS_slow = $(call STA_CELL_LIBS,SS) $(SYNTH_MACRO_LIBS)
+STA_LIBS_fast = $(call STA_CELL_LIBS,FF) $(SYNTH_MACRO_LIBS)
+
+# Hand-off constraints of a mode at a corner, and the port slacks under the
+# flow's own: $(1) mode, $(2) corner, $(3) constraints, $(4) slack table,
+# $(5) log, $(6) the line that names the layout.
+define run_handoff_sdc
+	@echo "sta: scripts/handoff_sdc.tcl, $(1) at $(2): $(3), $(4)"
+	@SDC_MODE=$(1) SDC_CORNER=$(2) SDC_LIBS="$(STA_LIBS_$(2))" SDC_NETLIST=$(SIGNED_NETLIST) \
+	SDC_SPEF=$(ECO_RESULTS)/6_final.spef SDC_LAYOUT="$(6)" SDC_OUT=$(3) SDC_SLACKS=$(4) \
+	$(STA) -no_init -no_splash -exit scripts/handoff_sdc.tcl > $(5) 2>&1 || { tail -20 $(5); exit 1; }
+endef
+
+# Port slacks of one design at one corner: $(1) netlist, $(2) its top,
+# $(3) parasitics or nothing, $(4) timing model or nothing, $(5) corner,
+# $(6) constraints, $(7) further constraints or nothing, $(8) slack table,
+# $(9) log.
+define run_port_slacks
+	@echo "sta: scripts/port_slacks.tcl, $(1) at $(5) under $(6) $(7): $(8)"
+	@SLACK_LIBS="$(STA_LIBS_$(5))" SLACK_MODEL="$(4)" SLACK_NETLIST=$(1) SLACK_TOP=$(2) \
+	SLACK_SPEF="$(3)" SLACK_SDC=$(6) SLACK_EXTRA="$(7)" SLACK_OUT=$(8) \
+	$(STA) -no_init -no_splash -exit scripts/port_slacks.tcl > $(9) 2>&1 || { tail -20 $(9); exit 1; }
 endef
