@@ -8,7 +8,7 @@
 
 SIGNOFF_WHOLE_JOBS ?= 4
 
-.PHONY: signoff signoff-whole own-checks layout-checks
+.PHONY: signoff signoff-whole own-checks layout-checks check-sdc check-model
 
 signoff: handoff
 	$(MAKE) signoff-whole
@@ -21,12 +21,13 @@ signoff-whole:
 # Own checks on the final layout
 # ------------------------------------------------------------------------------
 # Floorplan and utilization, SLVT share, skew and insertion delay, the scan
-# flush, the four-state check after reset and two bench runs on the final
-# netlist.
-own-checks: $(SIGNED_DEF) $(FLOORPLAN_DEF)
+# flush, the four-state check after reset, two bench runs on the final
+# netlist, and the hand-off views against the layout.
+own-checks: $(SIGNED_DEF) $(FLOORPLAN_DEF) $(addprefix $(HANDOFF)/,$(RELEASED_VIEWS))
 	$(MAKE) layout-checks
 	$(MAKE) clock-report CLOCK_STAGE=6_final CLOCK_VARIANT=eco
 	$(MAKE) scan-flush x-check gl-bench GL_NETLIST=$(SIGNED_NETLIST)
+	$(MAKE) check-sdc check-model
 
 # Floorplan rules and SLVT share on the built files, which nothing here
 # remakes: a missing file fails. The sign-off command's fault runs call it on
@@ -36,3 +37,51 @@ layout-checks:
 	    --floorplan $(FLOORPLAN_DEF) --placed $(SIGNED_DEF) --lef $(PICTURE_LEFS) \
 	    --pending signoff/pending
 	python3 scripts/check_vt.py --max-share 25 $(SIGNED_DEF)
+
+# ------------------------------------------------------------------------------
+# Hand-off views against the layout
+# ------------------------------------------------------------------------------
+# Like layout-checks, these read the built views and layout, which nothing here
+# remakes: a missing file fails. The sign-off command's fault runs call
+# check-model on a damaged copy of a timing model.
+#
+# check-sdc: the final netlist with its parasitics is timed under each hand-off
+# constraint file, which must read with no warning, and its port slacks must
+# equal those under the flow's own constraints, which 'make handoff' wrote.
+CHECK_SDC_CASES  ?= $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+CHECK_SDC_PS     ?= 0.01
+
+check-sdc: $(foreach case,$(CHECK_SDC_CASES),$(VIEWS_WORK)/handoff_$(case).csv)
+	python3 scripts/check_model.py sdc --tolerance $(CHECK_SDC_PS) --labels $(CHECK_SDC_CASES) \
+	    --original $(foreach case,$(CHECK_SDC_CASES),$(VIEWS_WORK)/flow_$(case).csv) \
+	    --handoff $^ --logs $(^:.csv=.log)
+
+$(VIEWS_WORK)/handoff_%.csv: FORCE
+	@mkdir -p $(VIEWS_WORK)
+	$(call run_port_slacks,$(SIGNED_NETLIST),pdec,$(ECO_RESULTS)/6_final.spef,,$(lastword $(subst _, ,$*)),$(HANDOFF)/pdec_$*.sdc,,$@,$(@:.csv=.log))
+
+# check-model: each corner's timing model, as the one cell of a wrapper, and
+# the final netlist with its parasitics are timed under the same constraints,
+# the corner's mission-mode hand-off file and scripts/check_model_reset.sdc, and
+# their port slacks must agree within the tolerances of doc/integration.rst;
+# the abstract and the pin order must match the final DEF.
+CHECK_MODEL_CORNERS ?= $(VIEW_CORNERS)
+
+check-model: $(foreach corner,$(CHECK_MODEL_CORNERS),$(VIEWS_WORK)/layout_func_$(corner).csv $(VIEWS_WORK)/model_func_$(corner).csv)
+	python3 scripts/check_model.py timing --corners $(CHECK_MODEL_CORNERS) \
+	    --libs $(foreach corner,$(CHECK_MODEL_CORNERS),$(HANDOFF)/pdec_$(corner).lib) \
+	    --layout $(foreach corner,$(CHECK_MODEL_CORNERS),$(VIEWS_WORK)/layout_func_$(corner).csv) \
+	    --model $(foreach corner,$(CHECK_MODEL_CORNERS),$(VIEWS_WORK)/model_func_$(corner).csv)
+	python3 scripts/check_model.py lef --lef $(HANDOFF)/pdec.lef --def $(SIGNED_DEF) --pins $(HANDOFF)/pdec_pins.csv
+
+.PRECIOUS: $(VIEWS_WORK)/model_wrapper_%.v
+$(VIEWS_WORK)/model_wrapper_%.v: FORCE
+	@mkdir -p $(VIEWS_WORK)
+	python3 scripts/check_model.py wrapper --lib $(HANDOFF)/pdec_$*.lib --out $@
+
+$(VIEWS_WORK)/layout_func_%.csv: FORCE
+	@mkdir -p $(VIEWS_WORK)
+	$(call run_port_slacks,$(SIGNED_NETLIST),pdec,$(ECO_RESULTS)/6_final.spef,,$*,$(HANDOFF)/pdec_func_$*.sdc,scripts/check_model_reset.sdc,$@,$(@:.csv=.log))
+
+$(VIEWS_WORK)/model_func_%.csv: $(VIEWS_WORK)/model_wrapper_%.v FORCE
+	$(call run_port_slacks,$<,pdec_model,,$(HANDOFF)/pdec_$*.lib,$*,$(HANDOFF)/pdec_func_$*.sdc,scripts/check_model_reset.sdc,$@,$(@:.csv=.log))

@@ -180,3 +180,15 @@ build = "python3 tb/gl/mutate.py build/pdec/orfs/results/asap7/pdec/eco/6_final.
 command = "make x-check GL_NETLIST=build/pdec/orfs/results/asap7/pdec/eco/6_final.v"
 says = "x check: res_last is x"
 needs = ["build/pdec/orfs/results/asap7/pdec/eco/6_final.v"]
+
+# The SS timing model with the setup arc of llr_valid moved 25 ps late, which
+# the model check must find apart from the layout's timing
+[[fault]]
+name = "model_arc_moved"
+build = "python3 tests/faults/move_arc.py build/pdec/handoff/pdec_slow.lib --pin llr_valid --related clk --type setup_rising --ps 25"
+command = "make check-model CHECK_MODEL_CORNERS=slow"
+says = "check_model: timing: FAIL"
+needs = ["build/pdec/handoff/pdec_slow.lib", "build/pdec/handoff/pdec_func_slow.sdc",
+         "build/pdec/handoff/pdec.lef", "build/pdec/handoff/pdec_pins.csv",
+         "build/pdec/orfs/results/asap7/pdec/eco/6_final.v", "build/pdec/orfs/results/asap7/pdec/eco/6_final.spef",
+         "build/pdec/orfs/results/asap7/pdec/eco/6_final.def"]
