@@ -149,6 +149,24 @@ scheme = "other"
 from = ["hresetn"]
 reason = "fabric reset timed as an hclk input and used as delivered; it meets the clk domain nowhere"
 
+# Hand-off views: the copies that views/ commits equal those that 'make handoff'
+# builds from the final layout (doc/integration.rst, section 2)
+[[rebuilt]]
+committed = "views/pdec.lef"
+built = "build/pdec/handoff/pdec.lef"
+
+[[rebuilt]]
+committed = "views/pdec_*.lib"
+built = "build/pdec/handoff/pdec_*.lib"
+
+[[rebuilt]]
+committed = "views/pdec_*.sdc"
+built = "build/pdec/handoff/pdec_*.sdc"
+
+[[rebuilt]]
+committed = "views/pdec_*.csv"
+built = "build/pdec/handoff/pdec_*.csv"
+
 # Faults planted in a copy of the final layout, each of which one of the
 # project's own checks must catch
 [[fault]]
