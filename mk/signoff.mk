@@ -10,7 +10,9 @@ SIGNOFF_WHOLE_JOBS ?= 4
 
 .PHONY: signoff signoff-whole own-checks layout-checks check-sdc check-model
 
-signoff: handoff
+# The whole run's faults read the hand-off views, the final layout and the
+# floorplan DEF, so all are built before it.
+signoff: handoff $(FLOORPLAN_DEF)
 	$(MAKE) signoff-whole
 	$(MAKE) own-checks
 
