@@ -20,35 +20,67 @@ named.
 2 Deliverables
 ==============
 
-``make handoff`` writes the hand-off set to ``build/pdec/handoff`` from a
-clean checkout, as shown in the following table.
+``make handoff`` writes the hand-off set to ``build/pdec/handoff`` from the
+final layout (``build/pdec/orfs/results/asap7/pdec/eco``). The views that a
+chip team reads without the layout itself are also committed in ``views/``;
+the sign-off run compares each with the build's copy, the Liberty models to
+1% or 0.5 ps and the other files byte for byte (``[[rebuilt]]`` of
+signoff/pdec.toml), and ``make views`` copies a new build's views there for
+a commit. Each view starts with a header that names its generator, the make
+target and script, and the layout that it came from, the final DEF and its
+MD5, and holds no date: the same layout gives the same bytes (r15, built
+three times, on one and on three threads). The files are given in the
+following table.
 
-=======================  ==================================================
-File                     Contents
-=======================  ==================================================
-6_final.gds              Layout, standard cells merged, memories as the
-                         kit's abstract views
-pdec.lef                 Abstract: outline, signal and supply pins, and
-                         obstructions over every layer that the block uses
-pdec_slow.lib            Timing model at SS, written with only the slow
-                         corner loaded
-pdec_fast.lib            Timing model at FF, written with only the fast
-                         corner loaded
-pdec_pins.csv            Pin order: port, direction, edge, layer and the
-                         pin's center in um
-6_final.v                Final netlist, scan chains and tree included
-6_final.spef             Parasitics extracted from the final layout
-pdec_func.sdc,           Constraints of the mission mode (the first file
-pdec_common.sdc          sources the second)
-pdec_shift.sdc           Constraints of the scan shift mode
-=======================  ==================================================
+=========================  =====  ==========================================
+File                       Kept   Contents
+=========================  =====  ==========================================
+pdec.lef                   views  Abstract: outline, signal and supply pins,
+                                  obstructions over M1 to M9 and the Vt
+                                  layers across the whole outline
+pdec_slow.lib              views  Timing model at SS, mission mode
+pdec_fast.lib              views  Timing model at FF, mission mode
+pdec_pins.csv              views  Pin order: port, direction, edge, layer
+                                  and the pin's center in um
+pdec_sram_power.csv        views  Power figure of each memory that the
+                                  sign-off power and drop checks used
+pdec_func_slow.sdc,        views  Constraints of the mission mode at SS and
+pdec_func_fast.sdc                FF that stand alone (section 5.1)
+pdec_shift_slow.sdc,       views  Constraints of the scan shift mode at SS
+pdec_shift_fast.sdc               and FF that stand alone
+6_final.gds                build  Layout, standard cells merged, memories as
+                                  the kit's abstract views
+6_final.v                  build  Final netlist, scan chains and tree
+                                  included
+6_final.spef               build  Parasitics extracted from the final layout
+=========================  =====  ==========================================
+
+The use of each file is given in the following table.
+
+==========================================  ================================
+Use                                         Files
+==========================================  ================================
+Placement and routing of the block at the   pdec.lef; pdec_pins.csv for pin
+top (abstract)                              planning
+Chip-level timing with the block as one     pdec_slow.lib for setup,
+cell, mission mode                          pdec_fast.lib for hold, under
+                                            the chip's own constraints
+                                            (section 8.4)
+Chip-level flat timing, and any timing in   6_final.v, 6_final.spef
+the scan shift mode
+Block-level timing: the block alone under   6_final.v, 6_final.spef and
+the constraints that it was closed to       pdec_MODE_CORNER.sdc
+Layout merge, chip DRC and LVS              6_final.gds, pdec.lef
+Power and drop budgets of the top           pdec_sram_power.csv, section 6
+Gate-level simulation, scan                 6_final.v, section 7
+==========================================  ================================
 
 Each timing model is written in a session that loads one corner only, so
 the fast model carries the fast corner's clock-to-output delays. The
 models are written with the clocks propagated, a source latency of 0 and
 no driving cell on the inputs, so the top adds its own clock latency and
-drivers. The models were not compared with the layout's own timing; that
-comparison is open.
+drivers. ``make check-model`` compares them and the abstract with the
+layout (section 8).
 
 3 Outline and pins
 ==================
@@ -134,6 +166,47 @@ specification.
 the shift mode. In the shift mode every port has a budget of 445 ps of the
 10 ns period.
 
+5.1 Hand-off constraints
+------------------------
+
+The flow's constraints (``constraints/*.sdc``) count each budget from the
+mean clock arrival at the registers through the sign-off command's helper
+``/opt/signoff/sdc.tcl``, which names the register nearest the mean as the
+``-reference_pin`` of every port delay; a chip team has no such file. The
+hand-off files ``pdec_MODE_CORNER.sdc`` stand alone instead. ``make
+handoff`` writes them (``scripts/handoff_sdc.tcl`` in OpenSTA): it reads
+the flow's constraints of the mode on the final netlist and parasitics at
+one corner, and writes them out again with that register's clock arrival
+at the corner added to each delay as a number. OpenSTA counts a delay with
+a reference pin from the register's late arrival for setup and its early
+arrival for hold, at inputs and outputs alike, so an input delay gains the
+arrival and an output delay loses it. Drivers (BUFx4), loads, case
+analysis, exceptions and derates are those of the flow's files, and the
+clocks are propagated. The reference arrivals of r15 are given in the
+following table; a new layout gives new numbers.
+
+=====  ======  =====  =======================================  ==========  ==========
+Mode   Corner  Clock  Register (clock pin)                     Early       Late
+=====  ======  =====  =======================================  ==========  ==========
+func   SS      clk    u_engine2.data_q[40]$_DFF_P_             347.037 ps  406.616 ps
+func   SS      hclk   u_ctl.ahb_hrdata[16]$_DFFE_PP_           82.445 ps   101.566 ps
+func   FF      clk    u_engine1.hold_sums_q[237]$_DFFE_PP_     187.675 ps  218.931 ps
+func   FF      hclk   u_ctl.ack_low[1]$_SDFF_PP0_              46.250 ps   54.251 ps
+shift  SS      clk    u_xbar.llr_wdata[584]$_DFF_P_            364.963 ps  420.186 ps
+shift  SS      hclk   u_ctl.ahb_hreadyout$_SDFFE_PP1P_         85.491 ps   101.147 ps
+shift  FF      clk    u_xbar.chan_wdata[120]$_DFF_P_           194.741 ps  223.326 ps
+shift  FF      hclk   u_ctl.ahb_hreadyout$_SDFFE_PP1P_         46.087 ps   54.038 ps
+=====  ======  =====  =======================================  ==========  ==========
+
+``make check-sdc`` reads each file in ``sta`` with the final netlist and
+parasitics and requires that it prints no warning or error while doing so,
+and that every port's worst setup and hold slack, for a rising and a falling
+transition, equals the slack under the flow's own constraints within
+0.01 ps. The files hold the arrivals to 0.001 ps and the slacks are
+compared to 0.001 ps, so the two roundings give at most 0.002 ps. On r15
+all four files read with no message, and the largest difference in any
+mode, corner, port and transition was 0.001 ps.
+
 6 Supply
 ========
 
@@ -147,7 +220,8 @@ The sign-off power check gave 89.71 mW on the bench's sustained workload
 at TT, in the mission mode at the signed-off periods. The memories are
 counted by what their Liberty views and the specification's figures give,
 5 mW for each fakeram7_64x256 (five of them) and 2 mW for each
-fakeram_256x64 (five), so the total is an estimate. The static drop
+fakeram_256x64 (five), 35.0 mW in all, so the total is an estimate;
+``pdec_sram_power.csv`` lists the figure of each memory instance. The static drop
 inside the block at that power was 0.95% of the supply on VDD and 0.61%
 on VSS, with ideal supplies at every pin shape, against a limit of 3% for
 the block. The top's own drop adds to these, so the top's budget is 3%
@@ -191,12 +265,151 @@ shift simulation of the project's own pushed a pattern through every chain
 of the final netlist (``make scan-flush``). No ATPG patterns are
 delivered, and no fault coverage has been measured.
 
-8 Open points for the top
+8 Views against the layout
+==========================
+
+The sign-off command does not judge a block's timing model or abstract
+against its layout, so ``make check-model`` does, as one of the project's
+own checks (``make own-checks``, and so ``make signoff``).
+
+8.1 What is compared
+--------------------
+
+At SS and at FF, the timing model as the one cell of a wrapper netlist and
+the final netlist with its parasitics are timed in OpenSTA under the same
+constraints: the corner's ``pdec_func_CORNER.sdc`` and
+``scripts/check_model_reset.sdc`` (section 8.2). For every signal port, the
+worst setup and the worst hold slack of a rising and of a falling
+transition at the port are taken from each. At an input they measure the
+model's setup and hold arcs, at an output its longest and shortest
+clock-to-output arcs. Each port must exist in both with the same
+direction, a path must run through it in both or in neither (the unread
+inputs, and ``scan_en`` and ``scan_mode``, which the mission mode holds,
+have none), and the two slacks must differ by no more than the tolerance of
+section 8.3.
+
+The abstract is compared with the final DEF: the size and origin of the
+outline; every pin's name, direction and use, and each of its shapes by
+layer and rectangle to 1 nm; every layer that the DEF routes on, which the
+abstract must obstruct over all of that wiring; and the pin table, whose
+every row must be the center of one of the pin's DEF shapes.
+
+8.2 The core reset
+------------------
+
+The hand-off constraints bound ``rst_n`` by a maximum delay of 1.111 ns
+that ignores clock latency. The model's setup arcs of ``rst_n``, to ``clk``
+and ``hclk``, hold the clock latency inside the block, so under that bound a
+timer reads the latency as slack: on r15 the model gave ``rst_n`` 230.0 ps
+more setup slack than the layout at SS, and 130.4 ps more at FF. The check
+times ``rst_n`` in both designs as the input of a virtual clock of
+1.111 ns instead, which no exception names. At the top, time ``rst_n``
+with the model as an input clocked against ``clk`` and ``hclk``, or on the
+flat netlist under the block's own bound.
+
+8.3 Tolerance
+-------------
+
+The two timings differ in four ways. The worst effect of each on r15,
+measured apart, is given in the following table, at SS and FF. Each was
+taken with ``scripts/port_slacks.tcl`` on the final netlist and parasitics,
+in laypnr and in OpenSTA, and on the wrapper, under the hand-off
+constraints and under a copy of them with every driver replaced by an
+ideal input transition.
+
+================================================  ===============  ===============
+Source                                            Inputs           Outputs
+================================================  ===============  ===============
+Timer: laypnr wrote the models from its own       6.1 / 3.2 ps     0.5 / 0.3 ps
+timing; OpenSTA times both designs here. Their
+flat timings of the same netlist and parasitics
+differ this much (ideal port transitions).
+Tables: the model is read between its index       0.8 / 0.4 ps     1.3 / 0.6 ps
+points; the model against laypnr's own flat
+timing, ideal port transitions.
+Clock pins: the drivers on ``clk`` and ``hclk``   2.1 / 2.0 ps     2.1 / 2.0 ps
+see the model's lumped pin capacitance, not the
+clock net's wires; the same shift on every port.
+Data pins: each input's driver sees its pin's     0.24 / 0.18 ps   none
+capacitance, which holds the pin's wire (up to    per fF
+27 fF, ``scan_in[1]``), lumped.
+================================================  ===============  ===============
+
+Derates and loads add nothing. The clock-to-output arcs hold no derate
+and take the constraints' 5% as a cell, as the flat timing takes it on the
+same path; the setup and hold arcs already hold the block's derates, and
+no check takes a delay derate. An output's capacitance in the model is the
+wire inside the block, which the model's tables count as load, as the
+flat timing does.
+
+The worst cases fall on different ports; the tolerance is their sum
+(9.0 and 5.6 ps at inputs, 3.9 and 2.9 ps at outputs, 0.24 and 0.18 ps per
+fF), rounded up. An input may differ by 10 ps plus 0.3 ps per fF of its
+model capacitance at SS, and by 6 ps plus 0.25 ps per fF at FF; an output
+by 5 ps at SS and 3.5 ps at FF. The tolerances of the 197 timed inputs
+run from 10.25 to 18.15 ps at SS and from 6.22 to 12.82 ps at FF
+(``ahb_hwdata[6]`` to ``scan_in[1]``). A model that is off by more at any port and
+transition fails: ``make check-model`` prints the port and ``check_model:
+timing: FAIL``. The sign-off run's fault ``model_arc_moved`` moves the
+setup arc of ``llr_valid`` in the SS model 25 ps late, which the check
+finds 25.2 ps apart, against 12.65 ps allowed.
+
+8.4 Using the models
+--------------------
+
+* The models are of the mission mode: ``scan_en`` and ``scan_mode`` have
+  no arc. Time the scan shift mode on the flat netlist with
+  ``pdec_shift_CORNER.sdc``.
+* Apply the chip's cell delay derates to the model as to any cell; they
+  scale the clock-to-output arcs only, as in the block's own timing.
+* Time ``rst_n`` as a clocked input (section 8.2).
+* laypnr leaves path exceptions with ``-through`` or ``-to`` out of the
+  models, and warns that they may be too tight. In this block those are
+  the bounds between ``clk`` and ``hclk`` inside the control unit, which
+  no port arc crosses.
+
+8.5 Results on r15
+------------------
+
+``make check-model`` passed on the r15 layout. The worst difference of
+each interface group, the model's slack less the layout's, is given in the
+following table at SS and FF, in ps; a negative figure is a model more
+pessimistic than the layout. The output columns are the checks that the
+longest (setup) and the shortest (hold) clock-to-output delay set.
+
+========  ======  ============  ============  ============  ============
+Group     Corner  Input setup   Input hold    Output setup  Output hold
+========  ======  ============  ============  ============  ============
+llr\_     SS      -2.66         -1.97         -3.67         +1.60
+job\_     SS      -3.84         +2.92         -3.25         +1.64
+res\_     SS      +1.44         -7.87         -3.30         +1.86
+ahb\_     SS      -5.58         -1.21         -0.71         +0.30
+scan\_    SS      -8.56         +6.88         -2.80         +2.20
+resets    SS      -5.99         -0.38
+llr\_     FF      -2.41         -2.00         -2.66         +1.49
+job\_     FF      -3.20         +2.24         -2.46         +1.52
+res\_     FF      +1.29         -4.45         -2.61         +1.55
+ahb\_     FF      -2.70         -0.43         -0.49         +0.30
+scan\_    FF      -6.88         +5.61         -2.35         +1.58
+resets    FF      -2.94         -3.44
+========  ======  ============  ============  ============  ============
+
+The largest share of a tolerance taken was 76%, by ``llr_ready``'s setup at
+FF (-2.66 of 3.5 ps); the largest at an input, 64%, by ``res_ready``'s hold
+at SS. The resets' setup is that of ``rst_n`` (section 8.2), their hold
+that of ``hresetn``. The abstract matched the DEF: an outline of 493.737 x
+133.154 um, 312 pins with 447 shapes, wiring on M1 to M9, all obstructed,
+and the pin table's 310 rows.
+
+9 Open points for the top
 =========================
 
 * The thin margins of r15: the ``clk`` port skew (54.8 of 55.55 ps at SS)
   and hold at FF (+9.3 ps). The top's hold at the ports should be judged
-  on flat timing with both netlists, not on the models alone.
+  on flat timing with both netlists, not on the models alone, which differ
+  from the layout by up to the tolerances of section 8.3.
+* The models are of the mission mode only, and carry ``rst_n`` as a
+  clocked input (section 8.4).
 * The memories have typical timing views only; the sign-off timing takes
   them with a 10% derate, and their power and drop are estimates.
 * The kit has no LVS deck. The sign-off LVS check traced the GDS's metal
