@@ -49,6 +49,11 @@ PNR_HOLD_ARGS   = -hold_missed_only
 PNR_STAGE_WORDS = $(PNR_CTS_ARGS) $(PNR_HOLD_ARGS)
 PNR_RC_FILE     = $(CURDIR)/tools/set_rc_rules.tcl
 
+# The ECO's setup repair may rebuild failing cones (-remap) and prices area
+# low (tools/eco_settings.tcl).
+PNR_ECO_ARGS    = -remap
+PNR_ECO_TCL     = $(CURDIR)/tools/eco_settings.tcl
+
 # The stock ORFS Makefile with the router in place of OpenROAD. Each stage is
 # run by its do- target; mk/flow.mk decides when a stage is due.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -60,6 +65,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(PNR_DONT_USE)" \
 	CTS_ARGS="$(PNR_CTS_ARGS)" \
 	HOLD_REPAIR_ARGS="$(PNR_HOLD_ARGS)" \
+	ECO_SETUP_ARGS="$(PNR_ECO_ARGS)" \
+	ECO_SETTINGS_TCL=$(PNR_ECO_TCL) \
 	LAYER_PARASITICS_FILE=$(PNR_RC_FILE)
 
 # ------------------------------------------------------------------------------
