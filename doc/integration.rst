@@ -85,10 +85,11 @@ layout (section 8).
 3 Outline and pins
 ==================
 
-The block is 493.737 um wide and 133.154 um high (65,743 um2), with the
-origin at its south-west corner. Its core is 480.762 x 120.150 um, inset
-6.48 um on every side for the supply ring. Edges and places below are
-given for the block in R0.
+The block is 512.800 um wide and 128.200 um high (65,741 um2, 4:1), with
+the origin at its south-west corner. Its core is 499.824 x 115.560 um,
+inset 6.48 um from the west edge and 6.21 um from the south edge, which
+leaves 6.21 to 6.50 um on every side for the supply ring. Edges and places
+below are given for the block in R0.
 
 The 310 signal pins are placed by interface, 142 on the north edge on M5,
 69 on the south edge on M5 and 99 on the west edge on M4, as shown in the
@@ -313,19 +314,19 @@ flat netlist under the block's own bound.
 The two timings differ in four ways. The worst effect of each on r15,
 measured apart, is given in the following table, at SS and FF. Each was
 taken with ``scripts/port_slacks.tcl`` on the final netlist and parasitics,
-in laypnr and in OpenSTA, and on the wrapper, under the hand-off
+in the router's timer and in OpenSTA, and on the wrapper, under the hand-off
 constraints and under a copy of them with every driver replaced by an
 ideal input transition.
 
 ================================================  ===============  ===============
 Source                                            Inputs           Outputs
 ================================================  ===============  ===============
-Timer: laypnr wrote the models from its own       6.1 / 3.2 ps     0.5 / 0.3 ps
+Timer: the router wrote the models from its own      6.1 / 3.2 ps     0.5 / 0.3 ps
 timing; OpenSTA times both designs here. Their
 flat timings of the same netlist and parasitics
 differ this much (ideal port transitions).
 Tables: the model is read between its index       0.8 / 0.4 ps     1.3 / 0.6 ps
-points; the model against laypnr's own flat
+points; the model against the router's own flat
 timing, ideal port transitions.
 Clock pins: the drivers on ``clk`` and ``hclk``   2.1 / 2.0 ps     2.1 / 2.0 ps
 see the model's lumped pin capacitance, not the
@@ -363,7 +364,7 @@ finds 25.2 ps apart, against 12.65 ps allowed.
 * Apply the chip's cell delay derates to the model as to any cell; they
   scale the clock-to-output arcs only, as in the block's own timing.
 * Time ``rst_n`` as a clocked input (section 8.2).
-* laypnr leaves path exceptions with ``-through`` or ``-to`` out of the
+* The model writer leaves path exceptions with ``-through`` or ``-to`` out of the
   models, and warns that they may be too tight. In this block those are
   the bounds between ``clk`` and ``hclk`` inside the control unit, which
   no port arc crosses.

@@ -785,7 +785,8 @@ u_llr0     West inner, after a 24 µm       South   MY      East
 u_llr1     West inner                      North   MY      East
 u_chan0    Against the center line, east   North   R0      West
 u_chan1    East of u_chan0, a halo apart   North   MY      East
-u_dec1     East of u_chan1, a halo apart   North   MY      East
+u_dec1     East of u_chan1, after a 24 µm  North   MY      East
+           channel
 u_llr4     East inner                      South   R0      West
 u_llr2     East edge, after a 24 µm        South   R0      West
            channel
@@ -880,8 +881,8 @@ Every stage times the layout with the platform's extraction rules read, so
 that the estimates on the placement and on the global routes foretell the
 extracted parasitics. With the plain wire values alone, the estimate on
 the global routes priced the double-width clock trunks at single width. It
-put the clock arrivals about 100 ps late and 146 ps apart, against 67 ps
-apart once extracted, and the hold repair on the global routes then added
+put the mean clock arrival at 583 ps, against 465 ps with the rules and
+486 ps once extracted, and the hold repair on the global routes then added
 some 5,500 cells for misses that the extracted layout did not have (run r16).
 
 6.6 Clock tree
@@ -913,7 +914,9 @@ the default rule. After the tree the constraints are read again, so that
 the port budgets count from the mean arrival at the registers. Nets of
 over 150 µm and the nets of ``scan_en`` and ``scan_mode``, with their case
 analysis released, are buffered, and the timing is repaired at the slow
-and the fast corner together. Setup is repaired first. The hold repair
+and the fast corner together. Setup is repaired first, to 30 ps past its
+limit, because a path of engine 2 that read +31 ps on the global routes
+was 53 ps short once routed and extracted (run r16). The hold repair
 that follows may use the delay cells HB1xp67 to HB4xp67, which stay barred
 as buffers in every other step, so that a short scan link between
 neighbouring flip-flops takes one delay cell rather than a string of
@@ -937,7 +940,8 @@ added next to a routed wire. The ASAP7 technology has no antenna rules.
 The last timing misses are repaired by a scripted ECO on the routed and
 filled database. It reads the extracted parasitics at both corners,
 repairs slew with the test controls released from their case analysis,
-then setup, then hold at a margin of 10 ps with the delay cells, moves
+then setup, with the logic of failing cones free to be rebuilt, then hold
+at a margin of 10 ps with the delay cells, moves
 only the new cells, routes the touched nets again and gives the layout
 that sign-off reads. The ECO pads only the ends that miss the margin. With
 the repair's default, which also keeps slack in hand at ends that meet it,

@@ -104,7 +104,9 @@ export HOLD_REPAIR_ARGS      ?=
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
-export SETUP_SLACK_MARGIN = 10
+# Setup is repaired 30 ps past its limit: a path of engine 2 that read +31 ps
+# on the global routes was 53 ps short once routed and extracted (r16).
+export SETUP_SLACK_MARGIN = 30
 export HOLD_SLACK_MARGIN  = 10
 
 # ------------------------------------------------------------------------------

@@ -35,6 +35,10 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
+if {[info exists ::env(ECO_SETTINGS_TCL)] && $::env(ECO_SETTINGS_TCL) ne ""} {
+    source $::env(ECO_SETTINGS_TCL)
+}
+
 # Slew first, with the test controls released from their case analysis: held
 # at 0, the scan enable's buffered nets carry no transition, and no repair
 # before this one saw them pass the slow corner's limit of 320 ps. Then
@@ -47,7 +51,7 @@ report_check_types -max_slew -max_capacitance -violators
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 set_case_analysis 0 $test_controls
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
-    -verbose
+    {*}[expr {[info exists ::env(ECO_SETUP_ARGS)] ? $::env(ECO_SETUP_ARGS) : ""}] -verbose
 set hold_cells [get_lib_cells $::env(HOLD_CELLS)]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS) -verbose

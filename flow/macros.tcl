@@ -74,7 +74,8 @@ proc on_grid {value origin step other_origin other_step direction} {
 # ------------------------------------------------------------------------------
 # West to east: the control strip, u_rel and u_dec0, a channel for their pins,
 # u_llr0 and u_llr1, the west engines, the channel memories east of the center
-# line, the east engines, u_dec1 over u_llr4, a channel, u_llr2 and u_llr3.
+# line, a channel for u_chan1's pins, u_dec1, the east engines, u_llr4, a
+# channel, u_llr2 and u_llr3.
 # The channel memories stand back to back, a halo apart, since a fakeram is no
 # whole number of sites wide and two cannot abut on the site grid. The middle
 # keeps M1 to M4 free over the south half for the traffic between the halves.
@@ -92,7 +93,7 @@ dict set column west         [column_x [expr {[$core xMin] + $strip}] 1]
 dict set column west_inner   [column_x [expr {[dict get $column west] + [width_of u_dec0] + $channel}] 1]
 dict set column middle_east  [column_x [expr {$center + $gap}] 1]
 dict set column middle_outer [column_x [expr {[dict get $column middle_east] + [width_of u_chan0] + $halo}] 1]
-dict set column middle_third [column_x [expr {[dict get $column middle_outer] + [width_of u_chan1] + $halo}] 1]
+dict set column middle_third [column_x [expr {[dict get $column middle_outer] + [width_of u_chan1] + $channel}] 1]
 dict set column east         [column_x [expr {[$core xMax] - [width_of u_llr2]}] -1]
 dict set column east_inner   [column_x [expr {[dict get $column east] - $channel - [width_of u_dec1]}] -1]
 dict set column east_wide    [column_x [expr {[dict get $column east] - $channel - [width_of u_llr4]}] -1]

@@ -23,11 +23,13 @@ set_propagated_clock [all_clocks]
 # Header
 # ------------------------------------------------------------------------------
 # Writes the lines in front of a file's content, each behind the comment mark
-# of its format (first, middle and last line).
+# of its format (first, middle and last line). The writer's own stamp line,
+# which names the tool and its build, is dropped, since this header names the
+# generator.
 proc put_header {file marks lines} {
     lassign $marks first middle last
     set in [open $file]
-    set content [read $in]
+    set content [join [lsearch -all -inline -not -regexp [split [read $in] \n] {generated-by: }] \n]
     close $in
     set head {}
     foreach line $lines {
@@ -58,7 +60,7 @@ set view_file $out/pdec_$view_corner.lib
 write_timing_model -library_name pdec_$view_corner $view_file
 put_header $view_file {"/* " " * " " */"} [concat \
     [list "pdec_$view_corner.lib : timing model of pdec at $corner_label, mission mode" ""] \
-    [generated_by "flow/write_views.tcl (write_timing_model in laypnr)"] \
+    [generated_by "flow/write_views.tcl (write_timing_model)"] \
     [list "Written with the final netlist and parasitics, the clocks propagated from" \
          "the clock pins with a source latency of 0 and no drivers on the inputs." \
          "The setup and hold arcs hold the block's derates; the clock-to-output" \
@@ -73,7 +75,7 @@ if {$view_corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_file
     put_header $view_file {"# " "# " ""} [concat \
         [list "pdec.lef : abstract of pdec for placement and routing at the top" ""] \
-        [generated_by "flow/write_views.tcl (write_abstract_lef in laypnr)"] \
+        [generated_by "flow/write_views.tcl (write_abstract_lef)"] \
         [list "Outline, signal and supply pins, and obstructions over every layer that" \
              "the block uses."]]
     set block [ord::get_db_block]

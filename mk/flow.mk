@@ -87,7 +87,7 @@ $(eval $(call content_stamp,cts,$(PLACED_ODB) $(CTS_SCRIPTS),$(PNR_DONT_USE) $(P
 $(eval $(call content_stamp,grt,$(CTS_ODB) $(ROUTE_SCRIPTS),$(PNR_DONT_USE) $(PNR_STAGE_WORDS)))
 $(eval $(call content_stamp,route,$(GRT_ODB) $(ROUTE_SCRIPTS),$(PNR_DONT_USE) $(PNR_STAGE_WORDS)))
 $(eval $(call content_stamp,finish,$(ROUTE_ODB) $(ROUTE_SCRIPTS),$(PNR_STAGE_WORDS)))
-$(eval $(call content_stamp,eco,$(FINAL_DEF) flow/eco.tcl flow/config.mk tools/set_rc_rules.tcl,$(PNR_DONT_USE) $(PNR_HOLD_ARGS)))
+$(eval $(call content_stamp,eco,$(FINAL_DEF) flow/eco.tcl flow/config.mk tools/set_rc_rules.tcl tools/eco_settings.tcl,$(PNR_DONT_USE) $(PNR_HOLD_ARGS) $(PNR_ECO_ARGS)))
 $(eval $(call content_stamp,pictures,$(PLACED_DEF) flow/pictures.tcl flow/congestion_map.py,))
 
 # ------------------------------------------------------------------------------
@@ -191,6 +191,7 @@ routed-picture: $(SIGNED_DEF) flow/routed_picture.tcl
 	PICTURE_LEFS="$(PICTURE_LEFS)" $(OPENROAD_VIEW) -exit -no_splash flow/routed_picture.tcl \
 	  > $(PICTURE_OUT)/routed_picture.log 2>&1 || { tail -20 $(PICTURE_OUT)/routed_picture.log; exit 1; }
 	@test -s $(PICTURE_OUT)/routed.png || { echo "routed-picture: no image written"; exit 1; }
+	$(call small_picture,$(PICTURE_OUT)/routed.png,$(PICTURE_OUT)/routed_small.png)
 
 # ------------------------------------------------------------------------------
 # Pictures: placed layout and global-route congestion
@@ -200,6 +201,12 @@ pictures: $(PICTURE_OUT)/placed.png
 $(PICTURE_OUT)/placed.png: $(STAMPS)/pictures.sum
 	@mkdir -p $(PICTURE_OUT)
 	$(call run_pictures,$(PLACED_DEF),$(PICTURE_OUT))
+	$(call small_picture,$(PICTURE_OUT)/placed.png,$(PICTURE_OUT)/placed_small.png)
+
+# A copy 1,600 pixels wide in 64 colours, a few hundred kB, for the README
+define small_picture
+	convert $(1) -resize 1600x -colors 64 $(2)
+endef
 
 # ------------------------------------------------------------------------------
 # Static drop of the placed design, memories at the plan's power

@@ -6,7 +6,8 @@
 # records its figures in runs/signoff.csv, and then runs the project's own
 # checks of what the command does not measure.
 
-SIGNOFF_WHOLE_JOBS ?= 4
+SIGNOFF_WHOLE_JOBS  ?= 4
+SIGNOFF_WHOLE_FLAGS ?= --record
 
 .PHONY: signoff signoff-whole own-checks layout-checks check-sdc check-model
 
@@ -17,7 +18,7 @@ signoff: handoff $(FLOORPLAN_DEF)
 	$(MAKE) own-checks
 
 signoff-whole:
-	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_WHOLE_JOBS) --record
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_WHOLE_FLAGS)
 
 # ------------------------------------------------------------------------------
 # Own checks on the final layout
@@ -25,11 +26,10 @@ signoff-whole:
 # Floorplan and utilization, SLVT share, skew and insertion delay, the scan
 # flush, the four-state check after reset, two bench runs on the final
 # netlist, and the hand-off views against the layout.
+# Every check runs, and a failing one fails the target once all have run.
 own-checks: $(SIGNED_DEF) $(FLOORPLAN_DEF) $(addprefix $(HANDOFF)/,$(RELEASED_VIEWS))
-	$(MAKE) layout-checks
-	$(MAKE) clock-report CLOCK_STAGE=6_final CLOCK_VARIANT=eco
-	$(MAKE) scan-flush x-check gl-bench GL_NETLIST=$(SIGNED_NETLIST)
-	$(MAKE) check-sdc check-model
+	$(MAKE) -k layout-checks clock-report scan-flush x-check gl-bench check-sdc check-model \
+	    CLOCK_STAGE=6_final CLOCK_VARIANT=eco GL_NETLIST=$(SIGNED_NETLIST)
 
 # Floorplan rules and SLVT share on the built files, which nothing here
 # remakes: a missing file fails. The sign-off command's fault runs call it on
