@@ -4,7 +4,7 @@
 # Generator: make handoff, scripts/handoff_sdc.tcl (in OpenSTA), from
 #            constraints/pdec_func.sdc and constraints/pdec_common.sdc
 # Layout:    build/pdec/orfs/results/asap7/pdec/eco/6_final.def, the final layout,
-#            MD5 82e53f0fc25274945960b307fcef6245
+#            MD5 ca0fd532d5fc37d3e80b87d1ec74f3b1
 # Committed as views/pdec_func_fast.sdc; the sign-off run compares it with
 # the build's copy ([[rebuilt]] of signoff/pdec.toml).
 #
@@ -13,8 +13,8 @@
 # clock arrival at the registers, which the flow's constraints take from the
 # built tree; here that arrival stands as a number of this layout, the
 # arrival at the register nearest the mean:
-#   clk: u_engine1.hold_sums_q[237]$_DFFE_PP_/CLK, 187.675 ps early, 218.931 ps late
-#   hclk: u_ctl.ack_low[1]$_SDFF_PP0_/CLK, 46.250 ps early, 54.251 ps late
+#   clk: u_engine1.u_list.l2_q[24]$_DFFE_PP_/CLK, 246.621 ps early, 287.375 ps late
+#   hclk: u_ctl.hold_wdata[6]$_DFFE_PP_/CLK, 39.838 ps early, 49.641 ps late
 # The timing models need no port delays; at the top the chip's own
 # constraints time them.
 
@@ -82,45 +82,45 @@ set_load 10.0 $ahb_outputs
 # the late arrival is added to an input's maximum delay and taken off an
 # output's, and the early arrival likewise for the minimum delays.
 set_propagated_clock [all_clocks]
-# clk: arrival at u_engine1.hold_sums_q[237]$_DFFE_PP_/CLK, 187.675 ps early and 218.931 ps late
+# clk: arrival at u_engine1.u_list.l2_q[24]$_DFFE_PP_/CLK, 246.621 ps early and 287.375 ps late
 
-set_input_delay  -clock clk -max 718.931 [concat $llr_inputs $job_inputs] ;# 500.0 + 218.931
-set_input_delay  -clock clk -min 187.675 [concat $llr_inputs $job_inputs] ;# 0.0 + 187.675
-set_output_delay -clock clk -max 281.069 [concat $llr_outputs $job_outputs] ;# 500.0 - 218.931
-set_output_delay -clock clk -min -187.675 [concat $llr_outputs $job_outputs] ;# 0.0 - 187.675
+set_input_delay  -clock clk -max 787.375 [concat $llr_inputs $job_inputs] ;# 500.0 + 287.375
+set_input_delay  -clock clk -min 246.621 [concat $llr_inputs $job_inputs] ;# 0.0 + 246.621
+set_output_delay -clock clk -max 212.625 [concat $llr_outputs $job_outputs] ;# 500.0 - 287.375
+set_output_delay -clock clk -min -246.621 [concat $llr_outputs $job_outputs] ;# 0.0 - 246.621
 
-set_input_delay  -clock clk -max 663.931 $res_inputs ;# 445.0 + 218.931
-set_input_delay  -clock clk -min 187.675 $res_inputs ;# 0.0 + 187.675
-set_output_delay -clock clk -max 226.069 $res_outputs ;# 445.0 - 218.931
-set_output_delay -clock clk -min -187.675 $res_outputs ;# 0.0 - 187.675
+set_input_delay  -clock clk -max 732.375 $res_inputs ;# 445.0 + 287.375
+set_input_delay  -clock clk -min 246.621 $res_inputs ;# 0.0 + 246.621
+set_output_delay -clock clk -max 157.625 $res_outputs ;# 445.0 - 287.375
+set_output_delay -clock clk -min -246.621 $res_outputs ;# 0.0 - 246.621
 
-set_input_delay  -clock clk -max 718.931 $scan_inputs_clk ;# 500.0 + 218.931
-set_input_delay  -clock clk -min 187.675 $scan_inputs_clk ;# 0.0 + 187.675
-set_output_delay -clock clk -max 281.069 $scan_outputs_clk ;# 500.0 - 218.931
-set_output_delay -clock clk -min -187.675 $scan_outputs_clk ;# 0.0 - 187.675
+set_input_delay  -clock clk -max 787.375 $scan_inputs_clk ;# 500.0 + 287.375
+set_input_delay  -clock clk -min 246.621 $scan_inputs_clk ;# 0.0 + 246.621
+set_output_delay -clock clk -max 212.625 $scan_outputs_clk ;# 500.0 - 287.375
+set_output_delay -clock clk -min -246.621 $scan_outputs_clk ;# 0.0 - 246.621
 
 # ------------------------------------------------------------------------------
 # Fabric interface on hclk
 # ------------------------------------------------------------------------------
-# hclk: arrival at u_ctl.ack_low[1]$_SDFF_PP0_/CLK, 46.250 ps early and 54.251 ps late
+# hclk: arrival at u_ctl.hold_wdata[6]$_DFFE_PP_/CLK, 39.838 ps early and 49.641 ps late
 
-set_input_delay  -clock hclk -max 1274.251 [concat $ahb_inputs [get_ports hresetn]] ;# 1220.0 + 54.251
-set_input_delay  -clock hclk -min 46.250 [concat $ahb_inputs [get_ports hresetn]] ;# 0.0 + 46.250
-set_output_delay -clock hclk -max 1165.749 $ahb_outputs ;# 1220.0 - 54.251
-set_output_delay -clock hclk -min -46.250 $ahb_outputs ;# 0.0 - 46.250
+set_input_delay  -clock hclk -max 1269.641 [concat $ahb_inputs [get_ports hresetn]] ;# 1220.0 + 49.641
+set_input_delay  -clock hclk -min 39.838 [concat $ahb_inputs [get_ports hresetn]] ;# 0.0 + 39.838
+set_output_delay -clock hclk -max 1170.359 $ahb_outputs ;# 1220.0 - 49.641
+set_output_delay -clock hclk -min -39.838 $ahb_outputs ;# 0.0 - 39.838
 
-set_input_delay  -clock hclk -max 1274.251 $scan_inputs_hclk ;# 1220.0 + 54.251
-set_input_delay  -clock hclk -min 46.250 $scan_inputs_hclk ;# 0.0 + 46.250
-set_output_delay -clock hclk -max 1165.749 $scan_outputs_hclk ;# 1220.0 - 54.251
-set_output_delay -clock hclk -min -46.250 $scan_outputs_hclk ;# 0.0 - 46.250
+set_input_delay  -clock hclk -max 1269.641 $scan_inputs_hclk ;# 1220.0 + 49.641
+set_input_delay  -clock hclk -min 39.838 $scan_inputs_hclk ;# 0.0 + 39.838
+set_output_delay -clock hclk -max 1170.359 $scan_outputs_hclk ;# 1220.0 - 49.641
+set_output_delay -clock hclk -min -39.838 $scan_outputs_hclk ;# 0.0 - 39.838
 
 # ------------------------------------------------------------------------------
 # Test controls on both clocks
 # ------------------------------------------------------------------------------
-set_input_delay -clock clk -max 718.931 $scan_controls ;# 500.0 + 218.931
-set_input_delay -clock clk -min 187.675 $scan_controls ;# 0.0 + 187.675
-set_input_delay -clock hclk -max 554.251 $scan_controls -add_delay ;# 500.0 + 54.251
-set_input_delay -clock hclk -min 46.250 $scan_controls -add_delay ;# 0.0 + 46.250
+set_input_delay -clock clk -max 787.375 $scan_controls ;# 500.0 + 287.375
+set_input_delay -clock clk -min 246.621 $scan_controls ;# 0.0 + 246.621
+set_input_delay -clock hclk -max 549.641 $scan_controls -add_delay ;# 500.0 + 49.641
+set_input_delay -clock hclk -min 39.838 $scan_controls -add_delay ;# 0.0 + 39.838
 
 # ------------------------------------------------------------------------------
 # Clock domain crossing

@@ -4,7 +4,7 @@
 # Generator: make handoff, scripts/handoff_sdc.tcl (in OpenSTA), from
 #            constraints/pdec_func.sdc and constraints/pdec_common.sdc
 # Layout:    build/pdec/orfs/results/asap7/pdec/eco/6_final.def, the final layout,
-#            MD5 82e53f0fc25274945960b307fcef6245
+#            MD5 ca0fd532d5fc37d3e80b87d1ec74f3b1
 # Committed as views/pdec_func_slow.sdc; the sign-off run compares it with
 # the build's copy ([[rebuilt]] of signoff/pdec.toml).
 #
@@ -13,8 +13,8 @@
 # clock arrival at the registers, which the flow's constraints take from the
 # built tree; here that arrival stands as a number of this layout, the
 # arrival at the register nearest the mean:
-#   clk: u_engine2.data_q[40]$_DFF_P_/CLK, 347.037 ps early, 406.616 ps late
-#   hclk: u_ctl.ahb_hrdata[16]$_DFFE_PP_/CLK, 82.445 ps early, 101.566 ps late
+#   clk: u_engine2.survivors_q[27]$_DFFE_PP_/CLK, 429.383 ps early, 501.412 ps late
+#   hclk: u_ctl.hold_wdata[0]$_DFFE_PP_/CLK, 75.742 ps early, 95.905 ps late
 # The timing models need no port delays; at the top the chip's own
 # constraints time them.
 
@@ -82,45 +82,45 @@ set_load 10.0 $ahb_outputs
 # the late arrival is added to an input's maximum delay and taken off an
 # output's, and the early arrival likewise for the minimum delays.
 set_propagated_clock [all_clocks]
-# clk: arrival at u_engine2.data_q[40]$_DFF_P_/CLK, 347.037 ps early and 406.616 ps late
+# clk: arrival at u_engine2.survivors_q[27]$_DFFE_PP_/CLK, 429.383 ps early and 501.412 ps late
 
-set_input_delay  -clock clk -max 906.616 [concat $llr_inputs $job_inputs] ;# 500.0 + 406.616
-set_input_delay  -clock clk -min 347.037 [concat $llr_inputs $job_inputs] ;# 0.0 + 347.037
-set_output_delay -clock clk -max 93.384 [concat $llr_outputs $job_outputs] ;# 500.0 - 406.616
-set_output_delay -clock clk -min -347.037 [concat $llr_outputs $job_outputs] ;# 0.0 - 347.037
+set_input_delay  -clock clk -max 1001.412 [concat $llr_inputs $job_inputs] ;# 500.0 + 501.412
+set_input_delay  -clock clk -min 429.383 [concat $llr_inputs $job_inputs] ;# 0.0 + 429.383
+set_output_delay -clock clk -max -1.412 [concat $llr_outputs $job_outputs] ;# 500.0 - 501.412
+set_output_delay -clock clk -min -429.383 [concat $llr_outputs $job_outputs] ;# 0.0 - 429.383
 
-set_input_delay  -clock clk -max 851.616 $res_inputs ;# 445.0 + 406.616
-set_input_delay  -clock clk -min 347.037 $res_inputs ;# 0.0 + 347.037
-set_output_delay -clock clk -max 38.384 $res_outputs ;# 445.0 - 406.616
-set_output_delay -clock clk -min -347.037 $res_outputs ;# 0.0 - 347.037
+set_input_delay  -clock clk -max 946.412 $res_inputs ;# 445.0 + 501.412
+set_input_delay  -clock clk -min 429.383 $res_inputs ;# 0.0 + 429.383
+set_output_delay -clock clk -max -56.412 $res_outputs ;# 445.0 - 501.412
+set_output_delay -clock clk -min -429.383 $res_outputs ;# 0.0 - 429.383
 
-set_input_delay  -clock clk -max 906.616 $scan_inputs_clk ;# 500.0 + 406.616
-set_input_delay  -clock clk -min 347.037 $scan_inputs_clk ;# 0.0 + 347.037
-set_output_delay -clock clk -max 93.384 $scan_outputs_clk ;# 500.0 - 406.616
-set_output_delay -clock clk -min -347.037 $scan_outputs_clk ;# 0.0 - 347.037
+set_input_delay  -clock clk -max 1001.412 $scan_inputs_clk ;# 500.0 + 501.412
+set_input_delay  -clock clk -min 429.383 $scan_inputs_clk ;# 0.0 + 429.383
+set_output_delay -clock clk -max -1.412 $scan_outputs_clk ;# 500.0 - 501.412
+set_output_delay -clock clk -min -429.383 $scan_outputs_clk ;# 0.0 - 429.383
 
 # ------------------------------------------------------------------------------
 # Fabric interface on hclk
 # ------------------------------------------------------------------------------
-# hclk: arrival at u_ctl.ahb_hrdata[16]$_DFFE_PP_/CLK, 82.445 ps early and 101.566 ps late
+# hclk: arrival at u_ctl.hold_wdata[0]$_DFFE_PP_/CLK, 75.742 ps early and 95.905 ps late
 
-set_input_delay  -clock hclk -max 1321.566 [concat $ahb_inputs [get_ports hresetn]] ;# 1220.0 + 101.566
-set_input_delay  -clock hclk -min 82.445 [concat $ahb_inputs [get_ports hresetn]] ;# 0.0 + 82.445
-set_output_delay -clock hclk -max 1118.434 $ahb_outputs ;# 1220.0 - 101.566
-set_output_delay -clock hclk -min -82.445 $ahb_outputs ;# 0.0 - 82.445
+set_input_delay  -clock hclk -max 1315.905 [concat $ahb_inputs [get_ports hresetn]] ;# 1220.0 + 95.905
+set_input_delay  -clock hclk -min 75.742 [concat $ahb_inputs [get_ports hresetn]] ;# 0.0 + 75.742
+set_output_delay -clock hclk -max 1124.095 $ahb_outputs ;# 1220.0 - 95.905
+set_output_delay -clock hclk -min -75.742 $ahb_outputs ;# 0.0 - 75.742
 
-set_input_delay  -clock hclk -max 1321.566 $scan_inputs_hclk ;# 1220.0 + 101.566
-set_input_delay  -clock hclk -min 82.445 $scan_inputs_hclk ;# 0.0 + 82.445
-set_output_delay -clock hclk -max 1118.434 $scan_outputs_hclk ;# 1220.0 - 101.566
-set_output_delay -clock hclk -min -82.445 $scan_outputs_hclk ;# 0.0 - 82.445
+set_input_delay  -clock hclk -max 1315.905 $scan_inputs_hclk ;# 1220.0 + 95.905
+set_input_delay  -clock hclk -min 75.742 $scan_inputs_hclk ;# 0.0 + 75.742
+set_output_delay -clock hclk -max 1124.095 $scan_outputs_hclk ;# 1220.0 - 95.905
+set_output_delay -clock hclk -min -75.742 $scan_outputs_hclk ;# 0.0 - 75.742
 
 # ------------------------------------------------------------------------------
 # Test controls on both clocks
 # ------------------------------------------------------------------------------
-set_input_delay -clock clk -max 906.616 $scan_controls ;# 500.0 + 406.616
-set_input_delay -clock clk -min 347.037 $scan_controls ;# 0.0 + 347.037
-set_input_delay -clock hclk -max 601.566 $scan_controls -add_delay ;# 500.0 + 101.566
-set_input_delay -clock hclk -min 82.445 $scan_controls -add_delay ;# 0.0 + 82.445
+set_input_delay -clock clk -max 1001.412 $scan_controls ;# 500.0 + 501.412
+set_input_delay -clock clk -min 429.383 $scan_controls ;# 0.0 + 429.383
+set_input_delay -clock hclk -max 595.905 $scan_controls -add_delay ;# 500.0 + 95.905
+set_input_delay -clock hclk -min 75.742 $scan_controls -add_delay ;# 0.0 + 75.742
 
 # ------------------------------------------------------------------------------
 # Clock domain crossing

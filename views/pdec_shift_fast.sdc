@@ -4,7 +4,7 @@
 # Generator: make handoff, scripts/handoff_sdc.tcl (in OpenSTA), from
 #            constraints/pdec_shift.sdc and constraints/pdec_common.sdc
 # Layout:    build/pdec/orfs/results/asap7/pdec/eco/6_final.def, the final layout,
-#            MD5 82e53f0fc25274945960b307fcef6245
+#            MD5 ca0fd532d5fc37d3e80b87d1ec74f3b1
 # Committed as views/pdec_shift_fast.sdc; the sign-off run compares it with
 # the build's copy ([[rebuilt]] of signoff/pdec.toml).
 #
@@ -13,8 +13,8 @@
 # clock arrival at the registers, which the flow's constraints take from the
 # built tree; here that arrival stands as a number of this layout, the
 # arrival at the register nearest the mean:
-#   clk: u_xbar.chan_wdata[120]$_DFF_P_/CLK, 194.741 ps early, 223.326 ps late
-#   hclk: u_ctl.ahb_hreadyout$_SDFFE_PP1P_/CLK, 46.087 ps early, 54.038 ps late
+#   clk: u_xbar.llr_ret_q[518]$_DFF_P_/CLK, 250.863 ps early, 287.587 ps late
+#   hclk: u_ctl.ack_low[0]$_SDFF_PP0_/CLK, 41.231 ps early, 50.009 ps late
 # The timing models need no port delays; at the top the chip's own
 # constraints time them.
 
@@ -81,45 +81,45 @@ set_load 10.0 $ahb_outputs
 # the late arrival is added to an input's maximum delay and taken off an
 # output's, and the early arrival likewise for the minimum delays.
 set_propagated_clock [all_clocks]
-# clk: arrival at u_xbar.chan_wdata[120]$_DFF_P_/CLK, 194.741 ps early and 223.326 ps late
+# clk: arrival at u_xbar.llr_ret_q[518]$_DFF_P_/CLK, 250.863 ps early and 287.587 ps late
 
-set_input_delay  -clock clk -max 723.326 [concat $llr_inputs $job_inputs] ;# 500.0 + 223.326
-set_input_delay  -clock clk -min 194.741 [concat $llr_inputs $job_inputs] ;# 0.0 + 194.741
-set_output_delay -clock clk -max 276.674 [concat $llr_outputs $job_outputs] ;# 500.0 - 223.326
-set_output_delay -clock clk -min -194.741 [concat $llr_outputs $job_outputs] ;# 0.0 - 194.741
+set_input_delay  -clock clk -max 787.587 [concat $llr_inputs $job_inputs] ;# 500.0 + 287.587
+set_input_delay  -clock clk -min 250.863 [concat $llr_inputs $job_inputs] ;# 0.0 + 250.863
+set_output_delay -clock clk -max 212.413 [concat $llr_outputs $job_outputs] ;# 500.0 - 287.587
+set_output_delay -clock clk -min -250.863 [concat $llr_outputs $job_outputs] ;# 0.0 - 250.863
 
-set_input_delay  -clock clk -max 668.326 $res_inputs ;# 445.0 + 223.326
-set_input_delay  -clock clk -min 194.741 $res_inputs ;# 0.0 + 194.741
-set_output_delay -clock clk -max 221.674 $res_outputs ;# 445.0 - 223.326
-set_output_delay -clock clk -min -194.741 $res_outputs ;# 0.0 - 194.741
+set_input_delay  -clock clk -max 732.587 $res_inputs ;# 445.0 + 287.587
+set_input_delay  -clock clk -min 250.863 $res_inputs ;# 0.0 + 250.863
+set_output_delay -clock clk -max 157.413 $res_outputs ;# 445.0 - 287.587
+set_output_delay -clock clk -min -250.863 $res_outputs ;# 0.0 - 250.863
 
-set_input_delay  -clock clk -max 723.326 $scan_inputs_clk ;# 500.0 + 223.326
-set_input_delay  -clock clk -min 194.741 $scan_inputs_clk ;# 0.0 + 194.741
-set_output_delay -clock clk -max 276.674 $scan_outputs_clk ;# 500.0 - 223.326
-set_output_delay -clock clk -min -194.741 $scan_outputs_clk ;# 0.0 - 194.741
+set_input_delay  -clock clk -max 787.587 $scan_inputs_clk ;# 500.0 + 287.587
+set_input_delay  -clock clk -min 250.863 $scan_inputs_clk ;# 0.0 + 250.863
+set_output_delay -clock clk -max 212.413 $scan_outputs_clk ;# 500.0 - 287.587
+set_output_delay -clock clk -min -250.863 $scan_outputs_clk ;# 0.0 - 250.863
 
 # ------------------------------------------------------------------------------
 # Fabric interface on hclk
 # ------------------------------------------------------------------------------
-# hclk: arrival at u_ctl.ahb_hreadyout$_SDFFE_PP1P_/CLK, 46.087 ps early and 54.038 ps late
+# hclk: arrival at u_ctl.ack_low[0]$_SDFF_PP0_/CLK, 41.231 ps early and 50.009 ps late
 
-set_input_delay  -clock hclk -max 1274.038 [concat $ahb_inputs [get_ports hresetn]] ;# 1220.0 + 54.038
-set_input_delay  -clock hclk -min 46.087 [concat $ahb_inputs [get_ports hresetn]] ;# 0.0 + 46.087
-set_output_delay -clock hclk -max 1165.962 $ahb_outputs ;# 1220.0 - 54.038
-set_output_delay -clock hclk -min -46.087 $ahb_outputs ;# 0.0 - 46.087
+set_input_delay  -clock hclk -max 1270.009 [concat $ahb_inputs [get_ports hresetn]] ;# 1220.0 + 50.009
+set_input_delay  -clock hclk -min 41.231 [concat $ahb_inputs [get_ports hresetn]] ;# 0.0 + 41.231
+set_output_delay -clock hclk -max 1169.991 $ahb_outputs ;# 1220.0 - 50.009
+set_output_delay -clock hclk -min -41.231 $ahb_outputs ;# 0.0 - 41.231
 
-set_input_delay  -clock hclk -max 1274.038 $scan_inputs_hclk ;# 1220.0 + 54.038
-set_input_delay  -clock hclk -min 46.087 $scan_inputs_hclk ;# 0.0 + 46.087
-set_output_delay -clock hclk -max 1165.962 $scan_outputs_hclk ;# 1220.0 - 54.038
-set_output_delay -clock hclk -min -46.087 $scan_outputs_hclk ;# 0.0 - 46.087
+set_input_delay  -clock hclk -max 1270.009 $scan_inputs_hclk ;# 1220.0 + 50.009
+set_input_delay  -clock hclk -min 41.231 $scan_inputs_hclk ;# 0.0 + 41.231
+set_output_delay -clock hclk -max 1169.991 $scan_outputs_hclk ;# 1220.0 - 50.009
+set_output_delay -clock hclk -min -41.231 $scan_outputs_hclk ;# 0.0 - 41.231
 
 # ------------------------------------------------------------------------------
 # Test controls on both clocks
 # ------------------------------------------------------------------------------
-set_input_delay -clock clk -max 723.326 $scan_controls ;# 500.0 + 223.326
-set_input_delay -clock clk -min 194.741 $scan_controls ;# 0.0 + 194.741
-set_input_delay -clock hclk -max 554.038 $scan_controls -add_delay ;# 500.0 + 54.038
-set_input_delay -clock hclk -min 46.087 $scan_controls -add_delay ;# 0.0 + 46.087
+set_input_delay -clock clk -max 787.587 $scan_controls ;# 500.0 + 287.587
+set_input_delay -clock clk -min 250.863 $scan_controls ;# 0.0 + 250.863
+set_input_delay -clock hclk -max 550.009 $scan_controls -add_delay ;# 500.0 + 50.009
+set_input_delay -clock hclk -min 41.231 $scan_controls -add_delay ;# 0.0 + 41.231
 
 # ------------------------------------------------------------------------------
 # Clock domain crossing

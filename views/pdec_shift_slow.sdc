@@ -4,7 +4,7 @@
 # Generator: make handoff, scripts/handoff_sdc.tcl (in OpenSTA), from
 #            constraints/pdec_shift.sdc and constraints/pdec_common.sdc
 # Layout:    build/pdec/orfs/results/asap7/pdec/eco/6_final.def, the final layout,
-#            MD5 82e53f0fc25274945960b307fcef6245
+#            MD5 ca0fd532d5fc37d3e80b87d1ec74f3b1
 # Committed as views/pdec_shift_slow.sdc; the sign-off run compares it with
 # the build's copy ([[rebuilt]] of signoff/pdec.toml).
 #
@@ -13,8 +13,8 @@
 # clock arrival at the registers, which the flow's constraints take from the
 # built tree; here that arrival stands as a number of this layout, the
 # arrival at the register nearest the mean:
-#   clk: u_xbar.llr_wdata[584]$_DFF_P_/CLK, 364.963 ps early, 420.186 ps late
-#   hclk: u_ctl.ahb_hreadyout$_SDFFE_PP1P_/CLK, 85.491 ps early, 101.147 ps late
+#   clk: u_xbar.llr_wdata[181]$_DFF_P_/CLK, 436.039 ps early, 500.173 ps late
+#   hclk: u_ctl.ack_low[0]$_SDFF_PP0_/CLK, 78.649 ps early, 97.307 ps late
 # The timing models need no port delays; at the top the chip's own
 # constraints time them.
 
@@ -81,45 +81,45 @@ set_load 10.0 $ahb_outputs
 # the late arrival is added to an input's maximum delay and taken off an
 # output's, and the early arrival likewise for the minimum delays.
 set_propagated_clock [all_clocks]
-# clk: arrival at u_xbar.llr_wdata[584]$_DFF_P_/CLK, 364.963 ps early and 420.186 ps late
+# clk: arrival at u_xbar.llr_wdata[181]$_DFF_P_/CLK, 436.039 ps early and 500.173 ps late
 
-set_input_delay  -clock clk -max 920.186 [concat $llr_inputs $job_inputs] ;# 500.0 + 420.186
-set_input_delay  -clock clk -min 364.963 [concat $llr_inputs $job_inputs] ;# 0.0 + 364.963
-set_output_delay -clock clk -max 79.814 [concat $llr_outputs $job_outputs] ;# 500.0 - 420.186
-set_output_delay -clock clk -min -364.963 [concat $llr_outputs $job_outputs] ;# 0.0 - 364.963
+set_input_delay  -clock clk -max 1000.173 [concat $llr_inputs $job_inputs] ;# 500.0 + 500.173
+set_input_delay  -clock clk -min 436.039 [concat $llr_inputs $job_inputs] ;# 0.0 + 436.039
+set_output_delay -clock clk -max -0.173 [concat $llr_outputs $job_outputs] ;# 500.0 - 500.173
+set_output_delay -clock clk -min -436.039 [concat $llr_outputs $job_outputs] ;# 0.0 - 436.039
 
-set_input_delay  -clock clk -max 865.186 $res_inputs ;# 445.0 + 420.186
-set_input_delay  -clock clk -min 364.963 $res_inputs ;# 0.0 + 364.963
-set_output_delay -clock clk -max 24.814 $res_outputs ;# 445.0 - 420.186
-set_output_delay -clock clk -min -364.963 $res_outputs ;# 0.0 - 364.963
+set_input_delay  -clock clk -max 945.173 $res_inputs ;# 445.0 + 500.173
+set_input_delay  -clock clk -min 436.039 $res_inputs ;# 0.0 + 436.039
+set_output_delay -clock clk -max -55.173 $res_outputs ;# 445.0 - 500.173
+set_output_delay -clock clk -min -436.039 $res_outputs ;# 0.0 - 436.039
 
-set_input_delay  -clock clk -max 920.186 $scan_inputs_clk ;# 500.0 + 420.186
-set_input_delay  -clock clk -min 364.963 $scan_inputs_clk ;# 0.0 + 364.963
-set_output_delay -clock clk -max 79.814 $scan_outputs_clk ;# 500.0 - 420.186
-set_output_delay -clock clk -min -364.963 $scan_outputs_clk ;# 0.0 - 364.963
+set_input_delay  -clock clk -max 1000.173 $scan_inputs_clk ;# 500.0 + 500.173
+set_input_delay  -clock clk -min 436.039 $scan_inputs_clk ;# 0.0 + 436.039
+set_output_delay -clock clk -max -0.173 $scan_outputs_clk ;# 500.0 - 500.173
+set_output_delay -clock clk -min -436.039 $scan_outputs_clk ;# 0.0 - 436.039
 
 # ------------------------------------------------------------------------------
 # Fabric interface on hclk
 # ------------------------------------------------------------------------------
-# hclk: arrival at u_ctl.ahb_hreadyout$_SDFFE_PP1P_/CLK, 85.491 ps early and 101.147 ps late
+# hclk: arrival at u_ctl.ack_low[0]$_SDFF_PP0_/CLK, 78.649 ps early and 97.307 ps late
 
-set_input_delay  -clock hclk -max 1321.147 [concat $ahb_inputs [get_ports hresetn]] ;# 1220.0 + 101.147
-set_input_delay  -clock hclk -min 85.491 [concat $ahb_inputs [get_ports hresetn]] ;# 0.0 + 85.491
-set_output_delay -clock hclk -max 1118.853 $ahb_outputs ;# 1220.0 - 101.147
-set_output_delay -clock hclk -min -85.491 $ahb_outputs ;# 0.0 - 85.491
+set_input_delay  -clock hclk -max 1317.307 [concat $ahb_inputs [get_ports hresetn]] ;# 1220.0 + 97.307
+set_input_delay  -clock hclk -min 78.649 [concat $ahb_inputs [get_ports hresetn]] ;# 0.0 + 78.649
+set_output_delay -clock hclk -max 1122.693 $ahb_outputs ;# 1220.0 - 97.307
+set_output_delay -clock hclk -min -78.649 $ahb_outputs ;# 0.0 - 78.649
 
-set_input_delay  -clock hclk -max 1321.147 $scan_inputs_hclk ;# 1220.0 + 101.147
-set_input_delay  -clock hclk -min 85.491 $scan_inputs_hclk ;# 0.0 + 85.491
-set_output_delay -clock hclk -max 1118.853 $scan_outputs_hclk ;# 1220.0 - 101.147
-set_output_delay -clock hclk -min -85.491 $scan_outputs_hclk ;# 0.0 - 85.491
+set_input_delay  -clock hclk -max 1317.307 $scan_inputs_hclk ;# 1220.0 + 97.307
+set_input_delay  -clock hclk -min 78.649 $scan_inputs_hclk ;# 0.0 + 78.649
+set_output_delay -clock hclk -max 1122.693 $scan_outputs_hclk ;# 1220.0 - 97.307
+set_output_delay -clock hclk -min -78.649 $scan_outputs_hclk ;# 0.0 - 78.649
 
 # ------------------------------------------------------------------------------
 # Test controls on both clocks
 # ------------------------------------------------------------------------------
-set_input_delay -clock clk -max 920.186 $scan_controls ;# 500.0 + 420.186
-set_input_delay -clock clk -min 364.963 $scan_controls ;# 0.0 + 364.963
-set_input_delay -clock hclk -max 601.147 $scan_controls -add_delay ;# 500.0 + 101.147
-set_input_delay -clock hclk -min 85.491 $scan_controls -add_delay ;# 0.0 + 85.491
+set_input_delay -clock clk -max 1000.173 $scan_controls ;# 500.0 + 500.173
+set_input_delay -clock clk -min 436.039 $scan_controls ;# 0.0 + 436.039
+set_input_delay -clock hclk -max 597.307 $scan_controls -add_delay ;# 500.0 + 97.307
+set_input_delay -clock hclk -min 78.649 $scan_controls -add_delay ;# 0.0 + 78.649
 
 # ------------------------------------------------------------------------------
 # Clock domain crossing
