@@ -13,9 +13,9 @@ These notes give what a chip team needs to place, connect, time, power and
 test ``pdec`` at the top level. The function, ports, formats and registers
 are specified in the Arica-PDEC interface specification, and the
 floorplan, clocking, resets and test in the Arica-PDEC plan. Every figure
-below comes from the whole sign-off run r15 (runs/r15_pin_corners.rst)
-or the project's own checks on the same layout, unless another run is
-named.
+below comes from the layout of release 1.0, its whole sign-off run r17
+(runs/r17_release.rst) or the project's own checks on the same layout,
+unless another run is named.
 
 2 Deliverables
 ==============
@@ -29,7 +29,9 @@ signoff/pdec.toml), and ``make views`` copies a new build's views there for
 a commit. Each view starts with a header that names its generator, the make
 target and script, and the layout that it came from, the final DEF and its
 MD5, and holds no date: the same layout gives the same bytes (r15, built
-three times, on one and on three threads). The files are given in the
+three times, on one and on three threads). The flow gave the same final
+DEF of release 1.0 (MD5 ca0fd532) on 7 and on 8 threads and from a clean
+clone (r16, r17). The files are given in the
 following table.
 
 =========================  =====  ==========================================
@@ -98,20 +100,22 @@ following table. The east edge has no pin.
 ==============================  ======  ==================================
 Ports                           Edge    Place, x or y in um
 ==============================  ======  ==================================
-clk, rst_n                      North   x 245.96 to 246.06
-job_*                           North   x 198.92 to 220.81
-llr_*                           North   x 222.92 to 242.12
-res_*                           South   x 247.88 to 251.15
-scan_*                          South   x 296.27 to 394.96
-ahb_*, hclk, hresetn            West    y 39.37 to 80.65
+clk, rst_n                      North   x 255.47 to 255.56
+job_*                           North   x 208.43 to 230.32
+llr_*                           North   x 232.43 to 253.16
+res_*                           South   x 257.48 to 260.75
+scan_*                          South   x 307.69 to 410.22
+ahb_*, hclk, hresetn            West    y 4.14 to 111.76
 ==============================  ======  ==================================
 
-Every pin keeps at least 7.48 um from the die corners. The 20 west-edge
-inputs that the block leaves unread (``ahb_hburst``, ``ahb_hprot``,
-``ahb_htrans[0]``, ``ahb_hwdata[15:10]`` and ``ahb_hwdata[31:26]``) stand
-at y 77.00 to 80.65 um, just north of the connected AHB-Lite pins. They
-connect to nothing inside the block, and the top may tie them to any
-level.
+The 20 west-edge inputs that the block leaves unread (``ahb_hburst``,
+``ahb_hprot``, ``ahb_htrans[0]``, ``ahb_hwdata[15:10]`` and
+``ahb_hwdata[31:26]``) stand at y 108.11 to 111.76 um, just north of the
+connected AHB-Lite pins. They connect to nothing inside the block, and the
+top may tie them to any level. Every other pin keeps at least 7.48 um from
+the die corners, but for 20 connected AHB-Lite pins at the south end of the
+west edge, which stand 4.14 to 7.4 um from the south-west corner (an open
+item of the layout).
 
 Signals use M2 to M7 inside the block. M8 and M9 carry only the supply.
 The abstract obstructs M1 to M9 and the threshold-voltage layers over the
@@ -126,23 +130,24 @@ two-stage synchronizers. The top must declare them asynchronous.
 
 The clock insertion delay from each clock pin to the registers on the
 extracted layout is given in the following table (flow/report_clock.tcl,
-r15, with the 5% derates).
+release 1.0, with the 5% derates).
 
 ======  ===========  ===========  ========  ===========  ===========
 Clock   Corner       Registers    Mean      Earliest     Latest
 ======  ===========  ===========  ========  ===========  ===========
-clk     SS, late     19,956       405.9 ps  266.9 ps     468.4 ps
-clk     FF, early    19,956       188.2 ps  135.4 ps     221.8 ps
-hclk    SS, late     72           101.3 ps  100.3 ps     102.1 ps
-hclk    FF, early    72           45.6 ps   44.3 ps      46.2 ps
+clk     SS, late     19,946       499.6 ps  474.2 ps     577.6 ps
+clk     FF, early    19,946       247.7 ps  226.1 ps     292.9 ps
+hclk    SS, late     72           95.8 ps   94.7 ps      97.4 ps
+hclk    FF, early    72           39.9 ps   39.1 ps      41.4 ps
 ======  ===========  ===========  ========  ===========  ===========
 
-The memories' clock pins are reached 32.5 to 139.0 ps ahead of the mean at
-SS. The port budgets of section 6.8 of the plan count from the mean
-arrival at the registers. The models are written with the tree
-propagated, so their arcs count from the clock pins. The port registers
-of ``clk`` arrive within 54.8 ps of one another at SS, against the limit
-of 55.55 ps.
+The memories' clock pins are reached 16.9 to 76.4 ps ahead of the mean at
+SS, each through a clock buffer of its own. The port budgets of section
+6.8 of the plan count from the mean arrival at the registers. The models
+are written with the tree propagated, so their arcs count from the clock
+pins. The registers on a port path of ``clk`` arrive within 474.2 to
+518.4 ps at SS (flow/report_clock.tcl); the sign-off clocks check gives
+the port skew against its limit of 55.55 ps in section 9.
 
 5 Timing at the ports
 =====================
@@ -183,37 +188,37 @@ a reference pin from the register's late arrival for setup and its early
 arrival for hold, at inputs and outputs alike, so an input delay gains the
 arrival and an output delay loses it. Drivers (BUFx4), loads, case
 analysis, exceptions and derates are those of the flow's files, and the
-clocks are propagated. The reference arrivals of r15 are given in the
-following table; a new layout gives new numbers.
+clocks are propagated. The reference arrivals of the released layout are
+given in the following table; a new layout gives new numbers.
 
-=====  ======  =====  =======================================  ==========  ==========
-Mode   Corner  Clock  Register (clock pin)                     Early       Late
-=====  ======  =====  =======================================  ==========  ==========
-func   SS      clk    u_engine2.data_q[40]$_DFF_P_             347.037 ps  406.616 ps
-func   SS      hclk   u_ctl.ahb_hrdata[16]$_DFFE_PP_           82.445 ps   101.566 ps
-func   FF      clk    u_engine1.hold_sums_q[237]$_DFFE_PP_     187.675 ps  218.931 ps
-func   FF      hclk   u_ctl.ack_low[1]$_SDFF_PP0_              46.250 ps   54.251 ps
-shift  SS      clk    u_xbar.llr_wdata[584]$_DFF_P_            364.963 ps  420.186 ps
-shift  SS      hclk   u_ctl.ahb_hreadyout$_SDFFE_PP1P_         85.491 ps   101.147 ps
-shift  FF      clk    u_xbar.chan_wdata[120]$_DFF_P_           194.741 ps  223.326 ps
-shift  FF      hclk   u_ctl.ahb_hreadyout$_SDFFE_PP1P_         46.087 ps   54.038 ps
-=====  ======  =====  =======================================  ==========  ==========
+=====  ======  =====  ==========================================  ==========  ==========
+Mode   Corner  Clock  Register (clock pin)                        Early       Late
+=====  ======  =====  ==========================================  ==========  ==========
+func   SS      clk    u_engine2.survivors_q[27]$_DFFE_PP_         429.383 ps  501.412 ps
+func   SS      hclk   u_ctl.hold_wdata[0]$_DFFE_PP_               75.742 ps   95.905 ps
+func   FF      clk    u_engine1.u_list.l2_q[24]$_DFFE_PP_         246.621 ps  287.375 ps
+func   FF      hclk   u_ctl.hold_wdata[6]$_DFFE_PP_               39.838 ps   49.641 ps
+shift  SS      clk    u_xbar.llr_wdata[181]$_DFF_P_               436.039 ps  500.173 ps
+shift  SS      hclk   u_ctl.ack_low[0]$_SDFF_PP0_                 78.649 ps   97.307 ps
+shift  FF      clk    u_xbar.llr_ret_q[518]$_DFF_P_               250.863 ps  287.587 ps
+shift  FF      hclk   u_ctl.ack_low[0]$_SDFF_PP0_                 41.231 ps   50.009 ps
+=====  ======  =====  ==========================================  ==========  ==========
 
 ``make check-sdc`` reads each file in ``sta`` with the final netlist and
 parasitics and requires that it prints no warning or error while doing so,
 and that every port's worst setup and hold slack, for a rising and a falling
 transition, equals the slack under the flow's own constraints within
 0.01 ps. The files hold the arrivals to 0.001 ps and the slacks are
-compared to 0.001 ps, so the two roundings give at most 0.002 ps. On r15
-all four files read with no message, and the largest difference in any
-mode, corner, port and transition was 0.001 ps.
+compared to 0.001 ps, so the two roundings give at most 0.002 ps. On the
+layout of release 1.0 all four files read with no message, and the largest
+difference in any mode, corner, port and transition was 0.002 ps.
 
 6 Supply
 ========
 
 The block has one supply pair, ``VDD`` and ``VSS``. Their pins are the M9
 straps, 1.6 um wide at a pitch of 7.2 um from north to south, and the M9
-sides of the 1.6 um ring in the core margin (68 shapes of VDD and 69 of
+sides of the 1.6 um ring in the core margin (72 shapes of VDD and 71 of
 VSS); the ring's north and south sides are on M8. The top feeds them on
 M9.
 
@@ -234,7 +239,7 @@ less the block's share.
 In shift mode ``scan_mode`` and ``scan_en`` are both 1, every clock gate is
 open, ``rst_n`` reaches the core without its synchronizer, and both clocks
 run at 10 ns. The 16 chains are given in the following table (the
-project's chain report on the final netlist, r15). Each runs from
+project's chain report on the final netlist of release 1.0). Each runs from
 ``scan_in[i]`` to ``scan_out[i]``. The kit's scan flip-flop has an inverted
 output only, so a chain with an odd count of inversions delivers its data
 inverted.
@@ -369,46 +374,56 @@ finds 25.2 ps apart, against 12.65 ps allowed.
   the bounds between ``clk`` and ``hclk`` inside the control unit, which
   no port arc crosses.
 
-8.5 Results on r15
-------------------
+8.5 Results on release 1.0
+--------------------------
 
-``make check-model`` passed on the r15 layout. The worst difference of
-each interface group, the model's slack less the layout's, is given in the
-following table at SS and FF, in ps; a negative figure is a model more
-pessimistic than the layout. The output columns are the checks that the
-longest (setup) and the shortest (hold) clock-to-output delay set.
+``make check-model`` fails on the layout of release 1.0 (run r17) at FF
+and passes at SS. The worst difference of each interface group, the
+model's slack less the layout's, is given in the following table at SS and
+FF, in ps; a negative figure is a model more pessimistic than the layout.
+The output columns are the checks that the longest (setup) and the
+shortest (hold) clock-to-output delay set.
 
 ========  ======  ============  ============  ============  ============
 Group     Corner  Input setup   Input hold    Output setup  Output hold
 ========  ======  ============  ============  ============  ============
-llr\_     SS      -2.66         -1.97         -3.67         +1.60
-job\_     SS      -3.84         +2.92         -3.25         +1.64
-res\_     SS      +1.44         -7.87         -3.30         +1.86
-ahb\_     SS      -5.58         -1.21         -0.71         +0.30
-scan\_    SS      -8.56         +6.88         -2.80         +2.20
-resets    SS      -5.99         -0.38
-llr\_     FF      -2.41         -2.00         -2.66         +1.49
-job\_     FF      -3.20         +2.24         -2.46         +1.52
-res\_     FF      +1.29         -4.45         -2.61         +1.55
-ahb\_     FF      -2.70         -0.43         -0.49         +0.30
-scan\_    FF      -6.88         +5.61         -2.35         +1.58
-resets    FF      -2.94         -3.44
+llr\_     SS      +3.00         -3.76         -4.60         +3.07
+job\_     SS      -15.85        +12.98        -4.27         +2.77
+res\_     SS      -0.74         -1.54         -4.55         +3.32
+ahb\_     SS      -4.70         -2.38         -1.96         +1.18
+scan\_    SS      -9.97         +7.69         -4.48         +3.35
+resets    SS      -4.88         -1.49
+llr\_     FF      +2.97         -3.46         -3.66         +3.01
+job\_     FF      -5.74         +4.30         -3.76         +2.61
+res\_     FF      +0.49         -4.03         -3.89         +3.00
+ahb\_     FF      -1.57         -1.69         -1.75         +1.34
+scan\_    FF      -4.40         +3.11         -3.90         +3.00
+resets    FF      -1.73         -1.53
 ========  ======  ============  ============  ============  ============
 
-The largest share of a tolerance taken was 76%, by ``llr_ready``'s setup at
-FF (-2.66 of 3.5 ps); the largest at an input, 64%, by ``res_ready``'s hold
-at SS. The resets' setup is that of ``rst_n`` (section 8.2), their hold
-that of ``hresetn``. The abstract matched the DEF: an outline of 493.737 x
-133.154 um, 312 pins with 447 shapes, wiring on M1 to M9, all obstructed,
-and the pin table's 310 rows.
+At FF the setup checks of every output group but the AHB-Lite one lie
+0.16 to 0.40 ps beyond the tolerance of 3.5 ps, and the check fails. The
+model's clock-to-output arcs against the router's own flat timing of the
+same layout differ by up to 3.6 ps at FF and 4.1 ps at SS at the outputs,
+where r15 gave 0.6 and 1.3 ps. With a BUFx24 in place of the BUFx4 on the
+clock pins, the FF difference at the outputs falls to 2.5 ps, so about
+1.3 ps of it goes with the clock pin's lumped load. The cause of the rest
+was not found, and the tolerance was not derived again on this layout. At
+SS the largest share of a tolerance taken was 98%, by ``job_data[42]``'s
+setup (-15.85 of 16.13 ps). The resets' setup is that of ``rst_n``
+(section 8.2), their hold that of ``hresetn``. The abstract matched the
+DEF: an outline of 512.800 x 128.200 um, 312 pins, wiring on M1 to M9,
+all obstructed, and the pin table's 310 rows.
 
 9 Open points for the top
 =========================
 
-* The thin margins of r15: the ``clk`` port skew (54.8 of 55.55 ps at SS)
-  and hold at FF (+9.3 ps). The top's hold at the ports should be judged
-  on flat timing with both netlists, not on the models alone, which differ
-  from the layout by up to the tolerances of section 8.3.
+* The top's hold at the ports should be judged on flat timing with both
+  netlists, not on the models alone, which differ from the layout by up to
+  the tolerances of section 8.3, and at FF by up to 3.9 ps at the outputs
+  (section 8.5).
+* 20 AHB-Lite pins at the south end of the west edge stand 4.1 to 7.4 um
+  from the south-west corner (section 3).
 * The models are of the mission mode only, and carry ``rst_n`` as a
   clocked input (section 8.4).
 * The memories have typical timing views only; the sign-off timing takes

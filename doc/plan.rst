@@ -624,8 +624,8 @@ Three engines, register enables as clock gates    106,658
 
 The planned size is the size as built, and the estimate is kept only for
 comparison. The following table gives the cells of each unit in the
-synthesized netlist and in the r15 layout, beside the first estimate. It
-is written by ``make unit-cells``. Most synthesized cells carry no
+synthesized netlist and in the layout of release 1.0 (run r17), beside the
+first estimate. It is written by ``make unit-cells``. Most synthesized cells carry no
 hierarchical name, and each of them is counted with the unit that holds
 the registers most of its loads reach, so the read-data selects of the
 crossbar count with the engines that register the data. Synthesized cells
@@ -635,32 +635,33 @@ gates that the repairs rebuilt are counted apart.
 =======================================  ================  ==========  =========  =======
 Unit                                     First estimate    Flip-flops  Synthesis  Placed
 =======================================  ================  ==========  =========  =======
-Engine 0 (u_engine0)                     9,000             3,562       22,720     22,115
-Engine 1 (u_engine1)                     9,000             3,282       23,344     22,823
-Engine 2 (u_engine2)                     9,000             3,282       21,482     21,106
-Sorters and arbiter (u_sort_arb)         6,000             1,856       9,068      8,808
-Crossbar (u_xbar)                        6,000             3,233       9,256      9,114
-Intake (u_intake)                                          424         1,631      1,599
-Scheduler (u_sched)                                        1,619       5,357      5,079
-Page allocator (u_palloc)                                  513         2,083      2,070
-Frozen-set builder (u_fsb)                                 1,426       6,383      6,223
-Result unit (u_result)                                     607         2,530      2,476
-Control port and resets (u_ctl)                            214         799        793
-Control units together                   10,000            4,803       18,783     18,240
+Engine 0 (u_engine0)                     9,000             3,562       22,720     21,905
+Engine 1 (u_engine1)                     9,000             3,282       23,344     22,583
+Engine 2 (u_engine2)                     9,000             3,282       21,482     20,681
+Sorters and arbiter (u_sort_arb)         6,000             1,856       9,068      8,730
+Crossbar (u_xbar)                        6,000             3,233       9,256      9,023
+Intake (u_intake)                                          424         1,631      1,562
+Scheduler (u_sched)                                        1,619       5,357      5,241
+Page allocator (u_palloc)                                  513         2,083      2,064
+Frozen-set builder (u_fsb)                                 1,426       6,383      6,181
+Result unit (u_result)                                     607         2,530      2,490
+Control port and resets (u_ctl)                            214         799        790
+Control units together                   10,000            4,803       18,783     18,328
 Clock gates                                                0           1,887      1,887
-Scan output buffers                                        0           0          12
-Tie cells                                                  0           0          1,933
-Clock tree buffers (clkbuf)                                0           0          1,161
-Hold buffers and delay cells (hold)                        0           0          15,630
-Clock tree and hold cells together       5,000 to 9,000    0           0          16,791
-Repair buffers and inverters (rebuffer)                    0           0          15,511
-Gates rebuilt by the repair (remap)                        0           0          2,257
-Slew and load buffers (load_slew, wire)                    0           0          894
-Port buffers (input, output)                               0           0          241
-Logic cells                              53,000 to 57,000  20,018      106,540    141,732
-Tap and end cap cells                                      0           0          5,995
-Filler cells                                               0           0          80,613
-Decap cells                                                0           0          112,591
+Scan output buffers                                        0           0          4
+Tie cells                                                  0           0          49
+Clock tree buffers (clkbuf)                                0           0          2,353
+Hold buffers and delay cells (hold)                        0           0          5,461
+Clock tree and hold cells together       5,000 to 9,000    0           0          7,814
+Repair buffers and inverters (rebuffer)                    0           0          16,278
+Gates rebuilt by the repair (remap)                        0           0          3,146
+Slew and load buffers (load_slew, wire)                    0           0          5,404
+Port buffers (input, output)                               0           0          222
+Other                                                      0           0          10
+Logic cells                              53,000 to 57,000  20,018      106,540    136,064
+Tap and end cap cells                                      0           0          6,121
+Filler cells                                               0           0          83,855
+Decap cells                                                0           0          116,456
 Memories                                 10                0           10         10
 =======================================  ================  ==========  =========  =======
 
@@ -683,20 +684,18 @@ The large differences have the following causes.
 - Clock gates. The estimate had none. The 1,884 gates of synthesis took
   about 10,000 enable multiplexers out of the netlist (table above), and
   the RTL adds one for each engine.
-- Tie cells. The floorplan gives each constant input pin a tie cell of its
-  own, and 1,884 of them sit on the test enables that synthesis leaves low
-  on its clock gates. The scan swap moves those enables to ``scan_en``
-  (section 7.3), so these tie cells stay placed with nothing to drive (r15
-  final netlist).
-- Clock tree and hold cells. The tree holds 1,161 buffers, but the hold
-  repair inserted 343 cells at placement, 4,812 after the tree, 7,990 on
-  the global routes and 2,539 in the ECO (r15 logs), of which 15,630
-  remain. The repair on the global routes may not use the delay cells and
-  pads the paths with plain buffers, which gives the largest share.
+- Clock tree and hold cells. The tree holds 2,353 buffers, and each
+  memory has a clock buffer of its own (section 6.6, counted under other).
+  The
+  hold repairs inserted 278 cells at placement, 3,702 after the tree, 453
+  on the global routes and 1,037 in the ECO (r17 logs), of which 5,461
+  remain. In r15 they were 15,630, most of them plain buffers on the
+  global routes (section 6.5).
 - Repair cells. The estimate left out the setup, slew and load repairs.
   The buffers and inverters named rebuffer split the loads of many nets,
-  mostly with pairs of inverters, and 1,066 of them make up the buffer tree
-  of ``scan_en`` (r15 final netlist).
+  mostly with pairs of inverters. The slew and load buffers include the
+  buffer trees of ``scan_en`` and ``scan_mode`` and the buffers of wires
+  over 150 µm (section 6.6).
 
 Taps, end caps, fillers and decaps fill the rows of the core at its 46%
 utilization (section 6.1) and are counted apart from the logic.
@@ -843,6 +842,11 @@ The pin placer keeps only connected pins out of the corners, and puts the
 ``ahb_hwdata[31:26]``) within 3 µm of the corners (run r14). The pin step
 of the floorplan therefore finds them by query and places them on every
 second M4 track from 0.96 µm above the highest connected west-edge pin.
+Global placement then lets the other pins float along their edges, and on
+the layout of run r16 it took 20 connected AHB-Lite pins to 4.1 to 7.4 µm
+from the south-west corner. With the pins fixed after the pin step, the
+global route overflowed twice as much (15,938) and detailed routing ended
+with 60 violations, so the pins float and the 20 stand as an open item.
 
 6.4 Power grid
 --------------
