@@ -159,8 +159,8 @@ of the ``hclk`` period on ``ahb_*``, ``hresetn`` and scan bit 15, each
 with a minimum of 0. Every input was timed with a BUFx4 driver and every
 output into 5 fF, or 10 fF on the AHB-Lite outputs. With these budgets,
 5% derates on cells and wires and 10% on the memories, the worst setup
-slack was +61.1 ps (mission mode, SS) and the worst hold slack +9.3 ps
-(FF, both modes).
+slack was +44.5 ps (mission mode, SS) and the worst hold slack +2.3 ps
+(FF, both modes), in the recorded sign-off run of release 1.0.
 
 ``rst_n`` is asserted without a clock and released through the core's
 synchronizer, and is bounded by a maximum delay of 1.111 ns only.
@@ -222,7 +222,7 @@ sides of the 1.6 um ring in the core margin (72 shapes of VDD and 71 of
 VSS); the ring's north and south sides are on M8. The top feeds them on
 M9.
 
-The sign-off power check gave 89.71 mW on the bench's sustained workload
+The sign-off power check gave 94.68 mW on the bench's sustained workload
 at TT, in the mission mode at the signed-off periods. The memories are
 counted by what their Liberty views and the specification's figures give,
 5 mW for each fakeram7_64x256 (five of them) and 2 mW for each
