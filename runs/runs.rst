@@ -36,7 +36,7 @@ r14   Whole sign-off, PASS       +61.1     0         +9.3      3     --        0
 r15   Pins out of corners, PASS  +61.1     0         +9.3      3     --        0    141,732     ba2b89d
 r16   Closure trials, best       --        --        --        3     4,297     --   --          --
 r16   u_dec1 after a channel     -37.4     -0.19     +4.0      3     4,627     0    --          2bb27c3
-r17   Release 1.0, recorded      +44.5     0         +2.3      3     6,274     0    136,064     7e2eb11
+r17   Release 1.0, FAIL slew     +44.5     0         +2.3      3     6,274     0    136,064     7e2eb11
 ====  =========================  ========  ========  ========  ====  ========  ===  ==========  =======
 
 Cells are synthesis counts for synthesis runs and placed standard cells

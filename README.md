@@ -21,13 +21,25 @@ runs/pictures/congestion.png draws the global route's overflow.
 
 ## Status
 
-The block is **not signed off**. Release 1.0 is commit 7e2eb11, and its
-whole sign-off run under the release bars (run r17, runs/r17_release.rst),
-made by `make signoff` with `SIGNOFF_WHOLE_FLAGS=--release` from a clean
-clone, failed the electrical check: after the ECO's own detailed routing,
-two pins exceed the slew limit of 320 ps at SS (524 ps at the input of a
-buffer that the ECO inserted, and 351 ps), because the ECO does not time
-its routed nets again. The miss stands in signoff/pending. When this was written, the release run had passed lock, rebuilt (the nine committed views equal the ones just built), size, placement, structure, design, grid, bench, macros, crossings, equiv, coverage, lvs, power, rtl, parasitics, slack and corners, and was still running its other checks.
+The block is **not signed off**. Release 1.0 is commit 7e2eb11. Its
+whole sign-off run under the release bars (run r17, runs/r17_release.rst)
+was made by `make signoff` with `SIGNOFF_WHOLE_FLAGS=--release` in a clean
+clone of afa7869 that built the layout and views and was then brought to
+7e2eb11, which adds only runs/signoff.csv. The run ended with `SIGNOFF FAIL
+pdec (not signed off): 30 passed; failed: electrical; not applicable:
+frozen, antenna, levels`, in 97 minutes at -j 6. After the ECO's own
+detailed routing, two pins exceed the slew limit of 320 ps at SS (524 ps at
+the input of a buffer that the ECO inserted, and 351 ps), because the ECO
+does not time its routed nets again; the miss stands in signoff/pending.
+Every other check passed, among them lock, rebuilt (the nine committed
+views equal the ones just built), goals (the die's 65,741 um2 against
+65,744), faults (5 of 5) and record (22 of 22).
+
+The project's own checks then ran on the same clone (`make own-checks`, 18
+minutes). The floorplan check passed but for the listed pin-corner item,
+and the SLVT share, the scan flush of all 16 chains, the four-state check
+after reset, the two gate-level bench runs and check-sdc passed;
+check-model failed at FF (below).
 The figures of the recorded checks (bench, size, placement, routing, power,
 slack, exceptions and constrained, all passing) come from a run with
 `--record` on a clean clone of 29dafb4, which built the same layout.
@@ -74,23 +86,23 @@ figure of release 1.0 (run r17, commit 7e2eb11).
 |---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup slack >= 0 | +44.5 ps in func at SS; +245.7 ps at TT, +317.7 ps at FF |
 | Hold at FF | >= 0 | +2.3 ps in func and shift at FF; +11.6 ps at SS, +11.1 ps at TT |
-| Shift mode, 10 ns | setup and hold >= 0 | clk setup +8,666.8 ps at SS; hold as in func |
+| Shift mode, 10 ns | setup and hold >= 0 | setup +278.3 ps at SS, +565.9 ps at TT, +722.5 ps at FF; hold as in func |
 | Fabric clock | 2.222 ns | met (the worst slacks above cover both clocks) |
 | Throughput, N = 256, K = 60 | interval x engines <= 4,096 cycles | 856.47 x 3 = 2,569 cycles |
 | Engines | 3 to 6 | 3 |
 | Sorter round trip, no contention | <= 10 cycles | 7 cycles |
 | Allocator, back-to-back grants | 1 page a cycle | 1.00 cycles a page |
 | Allocator, free to grant | next cycle | 1 cycle |
-| Result bit-exact with the model | all runs | 16 of 16 bench items on the RTL; not yet reported by the release run when this was written |
+| Result bit-exact with the model | all runs | 16 of 16 bench items on the RTL; 24 of 24 gate-level runs (synthesized and final netlists, three random starts and all ones each) |
 | Bench from random starts | (bench) | 36 of 36 runs, seeds 1 to 3 (`make bench`) |
-| Line and branch coverage | >= 90% | not yet reported by the release run when this was written |
-| Mutants | 26 of 30 general, 14 of 20 control | not yet reported by the release run when this was written |
+| Line and branch coverage | >= 90% | 99.85% of lines, 99.30% of branches |
+| Mutants | 26 of 30 general, 14 of 20 control | 27 of 30 and 18 of 20 |
 | Placed cells | about 50,000 (estimate) | 136,064 logic cells, 6,121 taps and end caps, 200,311 filler and decap cells, 10 memories (synthesis 106,540) |
 | Outline | 4:1, 46% starting utilization, die at most 65,744 um2 | die 512.800 x 128.200 um (65,741 um2, 4.00:1), core 499.824 x 115.560 um at 46.0% |
-| SLVT share | <= 25% of cells | not yet reported by the release run when this was written |
+| SLVT share | <= 25% of cells | 7.40% of all instances (scripts/check_vt.py; r15 3.80%) |
 | Power, sustained workload at TT | (reported) | 94.68 mW (memories from the specification's figures, an estimate) |
-| Static IR drop | 3% per rail | not yet reported by the release run when this was written |
-| DRC and LVS | no class beyond a stock block's; LVS clean | not yet reported by the release run when this was written |
+| Static IR drop | 3% per rail | 0.87% VDD, 1.28% VSS (sign-off ir check at 94.68 mW; memory power from the specification's figures, an estimate) |
+| DRC and LVS | no class beyond a stock block's; LVS clean | DRC passed on 136 of 676 windows (94,607 markers in 13 rules that stock blocks also break, not judged); LVS passed by tracing metal to cell pins (the kit has no LVS deck); routing: 0 opens, shorts and rule violations |
 | Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 |
 
 The cell count is 2.7 times the estimate: each engine synthesizes to about
@@ -108,7 +120,7 @@ The following table compares the closure figures of r17 with r15
 | Hold cells after the tree, on the global routes, in the ECO | 4,685, 7,990, 2,539 | 3,702, 453, 1,037 (278 more at placement) |
 | Hold cells in the final netlist | 15,630 | 5,461 |
 | clk register arrivals at SS, late | 266.9 to 468.4 ps | 474.2 to 577.6 ps |
-| clk port skew at SS, limit 55.55 ps | 54.8 ps | not yet reported by the release run when this was written |
+| clk port skew at SS, limit 55.55 ps | 54.8 ps | 22.6 ps (FF 16.6 ps; hclk 2.4 and 1.0 ps) |
 | Worst setup, func SS | +61.1 ps | +44.5 ps |
 | Worst hold, FF | +9.3 ps | +2.3 ps |
 | ECO slew buffers | 60 on 28 nets, all test controls | 14 on 14 nets, data nets |
@@ -116,7 +128,7 @@ The following table compares the closure figures of r17 with r15
 | Wire length (sign-off) | 2.20 m | 2.77 m |
 | Power, workload at TT | 89.71 mW | 94.68 mW |
 
-Three figures moved the wrong way, for the following reasons. Hold at FF
+Four figures moved the wrong way, for the following reasons. Hold at FF
 fell to +2.3 ps because every repair now pads only the ends that miss its
 margin of 10 ps on the flow's own extraction, where r15's repairs also
 kept slack in hand at ends that met it (2,539 ECO cells for 10 ends);
@@ -125,7 +137,9 @@ sign-off reads the padded ends up to 7.7 ps worse. Setup at SS fell to
 gates are clocked about 130 ps before the registers in a tree whose mean
 latency rose from 406 to 500 ps. Power rose by 5.5% with the wire length,
 which the placer's lower routing target (0.75 of capacity) spread by a
-quarter, and with a clock tree of 2,353 buffers against 1,161.
+quarter, and with a clock tree of 2,353 buffers against 1,161. The SLVT
+share rose from 3.80% to 7.40% because the setup repairs now aim 30 ps
+past the limit and swap more cells to SLVT on the way.
 
 ## Open items and known weaknesses
 
@@ -171,8 +185,9 @@ quarter, and with a clock tree of 2,353 buffers against 1,161.
   coverage has been measured.
 - The timing models cover the mission mode only; `rst_n` must be timed
   with them as a clocked input (doc/integration.rst, section 8.2).
-- DRC is judged on a sample of windows, the sample that the sign-off command
-  draws.
+- DRC is judged on 136 of the die's 676 windows, the sample that the
+  sign-off command draws; 94,607 markers lie in 13 rules that stock blocks
+  break too and are not judged.
 
 ## Layout
 
