@@ -59,6 +59,11 @@ PICTURE_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 
 include tools/tools.mk
 
+# After its repair, the ECO extracts the routed result and goes on while a pin
+# misses its slew or capacitance limit, for at most ECO_ROUNDS rounds in all
+# (flow/eco.tcl).
+ECO_ROUNDS ?= 6
+
 .PHONY: synthesis floorplan place cts grt route finish gds eco clock-report handoff views pictures routed-picture ir-estimate check-layout check-vt FORCE
 
 # ------------------------------------------------------------------------------
@@ -87,7 +92,7 @@ $(eval $(call content_stamp,cts,$(PLACED_ODB) $(CTS_SCRIPTS),$(PNR_DONT_USE) $(P
 $(eval $(call content_stamp,grt,$(CTS_ODB) $(ROUTE_SCRIPTS),$(PNR_DONT_USE) $(PNR_STAGE_WORDS)))
 $(eval $(call content_stamp,route,$(GRT_ODB) $(ROUTE_SCRIPTS),$(PNR_DONT_USE) $(PNR_STAGE_WORDS)))
 $(eval $(call content_stamp,finish,$(ROUTE_ODB) $(ROUTE_SCRIPTS),$(PNR_STAGE_WORDS)))
-$(eval $(call content_stamp,eco,$(FINAL_DEF) flow/eco.tcl flow/config.mk tools/set_rc_rules.tcl tools/eco_settings.tcl,$(PNR_DONT_USE) $(PNR_HOLD_ARGS) $(PNR_ECO_ARGS)))
+$(eval $(call content_stamp,eco,$(FINAL_DEF) flow/eco.tcl flow/config.mk tools/set_rc_rules.tcl tools/eco_settings.tcl,$(PNR_DONT_USE) $(PNR_HOLD_ARGS) $(PNR_ECO_ARGS) $(ECO_ROUNDS)))
 $(eval $(call content_stamp,pictures,$(PLACED_DEF) flow/pictures.tcl flow/congestion_map.py,))
 
 # ------------------------------------------------------------------------------
@@ -174,7 +179,7 @@ $(FINAL_GDS): $(FINAL_DEF)
 eco: $(SIGNED_GDS)
 
 $(ECO_ODB): $(STAMPS)/eco.sum
-	ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) ECO_ROUNDS=$(ECO_ROUNDS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
 
 $(SIGNED_DEF): $(ECO_ODB)
 	$(ORFS) FLOW_VARIANT=eco do-6_report
