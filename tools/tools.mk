@@ -124,3 +124,13 @@ define run_port_slacks
 	SLACK_SPEF="$(3)" SLACK_SDC=$(6) SLACK_EXTRA="$(7)" SLACK_OUT=$(8) \
 	$(STA) -no_init -no_splash -exit scripts/port_slacks.tcl > $(9) 2>&1 || { tail -20 $(9); exit 1; }
 endef
+
+# Port slacks of the final layout in laypnr's own timer, at one corner:
+# $(1) corner, $(2) constraints, $(3) further constraints, $(4) slack table.
+define run_router_port_slacks
+	@echo "laypnr: scripts/router_port_slacks.tcl at $(1) under $(2) $(3): $(4)"
+	@PORT_SLACKS_TCL=$(CURDIR)/scripts/port_slacks.tcl SLACK_SDC=$(abspath $(2)) \
+	SLACK_EXTRA="$(abspath $(3))" SLACK_OUT=$(abspath $(4)) \
+	$(ORFS) FLOW_VARIANT=eco CORNERS=$(1) run RUN_SCRIPT=$(CURDIR)/scripts/router_port_slacks.tcl \
+	    RUN_LOG_NAME_STEM=6_router_port_slacks_$(1) > $(4:.csv=.log) 2>&1 || { tail -20 $(4:.csv=.log); exit 1; }
+endef
