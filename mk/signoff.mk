@@ -9,7 +9,7 @@
 SIGNOFF_WHOLE_JOBS  ?= 4
 SIGNOFF_WHOLE_FLAGS ?= --record
 
-.PHONY: signoff signoff-whole own-checks layout-checks check-sdc check-model
+.PHONY: signoff signoff-whole own-checks layout-checks check-sdc check-model model-tolerance
 
 # The whole run's faults read the hand-off views, the final layout and the
 # floorplan DEF, so all are built before it.
@@ -76,7 +76,33 @@ check-model: $(foreach corner,$(CHECK_MODEL_CORNERS),$(VIEWS_WORK)/layout_func_$
 	    --model $(foreach corner,$(CHECK_MODEL_CORNERS),$(VIEWS_WORK)/model_func_$(corner).csv)
 	python3 scripts/check_model.py lef --lef $(HANDOFF)/pdec.lef --def $(SIGNED_DEF) --pins $(HANDOFF)/pdec_pins.csv
 
-.PRECIOUS: $(VIEWS_WORK)/model_wrapper_%.v
+# model-tolerance: the terms of check-model's tolerance measured on the final
+# layout (doc/integration.rst, section 8.3), and the tolerance that they give,
+# which must be the one that the check holds. The ideal copy of a corner's
+# hand-off constraints gives every input an ideal transition in place of its
+# driver; the router times the final layout under it in its own timer.
+model-tolerance: $(foreach corner,$(CHECK_MODEL_CORNERS),$(foreach design,layout model layout_ideal model_ideal router_ideal,$(VIEWS_WORK)/$(design)_func_$(corner).csv))
+	python3 scripts/check_model.py terms --corners $(CHECK_MODEL_CORNERS) \
+	    --libs $(foreach corner,$(CHECK_MODEL_CORNERS),$(HANDOFF)/pdec_$(corner).lib) \
+	    $(foreach design,layout model layout_ideal model_ideal router_ideal,--$(subst _,-,$(design)) \
+	      $(foreach corner,$(CHECK_MODEL_CORNERS),$(VIEWS_WORK)/$(design)_func_$(corner).csv))
+
+$(VIEWS_WORK)/ideal_func_%.sdc: FORCE
+	@mkdir -p $(VIEWS_WORK)
+	@grep -q '^set_driving_cell .* \[all_inputs\]$$' $(HANDOFF)/pdec_func_$*.sdc \
+	  || { echo "model-tolerance: $(HANDOFF)/pdec_func_$*.sdc gives no driver to all inputs"; exit 1; }
+	sed 's/^set_driving_cell .* \[all_inputs\]$$/set_input_transition 0 [all_inputs]/' $(HANDOFF)/pdec_func_$*.sdc > $@
+
+$(VIEWS_WORK)/layout_ideal_func_%.csv: $(VIEWS_WORK)/ideal_func_%.sdc FORCE
+	$(call run_port_slacks,$(SIGNED_NETLIST),pdec,$(ECO_RESULTS)/6_final.spef,,$*,$<,scripts/check_model_reset.sdc,$@,$(@:.csv=.log))
+
+$(VIEWS_WORK)/model_ideal_func_%.csv: $(VIEWS_WORK)/model_wrapper_%.v $(VIEWS_WORK)/ideal_func_%.sdc FORCE
+	$(call run_port_slacks,$<,pdec_model,,$(HANDOFF)/pdec_$*.lib,$*,$(VIEWS_WORK)/ideal_func_$*.sdc,scripts/check_model_reset.sdc,$@,$(@:.csv=.log))
+
+$(VIEWS_WORK)/router_ideal_func_%.csv: $(VIEWS_WORK)/ideal_func_%.sdc FORCE
+	$(call run_router_port_slacks,$*,$<,scripts/check_model_reset.sdc,$@)
+
+.PRECIOUS: $(VIEWS_WORK)/model_wrapper_%.v $(VIEWS_WORK)/ideal_func_%.sdc
 $(VIEWS_WORK)/model_wrapper_%.v: FORCE
 	@mkdir -p $(VIEWS_WORK)
 	python3 scripts/check_model.py wrapper --lib $(HANDOFF)/pdec_$*.lib --out $@

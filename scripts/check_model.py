@@ -12,6 +12,8 @@
 #   sdc      port slacks under the hand-off constraints against those under
 #            the flow's own, on the final netlist
 #   lef      the abstract's size, pins and layers against the final DEF
+#   terms    the four terms of the timing check's tolerance, measured on the
+#            layout, and the tolerance that they give (make model-tolerance)
 #
 # Each prints one line a finding and ends with PASS or FAIL; it exits with 1
 # on a failure and 2 on a file it cannot read.
@@ -227,6 +229,77 @@ def finish(label, failures):
     print(f"{label}: {'FAIL' if failures else 'PASS'}")
     if failures:
         sys.exit(1)
+
+
+# ------------------------------------------------------------------------------
+# Terms of the tolerance
+# ------------------------------------------------------------------------------
+# Five timings of one corner, each a slack table: the final netlist (A) and
+# the model (B) under the hand-off constraints, the two again with every
+# driver replaced by an ideal input transition (C, D), and the final layout in
+# the router's own timer under the ideal copy (E). For each port and check:
+#   timer   E - C   the router's flat timing against OpenSTA's
+#   tables  D - E   the model against the router's flat timing it came from
+#   drivers (B - D) - (A - C)   what the drivers do to the model, less what
+#           they do to the netlist: at an output the clock pins' lumped load
+#           alone, at an input that and the data pin's lumped load.
+# The three add up to B - A, the difference that the check judges. The clock
+# term is the largest driver term at an output; an input's data term is what
+# its driver term has beyond that, per fF of the model's pin capacitance.
+def terms(args):
+    failures = []
+    derived = {}
+    for index, corner in enumerate(args.corners):
+        capacitance = liberty_cell(args.libs[index])[3]
+        tables = [read_slacks(paths[index]) for paths in
+                  (args.layout, args.model, args.layout_ideal, args.model_ideal, args.router_ideal)]
+        ports = set(tables[0])
+        for table in tables[1:]:
+            if set(table) != ports:
+                failures.append(f"terms: {corner}: the five tables hold different ports")
+        worst = {}
+        clock = 0.0
+        data_ratio = 0.0
+        rows = []
+        for port in sorted(ports):
+            direction = tables[0][port]["direction"]
+            for column, check in CHECKS:
+                a, b, c, d, e = (value(table[port][column]) for table in tables)
+                if any(math.isinf(x) for x in (a, b, c, d, e)):
+                    if not all(math.isinf(x) for x in (a, b, c, d, e)):
+                        failures.append(f"terms: {corner}: {port} {column}: a path in some timings only")
+                    continue
+                term = {"timer": e - c, "tables": d - e, "drivers": (b - d) - (a - c)}
+                rows.append((port, direction, column, term))
+                for name, figure in term.items():
+                    key = (direction, name)
+                    if key not in worst or abs(figure) > abs(worst[key][0]):
+                        worst[key] = (figure, port, column)
+                if direction == "output":
+                    clock = max(clock, abs(term["drivers"]))
+        for port, direction, column, term in rows:
+            if direction == "input" and capacitance.get(port, 0.0) > 0:
+                data_ratio = max(data_ratio, (abs(term["drivers"]) - clock) / capacitance[port])
+        for (direction, name), (figure, port, column) in sorted(worst.items()):
+            print(f"terms: {corner}: {direction:6s} {name:7s} worst {figure:+7.3f} ps at {port} {column}")
+        print(f"terms: {corner}: clock pins {clock:.3f} ps; data pins {data_ratio:.4f} ps per fF")
+        timer_in = abs(worst.get(("input", "timer"), (0.0,))[0])
+        tables_in = abs(worst.get(("input", "tables"), (0.0,))[0])
+        timer_out = abs(worst.get(("output", "timer"), (0.0,))[0])
+        tables_out = abs(worst.get(("output", "tables"), (0.0,))[0])
+        inputs = timer_in + tables_in + clock
+        outputs = timer_out + tables_out + clock
+        # Rounded up to the next 0.5 ps and 0.05 ps per fF above the sums
+        derived[corner] = (math.floor(inputs / 0.5 + 1) * 0.5, math.floor(max(data_ratio, 0.0) / 0.05 + 1) * 0.05,
+                           math.floor(outputs / 0.5 + 1) * 0.5)
+        print(f"terms: {corner}: sums: inputs {inputs:.3f} ps + {data_ratio:.4f} ps per fF, outputs {outputs:.3f} ps")
+        print(f"terms: {corner}: tolerance derived: inputs {derived[corner][0]:.1f} ps + "
+              f"{derived[corner][1]:.2f} ps per fF, outputs {derived[corner][2]:.1f} ps; "
+              f"in the check: inputs {TOLERANCE[corner][0]:.1f} ps + {TOLERANCE[corner][1]:.2f} ps per fF, "
+              f"outputs {TOLERANCE[corner][2]:.1f} ps")
+        if derived[corner] != TOLERANCE[corner]:
+            failures.append(f"terms: {corner}: the tolerance derived on this layout is not the check's")
+    finish("terms", failures)
 
 
 # Tolerances of check-model at each corner, derived in doc/integration.rst,
@@ -469,8 +542,13 @@ def main():
     command.add_argument("--lef", required=True)
     command.add_argument("--def", dest="def_file", required=True)
     command.add_argument("--pins")
+    command = commands.add_parser("terms")
+    command.add_argument("--corners", nargs="+", required=True, choices=sorted(TOLERANCE))
+    command.add_argument("--libs", nargs="+", required=True)
+    for name in ("layout", "model", "layout-ideal", "model-ideal", "router-ideal"):
+        command.add_argument(f"--{name}", nargs="+", required=True)
     args = parser.parse_args()
-    {"wrapper": wrapper, "timing": timing, "sdc": sdc, "lef": lef}[args.command](args)
+    {"wrapper": wrapper, "timing": timing, "sdc": sdc, "lef": lef, "terms": terms}[args.command](args)
 
 
 if __name__ == "__main__":
