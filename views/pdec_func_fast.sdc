@@ -4,7 +4,7 @@
 # Generator: make handoff, scripts/handoff_sdc.tcl (in OpenSTA), from
 #            constraints/pdec_func.sdc and constraints/pdec_common.sdc
 # Layout:    build/pdec/orfs/results/asap7/pdec/eco/6_final.def, the final layout,
-#            MD5 ca0fd532d5fc37d3e80b87d1ec74f3b1
+#            MD5 fbf2b03a6c0f221289ea6999d7729fb3
 # Committed as views/pdec_func_fast.sdc; the sign-off run compares it with
 # the build's copy ([[rebuilt]] of signoff/pdec.toml).
 #
@@ -13,7 +13,7 @@
 # clock arrival at the registers, which the flow's constraints take from the
 # built tree; here that arrival stands as a number of this layout, the
 # arrival at the register nearest the mean:
-#   clk: u_engine1.u_list.l2_q[24]$_DFFE_PP_/CLK, 246.621 ps early, 287.375 ps late
+#   clk: u_engine0.fifo_data1_q[28]$_DFFE_PP_/CLK, 247.176 ps early, 286.814 ps late
 #   hclk: u_ctl.hold_wdata[6]$_DFFE_PP_/CLK, 39.838 ps early, 49.641 ps late
 # The timing models need no port delays; at the top the chip's own
 # constraints time them.
@@ -82,22 +82,22 @@ set_load 10.0 $ahb_outputs
 # the late arrival is added to an input's maximum delay and taken off an
 # output's, and the early arrival likewise for the minimum delays.
 set_propagated_clock [all_clocks]
-# clk: arrival at u_engine1.u_list.l2_q[24]$_DFFE_PP_/CLK, 246.621 ps early and 287.375 ps late
+# clk: arrival at u_engine0.fifo_data1_q[28]$_DFFE_PP_/CLK, 247.176 ps early and 286.814 ps late
 
-set_input_delay  -clock clk -max 787.375 [concat $llr_inputs $job_inputs] ;# 500.0 + 287.375
-set_input_delay  -clock clk -min 246.621 [concat $llr_inputs $job_inputs] ;# 0.0 + 246.621
-set_output_delay -clock clk -max 212.625 [concat $llr_outputs $job_outputs] ;# 500.0 - 287.375
-set_output_delay -clock clk -min -246.621 [concat $llr_outputs $job_outputs] ;# 0.0 - 246.621
+set_input_delay  -clock clk -max 786.814 [concat $llr_inputs $job_inputs] ;# 500.0 + 286.814
+set_input_delay  -clock clk -min 247.176 [concat $llr_inputs $job_inputs] ;# 0.0 + 247.176
+set_output_delay -clock clk -max 213.186 [concat $llr_outputs $job_outputs] ;# 500.0 - 286.814
+set_output_delay -clock clk -min -247.176 [concat $llr_outputs $job_outputs] ;# 0.0 - 247.176
 
-set_input_delay  -clock clk -max 732.375 $res_inputs ;# 445.0 + 287.375
-set_input_delay  -clock clk -min 246.621 $res_inputs ;# 0.0 + 246.621
-set_output_delay -clock clk -max 157.625 $res_outputs ;# 445.0 - 287.375
-set_output_delay -clock clk -min -246.621 $res_outputs ;# 0.0 - 246.621
+set_input_delay  -clock clk -max 731.814 $res_inputs ;# 445.0 + 286.814
+set_input_delay  -clock clk -min 247.176 $res_inputs ;# 0.0 + 247.176
+set_output_delay -clock clk -max 158.186 $res_outputs ;# 445.0 - 286.814
+set_output_delay -clock clk -min -247.176 $res_outputs ;# 0.0 - 247.176
 
-set_input_delay  -clock clk -max 787.375 $scan_inputs_clk ;# 500.0 + 287.375
-set_input_delay  -clock clk -min 246.621 $scan_inputs_clk ;# 0.0 + 246.621
-set_output_delay -clock clk -max 212.625 $scan_outputs_clk ;# 500.0 - 287.375
-set_output_delay -clock clk -min -246.621 $scan_outputs_clk ;# 0.0 - 246.621
+set_input_delay  -clock clk -max 786.814 $scan_inputs_clk ;# 500.0 + 286.814
+set_input_delay  -clock clk -min 247.176 $scan_inputs_clk ;# 0.0 + 247.176
+set_output_delay -clock clk -max 213.186 $scan_outputs_clk ;# 500.0 - 286.814
+set_output_delay -clock clk -min -247.176 $scan_outputs_clk ;# 0.0 - 247.176
 
 # ------------------------------------------------------------------------------
 # Fabric interface on hclk
@@ -117,8 +117,8 @@ set_output_delay -clock hclk -min -39.838 $scan_outputs_hclk ;# 0.0 - 39.838
 # ------------------------------------------------------------------------------
 # Test controls on both clocks
 # ------------------------------------------------------------------------------
-set_input_delay -clock clk -max 787.375 $scan_controls ;# 500.0 + 287.375
-set_input_delay -clock clk -min 246.621 $scan_controls ;# 0.0 + 246.621
+set_input_delay -clock clk -max 786.814 $scan_controls ;# 500.0 + 286.814
+set_input_delay -clock clk -min 247.176 $scan_controls ;# 0.0 + 247.176
 set_input_delay -clock hclk -max 549.641 $scan_controls -add_delay ;# 500.0 + 49.641
 set_input_delay -clock hclk -min 39.838 $scan_controls -add_delay ;# 0.0 + 39.838
 

@@ -4,7 +4,7 @@
 # Generator: make handoff, scripts/handoff_sdc.tcl (in OpenSTA), from
 #            constraints/pdec_func.sdc and constraints/pdec_common.sdc
 # Layout:    build/pdec/orfs/results/asap7/pdec/eco/6_final.def, the final layout,
-#            MD5 ca0fd532d5fc37d3e80b87d1ec74f3b1
+#            MD5 fbf2b03a6c0f221289ea6999d7729fb3
 # Committed as views/pdec_func_slow.sdc; the sign-off run compares it with
 # the build's copy ([[rebuilt]] of signoff/pdec.toml).
 #
@@ -13,7 +13,7 @@
 # clock arrival at the registers, which the flow's constraints take from the
 # built tree; here that arrival stands as a number of this layout, the
 # arrival at the register nearest the mean:
-#   clk: u_engine2.survivors_q[27]$_DFFE_PP_/CLK, 429.383 ps early, 501.412 ps late
+#   clk: u_sort_arb.u_sorter0.metric_q[76]$_DFF_P_/CLK, 431.826 ps early, 498.824 ps late
 #   hclk: u_ctl.hold_wdata[0]$_DFFE_PP_/CLK, 75.742 ps early, 95.905 ps late
 # The timing models need no port delays; at the top the chip's own
 # constraints time them.
@@ -82,22 +82,22 @@ set_load 10.0 $ahb_outputs
 # the late arrival is added to an input's maximum delay and taken off an
 # output's, and the early arrival likewise for the minimum delays.
 set_propagated_clock [all_clocks]
-# clk: arrival at u_engine2.survivors_q[27]$_DFFE_PP_/CLK, 429.383 ps early and 501.412 ps late
+# clk: arrival at u_sort_arb.u_sorter0.metric_q[76]$_DFF_P_/CLK, 431.826 ps early and 498.824 ps late
 
-set_input_delay  -clock clk -max 1001.412 [concat $llr_inputs $job_inputs] ;# 500.0 + 501.412
-set_input_delay  -clock clk -min 429.383 [concat $llr_inputs $job_inputs] ;# 0.0 + 429.383
-set_output_delay -clock clk -max -1.412 [concat $llr_outputs $job_outputs] ;# 500.0 - 501.412
-set_output_delay -clock clk -min -429.383 [concat $llr_outputs $job_outputs] ;# 0.0 - 429.383
+set_input_delay  -clock clk -max 998.824 [concat $llr_inputs $job_inputs] ;# 500.0 + 498.824
+set_input_delay  -clock clk -min 431.826 [concat $llr_inputs $job_inputs] ;# 0.0 + 431.826
+set_output_delay -clock clk -max 1.176 [concat $llr_outputs $job_outputs] ;# 500.0 - 498.824
+set_output_delay -clock clk -min -431.826 [concat $llr_outputs $job_outputs] ;# 0.0 - 431.826
 
-set_input_delay  -clock clk -max 946.412 $res_inputs ;# 445.0 + 501.412
-set_input_delay  -clock clk -min 429.383 $res_inputs ;# 0.0 + 429.383
-set_output_delay -clock clk -max -56.412 $res_outputs ;# 445.0 - 501.412
-set_output_delay -clock clk -min -429.383 $res_outputs ;# 0.0 - 429.383
+set_input_delay  -clock clk -max 943.824 $res_inputs ;# 445.0 + 498.824
+set_input_delay  -clock clk -min 431.826 $res_inputs ;# 0.0 + 431.826
+set_output_delay -clock clk -max -53.824 $res_outputs ;# 445.0 - 498.824
+set_output_delay -clock clk -min -431.826 $res_outputs ;# 0.0 - 431.826
 
-set_input_delay  -clock clk -max 1001.412 $scan_inputs_clk ;# 500.0 + 501.412
-set_input_delay  -clock clk -min 429.383 $scan_inputs_clk ;# 0.0 + 429.383
-set_output_delay -clock clk -max -1.412 $scan_outputs_clk ;# 500.0 - 501.412
-set_output_delay -clock clk -min -429.383 $scan_outputs_clk ;# 0.0 - 429.383
+set_input_delay  -clock clk -max 998.824 $scan_inputs_clk ;# 500.0 + 498.824
+set_input_delay  -clock clk -min 431.826 $scan_inputs_clk ;# 0.0 + 431.826
+set_output_delay -clock clk -max 1.176 $scan_outputs_clk ;# 500.0 - 498.824
+set_output_delay -clock clk -min -431.826 $scan_outputs_clk ;# 0.0 - 431.826
 
 # ------------------------------------------------------------------------------
 # Fabric interface on hclk
@@ -117,8 +117,8 @@ set_output_delay -clock hclk -min -75.742 $scan_outputs_hclk ;# 0.0 - 75.742
 # ------------------------------------------------------------------------------
 # Test controls on both clocks
 # ------------------------------------------------------------------------------
-set_input_delay -clock clk -max 1001.412 $scan_controls ;# 500.0 + 501.412
-set_input_delay -clock clk -min 429.383 $scan_controls ;# 0.0 + 429.383
+set_input_delay -clock clk -max 998.824 $scan_controls ;# 500.0 + 498.824
+set_input_delay -clock clk -min 431.826 $scan_controls ;# 0.0 + 431.826
 set_input_delay -clock hclk -max 595.905 $scan_controls -add_delay ;# 500.0 + 95.905
 set_input_delay -clock hclk -min 75.742 $scan_controls -add_delay ;# 0.0 + 75.742
 
