@@ -4,9 +4,11 @@
 # Reads the final database of the base flow with its extracted parasitics at
 # both corners, repairs what the sign-off timing misses, routes the touched
 # nets again and writes 6_1_fill.odb of the ECO variant, from which the flow's
-# final report and GDS steps run. The routed result is extracted again after
-# each round, and the ECO goes on while a pin misses its slew or capacitance
-# limit (up to ECO_ROUNDS rounds).
+# final report and GDS steps run. Its first round also moves the pins that
+# global placement slid into the die corners. The routed result is extracted
+# again after each round, and the ECO goes on while a pin misses its slew or
+# capacitance limit (up to ECO_ROUNDS rounds).
+set ::flow_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
@@ -89,8 +91,10 @@ proc take_up_wires {nets} {
 # Repair round
 # ------------------------------------------------------------------------------
 # Every cell is locked, so that legalizing moves only the new and resized
-# ones. Slew first, with the test controls released; then, in the first round,
-# setup and hold with the delay cells, each with the margin that the
+# ones. In the first round, the pins that global placement slid into the die
+# corners move out again (flow/pin_corners.tcl), and their nets are routed
+# again with the others. Slew first, with the test controls released; then,
+# in the first round, setup and hold with the delay cells, each with the margin that the
 # difference between the flow's extraction and sign-off's calls for. The wires
 # of every net on a new or resized cell are taken up, and the global and
 # detailed router lay them again.
@@ -110,6 +114,14 @@ proc repair_round {round spef timing} {
     global_route -start_incremental
     estimate_parasitics -global_routing
     load_parasitics $spef
+    set pin_nets {}
+    if {$round == 1} {
+        source $::flow_dir/pin_corners.tcl
+        foreach name $::pin_corners_moved {
+            set net [[$block findBTerm $name] getNet]
+            dict set pin_nets [$net getName] $net
+        }
+    }
 
     set test_controls [get_ports {scan_en scan_mode}]
     unset_case_analysis $test_controls
@@ -138,6 +150,7 @@ proc repair_round {round spef timing} {
             dict set touched [$net getName] $net
         }
     }
+    set touched [dict merge $touched $pin_nets]
     puts "eco.tcl: round $round, repair, [dict size $touched] nets to route again"
     take_up_wires $touched
 

@@ -92,7 +92,7 @@ $(eval $(call content_stamp,cts,$(PLACED_ODB) $(CTS_SCRIPTS),$(PNR_DONT_USE) $(P
 $(eval $(call content_stamp,grt,$(CTS_ODB) $(ROUTE_SCRIPTS),$(PNR_DONT_USE) $(PNR_STAGE_WORDS)))
 $(eval $(call content_stamp,route,$(GRT_ODB) $(ROUTE_SCRIPTS),$(PNR_DONT_USE) $(PNR_STAGE_WORDS)))
 $(eval $(call content_stamp,finish,$(ROUTE_ODB) $(ROUTE_SCRIPTS),$(PNR_STAGE_WORDS)))
-$(eval $(call content_stamp,eco,$(FINAL_DEF) flow/eco.tcl flow/config.mk tools/set_rc_rules.tcl tools/eco_settings.tcl,$(PNR_DONT_USE) $(PNR_HOLD_ARGS) $(PNR_ECO_ARGS) $(ECO_ROUNDS)))
+$(eval $(call content_stamp,eco,$(FINAL_DEF) flow/eco.tcl flow/pin_corners.tcl flow/config.mk tools/set_rc_rules.tcl tools/eco_settings.tcl,$(PNR_DONT_USE) $(PNR_HOLD_ARGS) $(PNR_ECO_ARGS) $(ECO_ROUNDS)))
 $(eval $(call content_stamp,pictures,$(PLACED_DEF) flow/pictures.tcl flow/congestion_map.py,))
 
 # ------------------------------------------------------------------------------
@@ -223,10 +223,13 @@ ir-estimate: $(PLACED_ODB) flow/ir_estimate.tcl
 # ------------------------------------------------------------------------------
 # Own checks
 # ------------------------------------------------------------------------------
+# On the placed layout the pins' distance from the die corners is counted, not
+# judged: the ECO moves the pins that global placement slid into a corner
+# (flow/pin_corners.tcl), and 'make own-checks' judges it on the final layout.
 check-layout: $(NETLIST) $(FLOORPLAN_DEF) $(PLACED_DEF)
 	python3 scripts/check_layout.py --config flow/config.mk --netlist $(NETLIST) \
 	    --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) --lef $(PICTURE_LEFS) \
-	    --pending signoff/pending
+	    --pending signoff/pending --pin-corners-after-eco
 
 check-vt: $(NETLIST) $(PLACED_DEF)
 	python3 scripts/check_vt.py --max-share 25 $(NETLIST)
