@@ -4,7 +4,7 @@
 # Generator: make handoff, scripts/handoff_sdc.tcl (in OpenSTA), from
 #            constraints/pdec_func.sdc and constraints/pdec_common.sdc
 # Layout:    build/pdec/orfs/results/asap7/pdec/eco/6_final.def, the final layout,
-#            MD5 fbf2b03a6c0f221289ea6999d7729fb3
+#            MD5 44830a3528003415ef7a09dacabe1765
 # Committed as views/pdec_func_fast.sdc; the sign-off run compares it with
 # the build's copy ([[rebuilt]] of signoff/pdec.toml).
 #
@@ -13,8 +13,8 @@
 # clock arrival at the registers, which the flow's constraints take from the
 # built tree; here that arrival stands as a number of this layout, the
 # arrival at the register nearest the mean:
-#   clk: u_engine0.fifo_data1_q[28]$_DFFE_PP_/CLK, 247.176 ps early, 286.814 ps late
-#   hclk: u_ctl.hold_wdata[6]$_DFFE_PP_/CLK, 39.838 ps early, 49.641 ps late
+#   clk: u_xbar.llr_ret_q[777]$_DFF_P_/CLK, 248.881 ps early, 284.929 ps late
+#   hclk: u_ctl.hold_wdata[4]$_DFFE_PP_/CLK, 39.853 ps early, 49.658 ps late
 # The timing models need no port delays; at the top the chip's own
 # constraints time them.
 
@@ -82,45 +82,45 @@ set_load 10.0 $ahb_outputs
 # the late arrival is added to an input's maximum delay and taken off an
 # output's, and the early arrival likewise for the minimum delays.
 set_propagated_clock [all_clocks]
-# clk: arrival at u_engine0.fifo_data1_q[28]$_DFFE_PP_/CLK, 247.176 ps early and 286.814 ps late
+# clk: arrival at u_xbar.llr_ret_q[777]$_DFF_P_/CLK, 248.881 ps early and 284.929 ps late
 
-set_input_delay  -clock clk -max 786.814 [concat $llr_inputs $job_inputs] ;# 500.0 + 286.814
-set_input_delay  -clock clk -min 247.176 [concat $llr_inputs $job_inputs] ;# 0.0 + 247.176
-set_output_delay -clock clk -max 213.186 [concat $llr_outputs $job_outputs] ;# 500.0 - 286.814
-set_output_delay -clock clk -min -247.176 [concat $llr_outputs $job_outputs] ;# 0.0 - 247.176
+set_input_delay  -clock clk -max 784.929 [concat $llr_inputs $job_inputs] ;# 500.0 + 284.929
+set_input_delay  -clock clk -min 248.881 [concat $llr_inputs $job_inputs] ;# 0.0 + 248.881
+set_output_delay -clock clk -max 215.071 [concat $llr_outputs $job_outputs] ;# 500.0 - 284.929
+set_output_delay -clock clk -min -248.881 [concat $llr_outputs $job_outputs] ;# 0.0 - 248.881
 
-set_input_delay  -clock clk -max 731.814 $res_inputs ;# 445.0 + 286.814
-set_input_delay  -clock clk -min 247.176 $res_inputs ;# 0.0 + 247.176
-set_output_delay -clock clk -max 158.186 $res_outputs ;# 445.0 - 286.814
-set_output_delay -clock clk -min -247.176 $res_outputs ;# 0.0 - 247.176
+set_input_delay  -clock clk -max 729.929 $res_inputs ;# 445.0 + 284.929
+set_input_delay  -clock clk -min 248.881 $res_inputs ;# 0.0 + 248.881
+set_output_delay -clock clk -max 160.071 $res_outputs ;# 445.0 - 284.929
+set_output_delay -clock clk -min -248.881 $res_outputs ;# 0.0 - 248.881
 
-set_input_delay  -clock clk -max 786.814 $scan_inputs_clk ;# 500.0 + 286.814
-set_input_delay  -clock clk -min 247.176 $scan_inputs_clk ;# 0.0 + 247.176
-set_output_delay -clock clk -max 213.186 $scan_outputs_clk ;# 500.0 - 286.814
-set_output_delay -clock clk -min -247.176 $scan_outputs_clk ;# 0.0 - 247.176
+set_input_delay  -clock clk -max 784.929 $scan_inputs_clk ;# 500.0 + 284.929
+set_input_delay  -clock clk -min 248.881 $scan_inputs_clk ;# 0.0 + 248.881
+set_output_delay -clock clk -max 215.071 $scan_outputs_clk ;# 500.0 - 284.929
+set_output_delay -clock clk -min -248.881 $scan_outputs_clk ;# 0.0 - 248.881
 
 # ------------------------------------------------------------------------------
 # Fabric interface on hclk
 # ------------------------------------------------------------------------------
-# hclk: arrival at u_ctl.hold_wdata[6]$_DFFE_PP_/CLK, 39.838 ps early and 49.641 ps late
+# hclk: arrival at u_ctl.hold_wdata[4]$_DFFE_PP_/CLK, 39.853 ps early and 49.658 ps late
 
-set_input_delay  -clock hclk -max 1269.641 [concat $ahb_inputs [get_ports hresetn]] ;# 1220.0 + 49.641
-set_input_delay  -clock hclk -min 39.838 [concat $ahb_inputs [get_ports hresetn]] ;# 0.0 + 39.838
-set_output_delay -clock hclk -max 1170.359 $ahb_outputs ;# 1220.0 - 49.641
-set_output_delay -clock hclk -min -39.838 $ahb_outputs ;# 0.0 - 39.838
+set_input_delay  -clock hclk -max 1269.658 [concat $ahb_inputs [get_ports hresetn]] ;# 1220.0 + 49.658
+set_input_delay  -clock hclk -min 39.853 [concat $ahb_inputs [get_ports hresetn]] ;# 0.0 + 39.853
+set_output_delay -clock hclk -max 1170.342 $ahb_outputs ;# 1220.0 - 49.658
+set_output_delay -clock hclk -min -39.853 $ahb_outputs ;# 0.0 - 39.853
 
-set_input_delay  -clock hclk -max 1269.641 $scan_inputs_hclk ;# 1220.0 + 49.641
-set_input_delay  -clock hclk -min 39.838 $scan_inputs_hclk ;# 0.0 + 39.838
-set_output_delay -clock hclk -max 1170.359 $scan_outputs_hclk ;# 1220.0 - 49.641
-set_output_delay -clock hclk -min -39.838 $scan_outputs_hclk ;# 0.0 - 39.838
+set_input_delay  -clock hclk -max 1269.658 $scan_inputs_hclk ;# 1220.0 + 49.658
+set_input_delay  -clock hclk -min 39.853 $scan_inputs_hclk ;# 0.0 + 39.853
+set_output_delay -clock hclk -max 1170.342 $scan_outputs_hclk ;# 1220.0 - 49.658
+set_output_delay -clock hclk -min -39.853 $scan_outputs_hclk ;# 0.0 - 39.853
 
 # ------------------------------------------------------------------------------
 # Test controls on both clocks
 # ------------------------------------------------------------------------------
-set_input_delay -clock clk -max 786.814 $scan_controls ;# 500.0 + 286.814
-set_input_delay -clock clk -min 247.176 $scan_controls ;# 0.0 + 247.176
-set_input_delay -clock hclk -max 549.641 $scan_controls -add_delay ;# 500.0 + 49.641
-set_input_delay -clock hclk -min 39.838 $scan_controls -add_delay ;# 0.0 + 39.838
+set_input_delay -clock clk -max 784.929 $scan_controls ;# 500.0 + 284.929
+set_input_delay -clock clk -min 248.881 $scan_controls ;# 0.0 + 248.881
+set_input_delay -clock hclk -max 549.658 $scan_controls -add_delay ;# 500.0 + 49.658
+set_input_delay -clock hclk -min 39.853 $scan_controls -add_delay ;# 0.0 + 39.853
 
 # ------------------------------------------------------------------------------
 # Clock domain crossing

@@ -4,7 +4,7 @@
 # Generator: make handoff, scripts/handoff_sdc.tcl (in OpenSTA), from
 #            constraints/pdec_func.sdc and constraints/pdec_common.sdc
 # Layout:    build/pdec/orfs/results/asap7/pdec/eco/6_final.def, the final layout,
-#            MD5 fbf2b03a6c0f221289ea6999d7729fb3
+#            MD5 44830a3528003415ef7a09dacabe1765
 # Committed as views/pdec_func_slow.sdc; the sign-off run compares it with
 # the build's copy ([[rebuilt]] of signoff/pdec.toml).
 #
@@ -14,7 +14,7 @@
 # built tree; here that arrival stands as a number of this layout, the
 # arrival at the register nearest the mean:
 #   clk: u_sort_arb.u_sorter0.metric_q[76]$_DFF_P_/CLK, 431.826 ps early, 498.824 ps late
-#   hclk: u_ctl.hold_wdata[0]$_DFFE_PP_/CLK, 75.742 ps early, 95.905 ps late
+#   hclk: u_ctl.hold_wdata[0]$_DFFE_PP_/CLK, 75.761 ps early, 95.925 ps late
 # The timing models need no port delays; at the top the chip's own
 # constraints time them.
 
@@ -102,25 +102,25 @@ set_output_delay -clock clk -min -431.826 $scan_outputs_clk ;# 0.0 - 431.826
 # ------------------------------------------------------------------------------
 # Fabric interface on hclk
 # ------------------------------------------------------------------------------
-# hclk: arrival at u_ctl.hold_wdata[0]$_DFFE_PP_/CLK, 75.742 ps early and 95.905 ps late
+# hclk: arrival at u_ctl.hold_wdata[0]$_DFFE_PP_/CLK, 75.761 ps early and 95.925 ps late
 
-set_input_delay  -clock hclk -max 1315.905 [concat $ahb_inputs [get_ports hresetn]] ;# 1220.0 + 95.905
-set_input_delay  -clock hclk -min 75.742 [concat $ahb_inputs [get_ports hresetn]] ;# 0.0 + 75.742
-set_output_delay -clock hclk -max 1124.095 $ahb_outputs ;# 1220.0 - 95.905
-set_output_delay -clock hclk -min -75.742 $ahb_outputs ;# 0.0 - 75.742
+set_input_delay  -clock hclk -max 1315.925 [concat $ahb_inputs [get_ports hresetn]] ;# 1220.0 + 95.925
+set_input_delay  -clock hclk -min 75.761 [concat $ahb_inputs [get_ports hresetn]] ;# 0.0 + 75.761
+set_output_delay -clock hclk -max 1124.075 $ahb_outputs ;# 1220.0 - 95.925
+set_output_delay -clock hclk -min -75.761 $ahb_outputs ;# 0.0 - 75.761
 
-set_input_delay  -clock hclk -max 1315.905 $scan_inputs_hclk ;# 1220.0 + 95.905
-set_input_delay  -clock hclk -min 75.742 $scan_inputs_hclk ;# 0.0 + 75.742
-set_output_delay -clock hclk -max 1124.095 $scan_outputs_hclk ;# 1220.0 - 95.905
-set_output_delay -clock hclk -min -75.742 $scan_outputs_hclk ;# 0.0 - 75.742
+set_input_delay  -clock hclk -max 1315.925 $scan_inputs_hclk ;# 1220.0 + 95.925
+set_input_delay  -clock hclk -min 75.761 $scan_inputs_hclk ;# 0.0 + 75.761
+set_output_delay -clock hclk -max 1124.075 $scan_outputs_hclk ;# 1220.0 - 95.925
+set_output_delay -clock hclk -min -75.761 $scan_outputs_hclk ;# 0.0 - 75.761
 
 # ------------------------------------------------------------------------------
 # Test controls on both clocks
 # ------------------------------------------------------------------------------
 set_input_delay -clock clk -max 998.824 $scan_controls ;# 500.0 + 498.824
 set_input_delay -clock clk -min 431.826 $scan_controls ;# 0.0 + 431.826
-set_input_delay -clock hclk -max 595.905 $scan_controls -add_delay ;# 500.0 + 95.905
-set_input_delay -clock hclk -min 75.742 $scan_controls -add_delay ;# 0.0 + 75.742
+set_input_delay -clock hclk -max 595.925 $scan_controls -add_delay ;# 500.0 + 95.925
+set_input_delay -clock hclk -min 75.761 $scan_controls -add_delay ;# 0.0 + 75.761
 
 # ------------------------------------------------------------------------------
 # Clock domain crossing

@@ -4,7 +4,7 @@
 # Generator: make handoff, scripts/handoff_sdc.tcl (in OpenSTA), from
 #            constraints/pdec_shift.sdc and constraints/pdec_common.sdc
 # Layout:    build/pdec/orfs/results/asap7/pdec/eco/6_final.def, the final layout,
-#            MD5 fbf2b03a6c0f221289ea6999d7729fb3
+#            MD5 44830a3528003415ef7a09dacabe1765
 # Committed as views/pdec_shift_fast.sdc; the sign-off run compares it with
 # the build's copy ([[rebuilt]] of signoff/pdec.toml).
 #
@@ -13,8 +13,8 @@
 # clock arrival at the registers, which the flow's constraints take from the
 # built tree; here that arrival stands as a number of this layout, the
 # arrival at the register nearest the mean:
-#   clk: u_fsb.info_map[761]$_DFFE_PP_/CLK, 250.664 ps early, 287.803 ps late
-#   hclk: u_ctl.ack_low[0]$_SDFF_PP0_/CLK, 41.231 ps early, 50.009 ps late
+#   clk: u_fsb.info_map[761]$_DFFE_PP_/CLK, 250.665 ps early, 287.804 ps late
+#   hclk: u_ctl.ack_low[0]$_SDFF_PP0_/CLK, 41.234 ps early, 50.013 ps late
 # The timing models need no port delays; at the top the chip's own
 # constraints time them.
 
@@ -81,45 +81,45 @@ set_load 10.0 $ahb_outputs
 # the late arrival is added to an input's maximum delay and taken off an
 # output's, and the early arrival likewise for the minimum delays.
 set_propagated_clock [all_clocks]
-# clk: arrival at u_fsb.info_map[761]$_DFFE_PP_/CLK, 250.664 ps early and 287.803 ps late
+# clk: arrival at u_fsb.info_map[761]$_DFFE_PP_/CLK, 250.665 ps early and 287.804 ps late
 
-set_input_delay  -clock clk -max 787.803 [concat $llr_inputs $job_inputs] ;# 500.0 + 287.803
-set_input_delay  -clock clk -min 250.664 [concat $llr_inputs $job_inputs] ;# 0.0 + 250.664
-set_output_delay -clock clk -max 212.197 [concat $llr_outputs $job_outputs] ;# 500.0 - 287.803
-set_output_delay -clock clk -min -250.664 [concat $llr_outputs $job_outputs] ;# 0.0 - 250.664
+set_input_delay  -clock clk -max 787.804 [concat $llr_inputs $job_inputs] ;# 500.0 + 287.804
+set_input_delay  -clock clk -min 250.665 [concat $llr_inputs $job_inputs] ;# 0.0 + 250.665
+set_output_delay -clock clk -max 212.196 [concat $llr_outputs $job_outputs] ;# 500.0 - 287.804
+set_output_delay -clock clk -min -250.665 [concat $llr_outputs $job_outputs] ;# 0.0 - 250.665
 
-set_input_delay  -clock clk -max 732.803 $res_inputs ;# 445.0 + 287.803
-set_input_delay  -clock clk -min 250.664 $res_inputs ;# 0.0 + 250.664
-set_output_delay -clock clk -max 157.197 $res_outputs ;# 445.0 - 287.803
-set_output_delay -clock clk -min -250.664 $res_outputs ;# 0.0 - 250.664
+set_input_delay  -clock clk -max 732.804 $res_inputs ;# 445.0 + 287.804
+set_input_delay  -clock clk -min 250.665 $res_inputs ;# 0.0 + 250.665
+set_output_delay -clock clk -max 157.196 $res_outputs ;# 445.0 - 287.804
+set_output_delay -clock clk -min -250.665 $res_outputs ;# 0.0 - 250.665
 
-set_input_delay  -clock clk -max 787.803 $scan_inputs_clk ;# 500.0 + 287.803
-set_input_delay  -clock clk -min 250.664 $scan_inputs_clk ;# 0.0 + 250.664
-set_output_delay -clock clk -max 212.197 $scan_outputs_clk ;# 500.0 - 287.803
-set_output_delay -clock clk -min -250.664 $scan_outputs_clk ;# 0.0 - 250.664
+set_input_delay  -clock clk -max 787.804 $scan_inputs_clk ;# 500.0 + 287.804
+set_input_delay  -clock clk -min 250.665 $scan_inputs_clk ;# 0.0 + 250.665
+set_output_delay -clock clk -max 212.196 $scan_outputs_clk ;# 500.0 - 287.804
+set_output_delay -clock clk -min -250.665 $scan_outputs_clk ;# 0.0 - 250.665
 
 # ------------------------------------------------------------------------------
 # Fabric interface on hclk
 # ------------------------------------------------------------------------------
-# hclk: arrival at u_ctl.ack_low[0]$_SDFF_PP0_/CLK, 41.231 ps early and 50.009 ps late
+# hclk: arrival at u_ctl.ack_low[0]$_SDFF_PP0_/CLK, 41.234 ps early and 50.013 ps late
 
-set_input_delay  -clock hclk -max 1270.009 [concat $ahb_inputs [get_ports hresetn]] ;# 1220.0 + 50.009
-set_input_delay  -clock hclk -min 41.231 [concat $ahb_inputs [get_ports hresetn]] ;# 0.0 + 41.231
-set_output_delay -clock hclk -max 1169.991 $ahb_outputs ;# 1220.0 - 50.009
-set_output_delay -clock hclk -min -41.231 $ahb_outputs ;# 0.0 - 41.231
+set_input_delay  -clock hclk -max 1270.013 [concat $ahb_inputs [get_ports hresetn]] ;# 1220.0 + 50.013
+set_input_delay  -clock hclk -min 41.234 [concat $ahb_inputs [get_ports hresetn]] ;# 0.0 + 41.234
+set_output_delay -clock hclk -max 1169.987 $ahb_outputs ;# 1220.0 - 50.013
+set_output_delay -clock hclk -min -41.234 $ahb_outputs ;# 0.0 - 41.234
 
-set_input_delay  -clock hclk -max 1270.009 $scan_inputs_hclk ;# 1220.0 + 50.009
-set_input_delay  -clock hclk -min 41.231 $scan_inputs_hclk ;# 0.0 + 41.231
-set_output_delay -clock hclk -max 1169.991 $scan_outputs_hclk ;# 1220.0 - 50.009
-set_output_delay -clock hclk -min -41.231 $scan_outputs_hclk ;# 0.0 - 41.231
+set_input_delay  -clock hclk -max 1270.013 $scan_inputs_hclk ;# 1220.0 + 50.013
+set_input_delay  -clock hclk -min 41.234 $scan_inputs_hclk ;# 0.0 + 41.234
+set_output_delay -clock hclk -max 1169.987 $scan_outputs_hclk ;# 1220.0 - 50.013
+set_output_delay -clock hclk -min -41.234 $scan_outputs_hclk ;# 0.0 - 41.234
 
 # ------------------------------------------------------------------------------
 # Test controls on both clocks
 # ------------------------------------------------------------------------------
-set_input_delay -clock clk -max 787.803 $scan_controls ;# 500.0 + 287.803
-set_input_delay -clock clk -min 250.664 $scan_controls ;# 0.0 + 250.664
-set_input_delay -clock hclk -max 550.009 $scan_controls -add_delay ;# 500.0 + 50.009
-set_input_delay -clock hclk -min 41.231 $scan_controls -add_delay ;# 0.0 + 41.231
+set_input_delay -clock clk -max 787.804 $scan_controls ;# 500.0 + 287.804
+set_input_delay -clock clk -min 250.665 $scan_controls ;# 0.0 + 250.665
+set_input_delay -clock hclk -max 550.013 $scan_controls -add_delay ;# 500.0 + 50.013
+set_input_delay -clock hclk -min 41.234 $scan_controls -add_delay ;# 0.0 + 41.234
 
 # ------------------------------------------------------------------------------
 # Clock domain crossing
