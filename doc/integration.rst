@@ -13,8 +13,8 @@ These notes give what a chip team needs to place, connect, time, power and
 test ``pdec`` at the top level. The function, ports, formats and registers
 are specified in the Arica-PDEC interface specification, and the
 floorplan, clocking, resets and test in the Arica-PDEC plan. Every figure
-below comes from the layout of release 1.0, its whole sign-off run r17
-(runs/r17_release.rst) or the project's own checks on the same layout,
+below comes from the layout of release 1.0, its whole sign-off run r18
+(runs/r18_release.rst) or the project's own checks on the same layout,
 unless another run is named.
 
 2 Deliverables
@@ -29,10 +29,11 @@ signoff/pdec.toml), and ``make views`` copies a new build's views there for
 a commit. Each view starts with a header that names its generator, the make
 target and script, and the layout that it came from, the final DEF and its
 MD5, and holds no date: the same layout gives the same bytes (r15, built
-three times, on one and on three threads). The flow gave the same final
-DEF of release 1.0 (MD5 ca0fd532) on 7 and on 8 threads and from a clean
-clone (r16, r17). The files are given in the
-following table.
+three times, on one and on three threads). The flow gave the same base
+layout on 7 and on 8 threads and from clean clones (r16, r17), and the same
+final DEF of release 1.0 (MD5 44830a35) in the working build and in the
+release run's clean clone (r18). The files are given in the following
+table.
 
 =========================  =====  ==========================================
 File                       Kept   Contents
@@ -105,17 +106,18 @@ job_*                           North   x 208.43 to 230.32
 llr_*                           North   x 232.43 to 253.16
 res_*                           South   x 257.48 to 260.75
 scan_*                          South   x 307.69 to 410.22
-ahb_*, hclk, hresetn            West    y 4.14 to 111.76
+ahb_*, hclk, hresetn            West    y 7.50 to 111.76
 ==============================  ======  ==================================
 
 The 20 west-edge inputs that the block leaves unread (``ahb_hburst``,
 ``ahb_hprot``, ``ahb_htrans[0]``, ``ahb_hwdata[15:10]`` and
 ``ahb_hwdata[31:26]``) stand at y 108.11 to 111.76 um, just north of the
 connected AHB-Lite pins. They connect to nothing inside the block, and the
-top may tie them to any level. Every other pin keeps at least 7.48 um from
-the die corners, but for 20 connected AHB-Lite pins at the south end of the
-west edge, which stand 4.14 to 7.4 um from the south-west corner (an open
-item of the layout).
+top may tie them to any level. Every pin keeps at least 7.48 um from the
+die corners. Global placement slides placed pins along their edge, and it
+took 35 connected AHB-Lite pins at the south end of the west edge to 4.1 to
+7.4 um from the south-west corner; the ECO moves them back, with the pins
+beyond them (58 pins by 3.36 um), and routes their nets again.
 
 Signals use M2 to M7 inside the block. M8 and M9 carry only the supply.
 The abstract obstructs M1 to M9 and the threshold-voltage layers over the
@@ -316,49 +318,83 @@ flat netlist under the block's own bound.
 8.3 Tolerance
 -------------
 
-The two timings differ in four ways. The worst effect of each on r15,
-measured apart, is given in the following table, at SS and FF. Each was
-taken with ``scripts/port_slacks.tcl`` on the final netlist and parasitics,
-in the router's timer and in OpenSTA, and on the wrapper, under the hand-off
-constraints and under a copy of them with every driver replaced by an
-ideal input transition.
+The two timings differ in three ways, which ``make model-tolerance``
+measures on the final layout. It times the final netlist with its
+parasitics (A) and the model in its wrapper (B) under the hand-off
+constraints, as the check does, then both again under a copy of the
+constraints in which every input has an ideal transition in place of its
+driver (C and D), and the final layout in the router's own timer under that
+copy (E). For every port and check it splits the difference B - A that the
+check judges into three terms, which add up to it:
 
-================================================  ===============  ===============
-Source                                            Inputs           Outputs
-================================================  ===============  ===============
-Timer: the router wrote the models from its own      6.1 / 3.2 ps     0.5 / 0.3 ps
-timing; OpenSTA times both designs here. Their
-flat timings of the same netlist and parasitics
-differ this much (ideal port transitions).
-Tables: the model is read between its index       0.8 / 0.4 ps     1.3 / 0.6 ps
-points; the model against the router's own flat
-timing, ideal port transitions.
-Clock pins: the drivers on ``clk`` and ``hclk``   2.1 / 2.0 ps     2.1 / 2.0 ps
-see the model's lumped pin capacitance, not the
-clock net's wires; the same shift on every port.
-Data pins: each input's driver sees its pin's     0.24 / 0.18 ps   none
-capacitance, which holds the pin's wire (up to    per fF
-27 fF, ``scan_in[1]``), lumped.
-================================================  ===============  ===============
+* Timer, E - C: the router wrote the models from its own timing, and
+  OpenSTA times both designs here; their flat timings of the same netlist
+  and parasitics differ by this much.
+* Tables, D - E: the model against the router's flat timing that it came
+  from, with ideal port transitions; the model is read between its index
+  points.
+* Drivers, (B - D) - (A - C): what the drivers do to the model, less what
+  they do to the netlist. The drivers of ``clk`` and ``hclk`` see the
+  model's lumped pin capacitance, not the clock net's wire, which shifts
+  every port alike (the clock term, the largest driver term at an output);
+  an input's driver also sees its own pin's capacitance, which holds the
+  pin's wire, lumped (the data term, what an input's driver term has beyond
+  the clock term, per fF of the model's pin capacitance).
 
-Derates and loads add nothing. The clock-to-output arcs hold no derate
-and take the constraints' 5% as a cell, as the flat timing takes it on the
-same path; the setup and hold arcs already hold the block's derates, and
-no check takes a delay derate. An output's capacitance in the model is the
-wire inside the block, which the model's tables count as load, as the
-flat timing does.
+Derates and loads add nothing: the clock-to-output arcs hold no derate and
+take the constraints' 5% as a cell, as the flat timing takes it on the same
+path; the setup and hold arcs already hold the block's derates, and no check
+takes a delay derate; an output's capacitance in the model is the wire
+inside the block, which the model's tables count as load, as the flat
+timing does.
 
-The worst cases fall on different ports; the tolerance is their sum
-(9.0 and 5.6 ps at inputs, 3.9 and 2.9 ps at outputs, 0.24 and 0.18 ps per
-fF), rounded up. An input may differ by 10 ps plus 0.3 ps per fF of its
-model capacitance at SS, and by 6 ps plus 0.25 ps per fF at FF; an output
-by 5 ps at SS and 3.5 ps at FF. The tolerances of the 197 timed inputs
-run from 10.25 to 18.15 ps at SS and from 6.22 to 12.82 ps at FF
-(``ahb_hwdata[6]`` to ``scan_in[1]``). A model that is off by more at any port and
-transition fails: ``make check-model`` prints the port and ``check_model:
-timing: FAIL``. The sign-off run's fault ``model_arc_moved`` moves the
-setup arc of ``llr_valid`` in the SS model 25 ps late, which the check
-finds 25.2 ps apart, against 12.65 ps allowed.
+The worst cases fall on different ports; the tolerance is the sum of the
+worst timer, table and clock terms, and the data term per fF, each rounded
+up to the next 0.5 ps (0.05 ps per fF) above the sum. The following table
+gives the worst terms of the release layout (run r18) and of a trial layout
+of the same RTL (r18's trial with its pins moved out of the corners,
+runs/r18_release.rst), at SS and FF:
+
+==========================  ====================  ====================
+Term                        r18, SS / FF          trial, SS / FF
+==========================  ====================  ====================
+Timer, inputs               5.31 / 2.75 ps        7.06 / 4.46 ps
+Tables, inputs              0.77 / 0.43 ps        0.73 / 0.43 ps
+Timer, outputs              0.45 / 0.27 ps        0.51 / 0.29 ps
+Tables, outputs             0.87 / 0.53 ps        0.84 / 0.36 ps
+Clock pins                  3.76 / 3.48 ps        3.35 / 3.07 ps
+Data pins                   0.59 / 0.11 ps/fF     0.23 / 0.07 ps/fF
+Derived: inputs             10.0 / 7.0 ps         11.5 / 8.0 ps
+  plus, per fF              0.60 / 0.15 ps        0.25 / 0.10 ps
+Derived: outputs            5.5 / 4.5 ps          5.0 / 4.0 ps
+==========================  ====================  ====================
+
+The check holds the larger figure of the two layouts: an input may differ
+by 11.5 ps plus 0.60 ps per fF of its model capacitance at SS, and by 8 ps
+plus 0.15 ps per fF at FF; an output by 5.5 ps at SS and 4.5 ps at FF. On
+the release layout the tolerances of the 197 timed inputs run from 12.13
+to 25.78 ps at SS and from 8.17 to 11.58 ps at FF (``ahb_haddr[15]`` to
+``job_data[18]``). ``make model-tolerance`` fails where the terms measured
+on a layout need more than the check holds; on the release layout it
+passes.
+
+The figures moved since they were first derived on r15 (10 ps plus 0.3 ps
+per fF and 5 ps at SS, 6 ps plus 0.25 ps per fF and 3.5 ps at FF, measured
+by hand). The clock term grew from 2.1 and 2.0 ps to 3.76 and 3.48 ps: the
+``clk`` pin's capacitance in the model, the pin's net up to the root buffer,
+is 14.35 fF on r18 against 9.58 fF on r15, since the tree's trunk rule now
+starts at the port. The data term at SS grew from 0.24 to 0.59 ps per fF,
+set by ``job_data[42]`` (20.4 fF). On r17, the r15 figures failed at FF
+outputs by up to 0.40 ps. The record of r17 took 3.6 ps of that for the
+table term; it was measured with the drivers in place and so held the clock
+term, and the table term measured apart is 0.53 ps on r18.
+
+A model that is off by more than its tolerance at any port and transition
+fails: ``make check-model`` prints the port and ``check_model: timing:
+FAIL``. The sign-off run's fault ``model_arc_moved`` moves the setup arc of
+``llr_valid`` in the SS model 25 ps late; on r18 the check finds it 24.8 ps
+apart, against 20.90 ps allowed (a copy of the fault run by hand on the
+release layout's model).
 
 8.4 Using the models
 --------------------
@@ -377,8 +413,8 @@ finds 25.2 ps apart, against 12.65 ps allowed.
 8.5 Results on release 1.0
 --------------------------
 
-``make check-model`` fails on the layout of release 1.0 (run r17) at FF
-and passes at SS. The worst difference of each interface group, the
+``make check-model`` passes on the layout of release 1.0 (run r18) at SS
+and FF. The worst difference of each interface group, the
 model's slack less the layout's, is given in the following table at SS and
 FF, in ps; a negative figure is a model more pessimistic than the layout.
 The output columns are the checks that the longest (setup) and the
@@ -391,39 +427,33 @@ llr\_     SS      +3.00         -3.76         -4.60         +3.07
 job\_     SS      -15.85        +12.98        -4.27         +2.77
 res\_     SS      -0.74         -1.54         -4.55         +3.32
 ahb\_     SS      -4.70         -2.38         -1.96         +1.18
-scan\_    SS      -9.97         +7.69         -4.48         +3.35
+scan\_    SS      -9.97         +7.70         -4.48         +3.35
 resets    SS      -4.88         -1.49
 llr\_     FF      +2.97         -3.46         -3.66         +3.01
 job\_     FF      -5.74         +4.30         -3.76         +2.61
-res\_     FF      +0.49         -4.03         -3.89         +3.00
+res\_     FF      +0.50         -4.03         -3.89         +3.00
 ahb\_     FF      -1.57         -1.69         -1.75         +1.34
 scan\_    FF      -4.40         +3.11         -3.90         +3.00
 resets    FF      -1.73         -1.53
 ========  ======  ============  ============  ============  ============
 
-At FF the setup checks of every output group but the AHB-Lite one lie
-0.16 to 0.40 ps beyond the tolerance of 3.5 ps, and the check fails. The
-model's clock-to-output arcs against the router's own flat timing of the
-same layout differ by up to 3.6 ps at FF and 4.1 ps at SS at the outputs,
-where r15 gave 0.6 and 1.3 ps. With a BUFx24 in place of the BUFx4 on the
-clock pins, the FF difference at the outputs falls to 2.5 ps, so about
-1.3 ps of it goes with the clock pin's lumped load. The cause of the rest
-was not found, and the tolerance was not derived again on this layout. At
-SS the largest share of a tolerance taken was 98%, by ``job_data[42]``'s
-setup (-15.85 of 16.13 ps). The resets' setup is that of ``rst_n``
-(section 8.2), their hold that of ``hresetn``. The abstract matched the
-DEF: an outline of 512.800 x 128.200 um, 312 pins, wiring on M1 to M9,
-all obstructed, and the pin table's 310 rows.
+The largest share of a tolerance taken is 87%, by the setup check of
+``scan_out[1]`` at FF (-3.90 of 4.5 ps); at SS it is 67%, by
+``job_data[42]``'s setup (-15.85 of 23.77 ps). The resets' setup is that
+of ``rst_n`` (section 8.2), their hold that of ``hresetn``. The abstract
+matched the DEF: an outline of 512.800 x 128.200 um, 312 pins, wiring on
+M1 to M9, all obstructed, and the pin table's 310 rows. The same layout's
+figures under r17's ECO (the ECO that release 1.0 first took, run r17)
+differed by at most 0.01 ps, and failed the tolerance then held at FF
+outputs (3.5 ps).
 
 9 Open points for the top
 =========================
 
 * The top's hold at the ports should be judged on flat timing with both
   netlists, not on the models alone, which differ from the layout by up to
-  the tolerances of section 8.3, and at FF by up to 3.9 ps at the outputs
-  (section 8.5).
-* 20 AHB-Lite pins at the south end of the west edge stand 4.1 to 7.4 um
-  from the south-west corner (section 3).
+  the tolerances of section 8.3 (at FF by up to 3.9 ps at the outputs,
+  section 8.5).
 * The models are of the mission mode only, and carry ``rst_n`` as a
   clocked input (section 8.4).
 * The memories have typical timing views only; the sign-off timing takes

@@ -13,7 +13,8 @@
 #            the flow's own, on the final netlist
 #   lef      the abstract's size, pins and layers against the final DEF
 #   terms    the four terms of the timing check's tolerance, measured on the
-#            layout, and the tolerance that they give (make model-tolerance)
+#            layout, and the tolerance that they give, which the check's must
+#            cover (make model-tolerance)
 #
 # Each prints one line a finding and ends with PASS or FAIL; it exits with 1
 # on a failure and 2 on a file it cannot read.
@@ -297,17 +298,21 @@ def terms(args):
               f"{derived[corner][1]:.2f} ps per fF, outputs {derived[corner][2]:.1f} ps; "
               f"in the check: inputs {TOLERANCE[corner][0]:.1f} ps + {TOLERANCE[corner][1]:.2f} ps per fF, "
               f"outputs {TOLERANCE[corner][2]:.1f} ps")
-        if derived[corner] != TOLERANCE[corner]:
-            failures.append(f"terms: {corner}: the tolerance derived on this layout is not the check's")
+        for figure, name in zip(range(3), ("inputs", "inputs per fF", "outputs")):
+            if derived[corner][figure] > TOLERANCE[corner][figure] + 1e-9:
+                failures.append(f"terms: {corner}: {name}: the terms measured on this layout need "
+                                f"{derived[corner][figure]:.2f}, more than the check's {TOLERANCE[corner][figure]:.2f}")
     finish("terms", failures)
 
 
 # Tolerances of check-model at each corner, derived in doc/integration.rst,
 # section 8.3: an input's is the first figure plus the second times the model's
-# capacitance at the pin, in fF; an output's is the third. In ps.
+# capacitance at the pin, in fF; an output's is the third. In ps. Each figure
+# is the larger of those that 'make model-tolerance' derived on two layouts of
+# the frozen RTL (r18, and r18's trial with its pins moved out of the corners).
 TOLERANCE = {
-    "slow": (10.0, 0.3, 5.0),
-    "fast": (6.0, 0.25, 3.5),
+    "slow": (11.5, 0.60, 5.5),
+    "fast": (8.0, 0.15, 4.5),
 }
 
 
