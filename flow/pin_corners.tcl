@@ -11,6 +11,7 @@
 # PIN_CORNER_UM, on its own track, and the pins beyond it move on in turn
 # where they would stand closer than two tracks; every other pin stays.
 # ::pin_corners_moved holds the names of the moved pins.
+source [file join [file dirname [info script]] nearest_edge.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -28,12 +29,7 @@ foreach bterm [$block getBTerms] {
     set box [lindex $boxes 0]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set distances [list north [expr {[$die yMax] - $y}] south [expr {$y - [$die yMin]}] \
-                       west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}]]
-    set edge north
-    foreach {side distance} $distances {
-        if {$distance < [dict get $distances $edge]} { set edge $side }
-    }
+    set edge [nearest_edge $die $x $y]
     set along [expr {$edge in {north south} ? $x - [$die xMin] : $y - [$die yMin]}]
     dict lappend edges $edge [list $along $bterm [$box getTechLayer] [$box getDX] [$box getDY] $x $y]
 }

@@ -6,6 +6,7 @@
 # VIEW_LAYOUT names the final layout, its DEF and the DEF's MD5, in the header
 # that each view starts with; the header holds no date, so that the same
 # layout gives the same files, byte for byte.
+source [file join [file dirname [info script]] nearest_edge.tcl]
 set view_corner $::env(VIEW_CORNER)
 set out $::env(VIEW_DIR)
 set layout $::env(VIEW_LAYOUT)
@@ -97,13 +98,7 @@ if {$view_corner eq "slow"} {
             foreach box [$bpin getBoxes] {
                 set x [expr {([$box xMin] + [$box xMax]) / 2}]
                 set y [expr {([$box yMin] + [$box yMax]) / 2}]
-                # The nearest edge, so that a pin near a corner is given its own edge
-                set distances [list north [expr {[$die yMax] - $y}] south [expr {$y - [$die yMin]}] \
-                                   west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}]]
-                set edge north
-                foreach {side distance} $distances {
-                    if {$distance < [dict get $distances $edge]} { set edge $side }
-                }
+                set edge [nearest_edge $die $x $y]
                 puts $pins [format "%s,%s,%s,%s,%.3f,%.3f" [$bterm getName] [string tolower [$bterm getIoType]] \
                     $edge [[$box getTechLayer] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
             }

@@ -92,7 +92,7 @@ $(eval $(call content_stamp,cts,$(PLACED_ODB) $(CTS_SCRIPTS),$(PNR_DONT_USE) $(P
 $(eval $(call content_stamp,grt,$(CTS_ODB) $(ROUTE_SCRIPTS),$(PNR_DONT_USE) $(PNR_STAGE_WORDS)))
 $(eval $(call content_stamp,route,$(GRT_ODB) $(ROUTE_SCRIPTS),$(PNR_DONT_USE) $(PNR_STAGE_WORDS)))
 $(eval $(call content_stamp,finish,$(ROUTE_ODB) $(ROUTE_SCRIPTS),$(PNR_STAGE_WORDS)))
-$(eval $(call content_stamp,eco,$(FINAL_DEF) flow/eco.tcl flow/pin_corners.tcl flow/config.mk tools/set_rc_rules.tcl tools/eco_settings.tcl,$(PNR_DONT_USE) $(PNR_HOLD_ARGS) $(PNR_ECO_ARGS) $(ECO_ROUNDS)))
+$(eval $(call content_stamp,eco,$(FINAL_DEF) flow/eco.tcl flow/pin_corners.tcl flow/nearest_edge.tcl flow/config.mk tools/set_rc_rules.tcl tools/eco_settings.tcl,$(PNR_DONT_USE) $(PNR_HOLD_ARGS) $(PNR_ECO_ARGS) $(ECO_ROUNDS)))
 $(eval $(call content_stamp,pictures,$(PLACED_DEF) flow/pictures.tcl flow/congestion_map.py,))
 
 # ------------------------------------------------------------------------------
@@ -276,7 +276,7 @@ views: handoff
 	cp $(addprefix $(HANDOFF)/,$(RELEASED_VIEWS)) views/
 
 # Timing model of a corner; the slow session writes the abstract and pin order too
-$(HANDOFF)/pdec_%.lib: $(SIGNED_DEF) flow/write_views.tcl $(FUNC_SDC) constraints/pdec_common.sdc
+$(HANDOFF)/pdec_%.lib: $(SIGNED_DEF) flow/write_views.tcl flow/nearest_edge.tcl $(FUNC_SDC) constraints/pdec_common.sdc
 	@mkdir -p $(HANDOFF)
 	VIEW_CORNER=$* VIEW_DIR=$(abspath $(HANDOFF)) VIEW_LAYOUT="$(LAYOUT_NAME)" $(ORFS) FLOW_VARIANT=eco CORNERS=$* \
 	    run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=6_views_$*
