@@ -137,19 +137,20 @@ release 1.0, with the 5% derates).
 ======  ===========  ===========  ========  ===========  ===========
 Clock   Corner       Registers    Mean      Earliest     Latest
 ======  ===========  ===========  ========  ===========  ===========
-clk     SS, late     19,946       499.6 ps  474.2 ps     577.6 ps
-clk     FF, early    19,946       247.7 ps  226.1 ps     292.9 ps
+clk     SS, late     19,946       499.6 ps  474.3 ps     579.8 ps
+clk     FF, early    19,946       247.7 ps  226.1 ps     293.3 ps
 hclk    SS, late     72           95.8 ps   94.7 ps      97.4 ps
 hclk    FF, early    72           39.9 ps   39.1 ps      41.4 ps
 ======  ===========  ===========  ========  ===========  ===========
 
-The memories' clock pins are reached 16.9 to 76.4 ps ahead of the mean at
+The memories' clock pins are reached 17.0 to 76.5 ps ahead of the mean at
 SS, each through a clock buffer of its own. The port budgets of section
 6.8 of the plan count from the mean arrival at the registers. The models
 are written with the tree propagated, so their arcs count from the clock
-pins. The registers on a port path of ``clk`` arrive within 474.2 to
+pins. The registers on a port path of ``clk`` arrive within 474.3 to
 518.4 ps at SS (flow/report_clock.tcl); the sign-off clocks check gives
-the port skew against its limit of 55.55 ps in section 9.
+a port skew of 22.5 ps at SS and 16.6 ps at FF for ``clk`` (2.3 and
+1.0 ps for ``hclk``) against its limit of 55.55 ps (111.1 ps).
 
 5 Timing at the ports
 =====================
@@ -161,8 +162,8 @@ of the ``hclk`` period on ``ahb_*``, ``hresetn`` and scan bit 15, each
 with a minimum of 0. Every input was timed with a BUFx4 driver and every
 output into 5 fF, or 10 fF on the AHB-Lite outputs. With these budgets,
 5% derates on cells and wires and 10% on the memories, the worst setup
-slack was +44.5 ps (mission mode, SS) and the worst hold slack +2.3 ps
-(FF, both modes), in the recorded sign-off run of release 1.0.
+slack was +44.5 ps (mission mode, SS) and the worst hold slack +2.2 ps
+(FF, both modes), in the release run of release 1.0.
 
 ``rst_n`` is asserted without a clock and released through the core's
 synchronizer, and is bounded by a maximum delay of 1.111 ns only.
@@ -213,7 +214,8 @@ transition, equals the slack under the flow's own constraints within
 0.01 ps. The files hold the arrivals to 0.001 ps and the slacks are
 compared to 0.001 ps, so the two roundings give at most 0.002 ps. On the
 layout of release 1.0 all four files read with no message, and the largest
-difference in any mode, corner, port and transition was 0.002 ps.
+difference in any mode, corner, port and transition was 0.001 ps (r18;
+0.002 ps on r17).
 
 6 Supply
 ========
@@ -424,28 +426,28 @@ shortest (hold) clock-to-output delay set.
 Group     Corner  Input setup   Input hold    Output setup  Output hold
 ========  ======  ============  ============  ============  ============
 llr\_     SS      +3.00         -3.76         -4.60         +3.07
-job\_     SS      -15.85        +12.98        -4.27         +2.77
+job\_     SS      -15.85        +12.98        -4.28         +2.77
 res\_     SS      -0.74         -1.54         -4.55         +3.32
-ahb\_     SS      -4.70         -2.38         -1.96         +1.18
+ahb\_     SS      -4.85         -2.32         -1.99         +1.19
 scan\_    SS      -9.97         +7.70         -4.48         +3.35
-resets    SS      -4.88         -1.49
+resets    SS      -4.88         -1.38
 llr\_     FF      +2.97         -3.46         -3.66         +3.01
 job\_     FF      -5.74         +4.30         -3.76         +2.61
 res\_     FF      +0.50         -4.03         -3.89         +3.00
-ahb\_     FF      -1.57         -1.69         -1.75         +1.34
+ahb\_     FF      -1.66         -1.67         -1.75         +1.36
 scan\_    FF      -4.40         +3.11         -3.90         +3.00
-resets    FF      -1.73         -1.53
+resets    FF      -1.73         -1.47
 ========  ======  ============  ============  ============  ============
 
-The largest share of a tolerance taken is 87%, by the setup check of
-``scan_out[1]`` at FF (-3.90 of 4.5 ps); at SS it is 67%, by
-``job_data[42]``'s setup (-15.85 of 23.77 ps). The resets' setup is that
+The table is of the own checks of the release run (r18). The largest
+share of a tolerance taken is 87%, by the setup check of ``scan_out[1]``
+at FF (-3.90 of 4.5 ps); at SS it is 84%, by ``llr_ready``'s (-4.60 of
+5.5 ps). The resets' setup is that
 of ``rst_n`` (section 8.2), their hold that of ``hresetn``. The abstract
 matched the DEF: an outline of 512.800 x 128.200 um, 312 pins, wiring on
-M1 to M9, all obstructed, and the pin table's 310 rows. The same layout's
-figures under r17's ECO (the ECO that release 1.0 first took, run r17)
-differed by at most 0.01 ps, and failed the tolerance then held at FF
-outputs (3.5 ps).
+M1 to M9, all obstructed, and the pin table's 310 rows. Under r17's ECO,
+which did not move the corner pins, the figures differed by at most
+0.15 ps, and failed the tolerance then held at FF outputs (3.5 ps).
 
 9 Open points for the top
 =========================
@@ -461,5 +463,5 @@ outputs (3.5 ps).
 * The kit has no LVS deck. The sign-off LVS check traced the GDS's metal
   and vias to the cells' pins, with the memories as their LEF pins, and
   extracted no device.
-* DRC was judged on 140 of the die's 700 windows; 102,141 markers lie in
-  15 rules that stock blocks of the kit break too.
+* DRC was judged on 136 of the die's 676 windows; 94,582 markers lie in
+  13 rules that stock blocks of the kit break too.

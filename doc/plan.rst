@@ -624,7 +624,7 @@ Three engines, register enables as clock gates    106,658
 
 The planned size is the size as built, and the estimate is kept only for
 comparison. The following table gives the cells of each unit in the
-synthesized netlist and in the layout of release 1.0 (run r17), beside the
+synthesized netlist and in the layout of release 1.0 (run r18), beside the
 first estimate. It is written by ``make unit-cells``. Most synthesized cells carry no
 hierarchical name, and each of them is counted with the unit that holds
 the registers most of its loads reach, so the read-data selects of the
@@ -651,17 +651,17 @@ Clock gates                                                0           1,887    
 Scan output buffers                                        0           0          4
 Tie cells                                                  0           0          49
 Clock tree buffers (clkbuf)                                0           0          2,353
-Hold buffers and delay cells (hold)                        0           0          5,461
-Clock tree and hold cells together       5,000 to 9,000    0           0          7,814
+Hold buffers and delay cells (hold)                        0           0          5,459
+Clock tree and hold cells together       5,000 to 9,000    0           0          7,812
 Repair buffers and inverters (rebuffer)                    0           0          16,278
 Gates rebuilt by the repair (remap)                        0           0          3,146
 Slew and load buffers (load_slew, wire)                    0           0          5,404
 Port buffers (input, output)                               0           0          222
 Other                                                      0           0          10
-Logic cells                              53,000 to 57,000  20,018      106,540    136,064
+Logic cells                              53,000 to 57,000  20,018      106,540    136,062
 Tap and end cap cells                                      0           0          6,121
-Filler cells                                               0           0          83,855
-Decap cells                                                0           0          116,456
+Filler cells                                               0           0          83,853
+Decap cells                                                0           0          116,458
 Memories                                 10                0           10         10
 =======================================  ================  ==========  =========  =======
 
@@ -688,8 +688,8 @@ The large differences have the following causes.
   memory has a clock buffer of its own (section 6.6, counted under other).
   The
   hold repairs inserted 278 cells at placement, 3,702 after the tree, 453
-  on the global routes and 1,037 in the ECO (r17 logs), of which 5,461
-  remain. In r15 they were 15,630, most of them plain buffers on the
+  on the global routes and 1,035 in the ECO (r17 and r18 logs), of which
+  5,459 remain. In r15 they were 15,630, most of them plain buffers on the
   global routes (section 6.5).
 - Repair cells. The estimate left out the setup, slew and load repairs.
   The buffers and inverters named rebuffer split the loads of many nets,

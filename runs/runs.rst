@@ -37,13 +37,15 @@ r15   Pins out of corners, PASS  +61.1     0         +9.3      3     --        0
 r16   Closure trials, best       --        --        --        3     4,297     --   --          --
 r16   u_dec1 after a channel     -37.4     -0.19     +4.0      3     4,627     0    --          2bb27c3
 r17   Release 1.0, FAIL slew     +44.5     0         +2.3      3     6,274     0    136,064     7e2eb11
+r18   Release 1.0, PASS          +44.5     0         +2.2      3     6,274     0    136,062     92ae8a0
 ====  =========================  ========  ========  ========  ====  ========  ===  ==========  =======
 
 Cells are synthesis counts for synthesis runs and placed standard cells
 (without taps, fill and decap) otherwise. Overflow is the total of a global
 route after placement up to r05, and of the flow's own global route from r06
 on. Timing of r06 to r09 is the flow's own figure after the repair on the
-global routes (r06: after the tree), and that of r10, r12 to r15, r16 and
-r17 is the sign-off command's on the extracted layout. The r16 rows are the
-best global route of the closure trials and one routed trial
-(runs/r16_closure.rst). DRC is the detailed router's count.
+global routes (r06: after the tree), and that of r10, r12 to r15, r16, r17
+and r18 is the sign-off command's on the extracted layout. The r16 rows are
+the best global route of the closure trials and one routed trial
+(runs/r16_closure.rst). r18 keeps r17's base layout, so its overflow is
+r17's. DRC is the detailed router's count.
