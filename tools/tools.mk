@@ -37,10 +37,17 @@ endef
 # ------------------------------------------------------------------------------
 # Place and route
 # ------------------------------------------------------------------------------
-# Tree options of laypnr's own: skew bounded at 40 ps with the routing reserve,
-# register clock slew aimed well under sign-off's 60 ps at the typical corner,
-# and no rule from the builder, since post_cts.tcl rules the trunk nets.
-PNR_CTS_ARGS    = -sink_clustering_enable -repair_clock_nets -max_skew 40 -max_sink_slew 70 -apply_ndr none
+# Tree options of laypnr's own. Leaves aim at 56 ps, 4/5 of a register clock
+# slew of 70 ps at the slow corner (under sign-off's 60 ps at the typical
+# one); without -max_slew the builder aimed at the libraries' 37.5 ps. Skew is
+# bounded at 60 ps with the routing reserve; at 40 ps the builder padded the
+# branches. The tree takes only LVT buffers of x6f to x24: the small RVT
+# buffers that the builder picked drove long wires at 55 to 65 ps a level, and
+# RVT cost 60 ps of latency against LVT. Release 1.0's options built 2,365
+# buffers, these about 1,000 (runs/r19_release.rst). The builder sets no
+# rule, since post_cts.tcl rules the trunk nets.
+PNR_CTS_ARGS    = -sink_clustering_enable -repair_clock_nets -max_skew 60 -max_slew 60 -max_sink_slew 70 -apply_ndr none \
+                  -buf_list {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # Hold repairs pad only the ends that miss the margin. By default laypnr also
 # keeps slack in hand at ends that meet it, which put 2,408 cells on the ECO
