@@ -104,9 +104,11 @@ export HOLD_REPAIR_ARGS      ?=
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
-# Setup is repaired 30 ps past its limit: a path of engine 2 that read +31 ps
-# on the global routes was 53 ps short once routed and extracted (r16).
-export SETUP_SLACK_MARGIN = 30
+# Setup is repaired to its limit. Of the 100 worst ends of the extracted
+# layout of release 1.0, the global-route estimate overstated one by 29 ps and
+# the rest by 15 ps at most, and understated as many (runs/r19_release.rst);
+# the ECO repairs what the extracted layout still misses.
+export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 10
 
 # ------------------------------------------------------------------------------

@@ -49,8 +49,10 @@ SYNTH_DONT_USE = $(PLATFORM_DONT_USE) DFFHQx4* SDF* $(OTHER_VT_SEQUENTIAL)
 # The delay cells HB1xp67 to HB4xp67 stay barred here with the platform's
 # other small cells; flow/post_cts.tcl frees them for the hold repair after the
 # tree alone (HOLD_CELLS), so that placement and setup repair never use them as
-# buffers.
-PNR_DONT_USE = $(PLATFORM_DONT_USE) DFFHQx4* DFFHQN* $(OTHER_VT_SEQUENTIAL)
+# buffers. The layout takes no new SLVT cell. Release 1.0 ended with 10,369
+# SLVT cells, 4,481 of them from synthesis; barred, the repairs also size most
+# of synthesis's SLVT cells away and still meet the clock (runs/r19_release.rst).
+PNR_DONT_USE = $(PLATFORM_DONT_USE) DFFHQx4* DFFHQN* $(OTHER_VT_SEQUENTIAL) *_ASAP7_75t_SL
 
 ASAP7_DIR    = $(FLOW_HOME)/platforms/asap7
 PICTURE_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -64,7 +66,7 @@ include tools/tools.mk
 # (flow/eco.tcl).
 ECO_ROUNDS ?= 6
 
-.PHONY: synthesis floorplan place cts grt route finish gds eco clock-report handoff views pictures routed-picture ir-estimate check-layout check-vt FORCE
+.PHONY: synthesis floorplan place cts grt route finish gds eco clock-report repair-report handoff views pictures routed-picture ir-estimate check-layout check-vt FORCE
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -234,6 +236,40 @@ check-layout: $(NETLIST) $(FLOORPLAN_DEF) $(PLACED_DEF)
 check-vt: $(NETLIST) $(PLACED_DEF)
 	python3 scripts/check_vt.py --max-share 25 $(NETLIST)
 	python3 scripts/check_vt.py --max-share 25 $(PLACED_DEF)
+
+# ------------------------------------------------------------------------------
+# Cells by step and the global-route estimate against the extracted layout
+# ------------------------------------------------------------------------------
+# The cells that each saved stage adds, removes and resizes, by kind, and the
+# worst setup ends on the global routes and on the extracted base layout, each
+# with its slack in the other (ESTIMATE_ENDS of each).
+REPAIR_OUT     = $(BUILD_DIR)/repairs
+REPAIR_STAGES  = base/2_floorplan base/3_3_place_gp base/3_4_place_resized base/3_place \
+                 base/4_cts base/5_1_grt eco/6_final
+ESTIMATE_ENDS ?= 100
+
+repair-report: $(REPAIR_OUT)/cells_by_step.tsv $(REPAIR_OUT)/estimate_table.tsv
+	@column -t $(REPAIR_OUT)/cells_by_step.tsv
+	@python3 scripts/estimate_errors.py $(REPAIR_OUT)/estimate_table.tsv
+
+$(REPAIR_OUT)/cells_by_step.tsv: $(SIGNED_DEF) scripts/instances.tcl scripts/cells_by_step.py
+	@mkdir -p $(REPAIR_OUT)
+	@rm -f $(REPAIR_OUT)/instances_*.tsv
+	@for stage in $(REPAIR_STAGES); do \
+	  name=$$(echo $$stage | tr / _); \
+	  INSTANCES_ODB=$(abspath $(ORFS_WORK))/results/asap7/$(TOP)/$$stage.odb INSTANCES_STAGE=$$name \
+	  INSTANCES_OUT=$(abspath $(REPAIR_OUT))/instances_$$name.tsv \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/instances.tcl RUN_LOG_NAME_STEM=instances_$$name > /dev/null \
+	    || { echo "repair-report: no instance list of $$stage"; exit 1; }; \
+	done
+	cat $(foreach stage,$(REPAIR_STAGES),$(REPAIR_OUT)/instances_$(subst /,_,$(stage)).tsv) > $(REPAIR_OUT)/instances.tsv
+	python3 scripts/cells_by_step.py $(REPAIR_OUT)/instances.tsv > $@
+
+$(REPAIR_OUT)/estimate_table.tsv: $(SIGNED_DEF) scripts/estimate_table.tcl
+	@mkdir -p $(REPAIR_OUT)
+	ESTIMATE_ENDS=$(ESTIMATE_ENDS) ESTIMATE_OUT=$(abspath $@) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/estimate_table.tcl RUN_LOG_NAME_STEM=estimate_table \
+	  > $(REPAIR_OUT)/estimate_table.log 2>&1 || { tail -20 $(REPAIR_OUT)/estimate_table.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Skew and insertion delay at a stage

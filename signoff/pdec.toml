@@ -149,6 +149,17 @@ scheme = "other"
 from = ["hresetn"]
 reason = "fabric reset timed as an hclk input and used as delivered; it meets the clk domain nowhere"
 
+# Targets of release 1.1 beside the specification's limits: power on the
+# workload at TT, and setup slack kept as a guard band for the memories,
+# which are timed from typical-only models
+[[goal]]
+figure = "power_mw"
+max = 88.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
 # Hand-off views: the copies that views/ commits equal those that 'make handoff'
 # builds from the final layout (doc/integration.rst, section 2)
 [[rebuilt]]
