@@ -129,7 +129,10 @@ export PRE_DETAIL_ROUTE_TCL         = $(FLOW_DIR)/pre_drt.tcl
 # ------------------------------------------------------------------------------
 # Ends that the ECO padded to 4 ps of hold on its own extraction lay up to
 # 2.3 ps short of sign-off's hold once routed (r16), so the hold margin is
-# 10 ps. The slew margin is in percent of each pin's limit.
+# 10 ps. Setup is repaired to the 20 ps that release 1.1 keeps at sign-off
+# for the memories' typical-only models: a layout whose ECO left 10.8 ps on
+# its own extraction read 17.9 ps at sign-off (runs/r19_release.rst). The
+# slew margin is in percent of each pin's limit.
 export ECO_SLEW_MARGIN  = 10
-export ECO_SETUP_MARGIN = 10
+export ECO_SETUP_MARGIN = 20
 export ECO_HOLD_MARGIN  = 10
