@@ -4,7 +4,7 @@
 # Generator: make handoff, scripts/handoff_sdc.tcl (in OpenSTA), from
 #            constraints/pdec_func.sdc and constraints/pdec_common.sdc
 # Layout:    build/pdec/orfs/results/asap7/pdec/eco/6_final.def, the final layout,
-#            MD5 44830a3528003415ef7a09dacabe1765
+#            MD5 7d5635de2feb4bd4cb5389d0d867c7a8
 # Committed as views/pdec_func_fast.sdc; the sign-off run compares it with
 # the build's copy ([[rebuilt]] of signoff/pdec.toml).
 #
@@ -13,8 +13,8 @@
 # clock arrival at the registers, which the flow's constraints take from the
 # built tree; here that arrival stands as a number of this layout, the
 # arrival at the register nearest the mean:
-#   clk: u_xbar.llr_ret_q[777]$_DFF_P_/CLK, 248.881 ps early, 284.929 ps late
-#   hclk: u_ctl.hold_wdata[4]$_DFFE_PP_/CLK, 39.853 ps early, 49.658 ps late
+#   clk: u_fsb.info_map[969]$_DFFE_PP_/CLK, 190.259 ps early, 220.812 ps late
+#   hclk: u_ctl.ahb_hrdata[14]$_DFFE_PP_/CLK, 35.933 ps early, 45.023 ps late
 # The timing models need no port delays; at the top the chip's own
 # constraints time them.
 
@@ -82,45 +82,45 @@ set_load 10.0 $ahb_outputs
 # the late arrival is added to an input's maximum delay and taken off an
 # output's, and the early arrival likewise for the minimum delays.
 set_propagated_clock [all_clocks]
-# clk: arrival at u_xbar.llr_ret_q[777]$_DFF_P_/CLK, 248.881 ps early and 284.929 ps late
+# clk: arrival at u_fsb.info_map[969]$_DFFE_PP_/CLK, 190.259 ps early and 220.812 ps late
 
-set_input_delay  -clock clk -max 784.929 [concat $llr_inputs $job_inputs] ;# 500.0 + 284.929
-set_input_delay  -clock clk -min 248.881 [concat $llr_inputs $job_inputs] ;# 0.0 + 248.881
-set_output_delay -clock clk -max 215.071 [concat $llr_outputs $job_outputs] ;# 500.0 - 284.929
-set_output_delay -clock clk -min -248.881 [concat $llr_outputs $job_outputs] ;# 0.0 - 248.881
+set_input_delay  -clock clk -max 720.812 [concat $llr_inputs $job_inputs] ;# 500.0 + 220.812
+set_input_delay  -clock clk -min 190.259 [concat $llr_inputs $job_inputs] ;# 0.0 + 190.259
+set_output_delay -clock clk -max 279.188 [concat $llr_outputs $job_outputs] ;# 500.0 - 220.812
+set_output_delay -clock clk -min -190.259 [concat $llr_outputs $job_outputs] ;# 0.0 - 190.259
 
-set_input_delay  -clock clk -max 729.929 $res_inputs ;# 445.0 + 284.929
-set_input_delay  -clock clk -min 248.881 $res_inputs ;# 0.0 + 248.881
-set_output_delay -clock clk -max 160.071 $res_outputs ;# 445.0 - 284.929
-set_output_delay -clock clk -min -248.881 $res_outputs ;# 0.0 - 248.881
+set_input_delay  -clock clk -max 665.812 $res_inputs ;# 445.0 + 220.812
+set_input_delay  -clock clk -min 190.259 $res_inputs ;# 0.0 + 190.259
+set_output_delay -clock clk -max 224.188 $res_outputs ;# 445.0 - 220.812
+set_output_delay -clock clk -min -190.259 $res_outputs ;# 0.0 - 190.259
 
-set_input_delay  -clock clk -max 784.929 $scan_inputs_clk ;# 500.0 + 284.929
-set_input_delay  -clock clk -min 248.881 $scan_inputs_clk ;# 0.0 + 248.881
-set_output_delay -clock clk -max 215.071 $scan_outputs_clk ;# 500.0 - 284.929
-set_output_delay -clock clk -min -248.881 $scan_outputs_clk ;# 0.0 - 248.881
+set_input_delay  -clock clk -max 720.812 $scan_inputs_clk ;# 500.0 + 220.812
+set_input_delay  -clock clk -min 190.259 $scan_inputs_clk ;# 0.0 + 190.259
+set_output_delay -clock clk -max 279.188 $scan_outputs_clk ;# 500.0 - 220.812
+set_output_delay -clock clk -min -190.259 $scan_outputs_clk ;# 0.0 - 190.259
 
 # ------------------------------------------------------------------------------
 # Fabric interface on hclk
 # ------------------------------------------------------------------------------
-# hclk: arrival at u_ctl.hold_wdata[4]$_DFFE_PP_/CLK, 39.853 ps early and 49.658 ps late
+# hclk: arrival at u_ctl.ahb_hrdata[14]$_DFFE_PP_/CLK, 35.933 ps early and 45.023 ps late
 
-set_input_delay  -clock hclk -max 1269.658 [concat $ahb_inputs [get_ports hresetn]] ;# 1220.0 + 49.658
-set_input_delay  -clock hclk -min 39.853 [concat $ahb_inputs [get_ports hresetn]] ;# 0.0 + 39.853
-set_output_delay -clock hclk -max 1170.342 $ahb_outputs ;# 1220.0 - 49.658
-set_output_delay -clock hclk -min -39.853 $ahb_outputs ;# 0.0 - 39.853
+set_input_delay  -clock hclk -max 1265.023 [concat $ahb_inputs [get_ports hresetn]] ;# 1220.0 + 45.023
+set_input_delay  -clock hclk -min 35.933 [concat $ahb_inputs [get_ports hresetn]] ;# 0.0 + 35.933
+set_output_delay -clock hclk -max 1174.977 $ahb_outputs ;# 1220.0 - 45.023
+set_output_delay -clock hclk -min -35.933 $ahb_outputs ;# 0.0 - 35.933
 
-set_input_delay  -clock hclk -max 1269.658 $scan_inputs_hclk ;# 1220.0 + 49.658
-set_input_delay  -clock hclk -min 39.853 $scan_inputs_hclk ;# 0.0 + 39.853
-set_output_delay -clock hclk -max 1170.342 $scan_outputs_hclk ;# 1220.0 - 49.658
-set_output_delay -clock hclk -min -39.853 $scan_outputs_hclk ;# 0.0 - 39.853
+set_input_delay  -clock hclk -max 1265.023 $scan_inputs_hclk ;# 1220.0 + 45.023
+set_input_delay  -clock hclk -min 35.933 $scan_inputs_hclk ;# 0.0 + 35.933
+set_output_delay -clock hclk -max 1174.977 $scan_outputs_hclk ;# 1220.0 - 45.023
+set_output_delay -clock hclk -min -35.933 $scan_outputs_hclk ;# 0.0 - 35.933
 
 # ------------------------------------------------------------------------------
 # Test controls on both clocks
 # ------------------------------------------------------------------------------
-set_input_delay -clock clk -max 784.929 $scan_controls ;# 500.0 + 284.929
-set_input_delay -clock clk -min 248.881 $scan_controls ;# 0.0 + 248.881
-set_input_delay -clock hclk -max 549.658 $scan_controls -add_delay ;# 500.0 + 49.658
-set_input_delay -clock hclk -min 39.853 $scan_controls -add_delay ;# 0.0 + 39.853
+set_input_delay -clock clk -max 720.812 $scan_controls ;# 500.0 + 220.812
+set_input_delay -clock clk -min 190.259 $scan_controls ;# 0.0 + 190.259
+set_input_delay -clock hclk -max 545.023 $scan_controls -add_delay ;# 500.0 + 45.023
+set_input_delay -clock hclk -min 35.933 $scan_controls -add_delay ;# 0.0 + 35.933
 
 # ------------------------------------------------------------------------------
 # Clock domain crossing

@@ -4,7 +4,7 @@
 # Generator: make handoff, scripts/handoff_sdc.tcl (in OpenSTA), from
 #            constraints/pdec_func.sdc and constraints/pdec_common.sdc
 # Layout:    build/pdec/orfs/results/asap7/pdec/eco/6_final.def, the final layout,
-#            MD5 44830a3528003415ef7a09dacabe1765
+#            MD5 7d5635de2feb4bd4cb5389d0d867c7a8
 # Committed as views/pdec_func_slow.sdc; the sign-off run compares it with
 # the build's copy ([[rebuilt]] of signoff/pdec.toml).
 #
@@ -13,8 +13,8 @@
 # clock arrival at the registers, which the flow's constraints take from the
 # built tree; here that arrival stands as a number of this layout, the
 # arrival at the register nearest the mean:
-#   clk: u_sort_arb.u_sorter0.metric_q[76]$_DFF_P_/CLK, 431.826 ps early, 498.824 ps late
-#   hclk: u_ctl.hold_wdata[0]$_DFFE_PP_/CLK, 75.761 ps early, 95.925 ps late
+#   clk: u_engine0.u_list.l2_q[73]$_DFFE_PP_/CLK, 307.854 ps early, 360.836 ps late
+#   hclk: u_ctl.hold_index[3]$_DFFE_PP_/CLK, 63.889 ps early, 81.703 ps late
 # The timing models need no port delays; at the top the chip's own
 # constraints time them.
 
@@ -82,45 +82,45 @@ set_load 10.0 $ahb_outputs
 # the late arrival is added to an input's maximum delay and taken off an
 # output's, and the early arrival likewise for the minimum delays.
 set_propagated_clock [all_clocks]
-# clk: arrival at u_sort_arb.u_sorter0.metric_q[76]$_DFF_P_/CLK, 431.826 ps early and 498.824 ps late
+# clk: arrival at u_engine0.u_list.l2_q[73]$_DFFE_PP_/CLK, 307.854 ps early and 360.836 ps late
 
-set_input_delay  -clock clk -max 998.824 [concat $llr_inputs $job_inputs] ;# 500.0 + 498.824
-set_input_delay  -clock clk -min 431.826 [concat $llr_inputs $job_inputs] ;# 0.0 + 431.826
-set_output_delay -clock clk -max 1.176 [concat $llr_outputs $job_outputs] ;# 500.0 - 498.824
-set_output_delay -clock clk -min -431.826 [concat $llr_outputs $job_outputs] ;# 0.0 - 431.826
+set_input_delay  -clock clk -max 860.836 [concat $llr_inputs $job_inputs] ;# 500.0 + 360.836
+set_input_delay  -clock clk -min 307.854 [concat $llr_inputs $job_inputs] ;# 0.0 + 307.854
+set_output_delay -clock clk -max 139.164 [concat $llr_outputs $job_outputs] ;# 500.0 - 360.836
+set_output_delay -clock clk -min -307.854 [concat $llr_outputs $job_outputs] ;# 0.0 - 307.854
 
-set_input_delay  -clock clk -max 943.824 $res_inputs ;# 445.0 + 498.824
-set_input_delay  -clock clk -min 431.826 $res_inputs ;# 0.0 + 431.826
-set_output_delay -clock clk -max -53.824 $res_outputs ;# 445.0 - 498.824
-set_output_delay -clock clk -min -431.826 $res_outputs ;# 0.0 - 431.826
+set_input_delay  -clock clk -max 805.836 $res_inputs ;# 445.0 + 360.836
+set_input_delay  -clock clk -min 307.854 $res_inputs ;# 0.0 + 307.854
+set_output_delay -clock clk -max 84.164 $res_outputs ;# 445.0 - 360.836
+set_output_delay -clock clk -min -307.854 $res_outputs ;# 0.0 - 307.854
 
-set_input_delay  -clock clk -max 998.824 $scan_inputs_clk ;# 500.0 + 498.824
-set_input_delay  -clock clk -min 431.826 $scan_inputs_clk ;# 0.0 + 431.826
-set_output_delay -clock clk -max 1.176 $scan_outputs_clk ;# 500.0 - 498.824
-set_output_delay -clock clk -min -431.826 $scan_outputs_clk ;# 0.0 - 431.826
+set_input_delay  -clock clk -max 860.836 $scan_inputs_clk ;# 500.0 + 360.836
+set_input_delay  -clock clk -min 307.854 $scan_inputs_clk ;# 0.0 + 307.854
+set_output_delay -clock clk -max 139.164 $scan_outputs_clk ;# 500.0 - 360.836
+set_output_delay -clock clk -min -307.854 $scan_outputs_clk ;# 0.0 - 307.854
 
 # ------------------------------------------------------------------------------
 # Fabric interface on hclk
 # ------------------------------------------------------------------------------
-# hclk: arrival at u_ctl.hold_wdata[0]$_DFFE_PP_/CLK, 75.761 ps early and 95.925 ps late
+# hclk: arrival at u_ctl.hold_index[3]$_DFFE_PP_/CLK, 63.889 ps early and 81.703 ps late
 
-set_input_delay  -clock hclk -max 1315.925 [concat $ahb_inputs [get_ports hresetn]] ;# 1220.0 + 95.925
-set_input_delay  -clock hclk -min 75.761 [concat $ahb_inputs [get_ports hresetn]] ;# 0.0 + 75.761
-set_output_delay -clock hclk -max 1124.075 $ahb_outputs ;# 1220.0 - 95.925
-set_output_delay -clock hclk -min -75.761 $ahb_outputs ;# 0.0 - 75.761
+set_input_delay  -clock hclk -max 1301.703 [concat $ahb_inputs [get_ports hresetn]] ;# 1220.0 + 81.703
+set_input_delay  -clock hclk -min 63.889 [concat $ahb_inputs [get_ports hresetn]] ;# 0.0 + 63.889
+set_output_delay -clock hclk -max 1138.297 $ahb_outputs ;# 1220.0 - 81.703
+set_output_delay -clock hclk -min -63.889 $ahb_outputs ;# 0.0 - 63.889
 
-set_input_delay  -clock hclk -max 1315.925 $scan_inputs_hclk ;# 1220.0 + 95.925
-set_input_delay  -clock hclk -min 75.761 $scan_inputs_hclk ;# 0.0 + 75.761
-set_output_delay -clock hclk -max 1124.075 $scan_outputs_hclk ;# 1220.0 - 95.925
-set_output_delay -clock hclk -min -75.761 $scan_outputs_hclk ;# 0.0 - 75.761
+set_input_delay  -clock hclk -max 1301.703 $scan_inputs_hclk ;# 1220.0 + 81.703
+set_input_delay  -clock hclk -min 63.889 $scan_inputs_hclk ;# 0.0 + 63.889
+set_output_delay -clock hclk -max 1138.297 $scan_outputs_hclk ;# 1220.0 - 81.703
+set_output_delay -clock hclk -min -63.889 $scan_outputs_hclk ;# 0.0 - 63.889
 
 # ------------------------------------------------------------------------------
 # Test controls on both clocks
 # ------------------------------------------------------------------------------
-set_input_delay -clock clk -max 998.824 $scan_controls ;# 500.0 + 498.824
-set_input_delay -clock clk -min 431.826 $scan_controls ;# 0.0 + 431.826
-set_input_delay -clock hclk -max 595.925 $scan_controls -add_delay ;# 500.0 + 95.925
-set_input_delay -clock hclk -min 75.761 $scan_controls -add_delay ;# 0.0 + 75.761
+set_input_delay -clock clk -max 860.836 $scan_controls ;# 500.0 + 360.836
+set_input_delay -clock clk -min 307.854 $scan_controls ;# 0.0 + 307.854
+set_input_delay -clock hclk -max 581.703 $scan_controls -add_delay ;# 500.0 + 81.703
+set_input_delay -clock hclk -min 63.889 $scan_controls -add_delay ;# 0.0 + 63.889
 
 # ------------------------------------------------------------------------------
 # Clock domain crossing

@@ -4,7 +4,7 @@
 # Generator: make handoff, scripts/handoff_sdc.tcl (in OpenSTA), from
 #            constraints/pdec_shift.sdc and constraints/pdec_common.sdc
 # Layout:    build/pdec/orfs/results/asap7/pdec/eco/6_final.def, the final layout,
-#            MD5 44830a3528003415ef7a09dacabe1765
+#            MD5 7d5635de2feb4bd4cb5389d0d867c7a8
 # Committed as views/pdec_shift_fast.sdc; the sign-off run compares it with
 # the build's copy ([[rebuilt]] of signoff/pdec.toml).
 #
@@ -13,8 +13,8 @@
 # clock arrival at the registers, which the flow's constraints take from the
 # built tree; here that arrival stands as a number of this layout, the
 # arrival at the register nearest the mean:
-#   clk: u_fsb.info_map[761]$_DFFE_PP_/CLK, 250.665 ps early, 287.804 ps late
-#   hclk: u_ctl.ack_low[0]$_SDFF_PP0_/CLK, 41.234 ps early, 50.013 ps late
+#   clk: u_sort_arb.u_sorter0.stage1_metric_q[87]$_DFF_P_/CLK, 196.461 ps early, 227.185 ps late
+#   hclk: u_ctl.ack_low[1]$_SDFF_PP0_/CLK, 38.262 ps early, 45.658 ps late
 # The timing models need no port delays; at the top the chip's own
 # constraints time them.
 
@@ -81,45 +81,45 @@ set_load 10.0 $ahb_outputs
 # the late arrival is added to an input's maximum delay and taken off an
 # output's, and the early arrival likewise for the minimum delays.
 set_propagated_clock [all_clocks]
-# clk: arrival at u_fsb.info_map[761]$_DFFE_PP_/CLK, 250.665 ps early and 287.804 ps late
+# clk: arrival at u_sort_arb.u_sorter0.stage1_metric_q[87]$_DFF_P_/CLK, 196.461 ps early and 227.185 ps late
 
-set_input_delay  -clock clk -max 787.804 [concat $llr_inputs $job_inputs] ;# 500.0 + 287.804
-set_input_delay  -clock clk -min 250.665 [concat $llr_inputs $job_inputs] ;# 0.0 + 250.665
-set_output_delay -clock clk -max 212.196 [concat $llr_outputs $job_outputs] ;# 500.0 - 287.804
-set_output_delay -clock clk -min -250.665 [concat $llr_outputs $job_outputs] ;# 0.0 - 250.665
+set_input_delay  -clock clk -max 727.185 [concat $llr_inputs $job_inputs] ;# 500.0 + 227.185
+set_input_delay  -clock clk -min 196.461 [concat $llr_inputs $job_inputs] ;# 0.0 + 196.461
+set_output_delay -clock clk -max 272.815 [concat $llr_outputs $job_outputs] ;# 500.0 - 227.185
+set_output_delay -clock clk -min -196.461 [concat $llr_outputs $job_outputs] ;# 0.0 - 196.461
 
-set_input_delay  -clock clk -max 732.804 $res_inputs ;# 445.0 + 287.804
-set_input_delay  -clock clk -min 250.665 $res_inputs ;# 0.0 + 250.665
-set_output_delay -clock clk -max 157.196 $res_outputs ;# 445.0 - 287.804
-set_output_delay -clock clk -min -250.665 $res_outputs ;# 0.0 - 250.665
+set_input_delay  -clock clk -max 672.185 $res_inputs ;# 445.0 + 227.185
+set_input_delay  -clock clk -min 196.461 $res_inputs ;# 0.0 + 196.461
+set_output_delay -clock clk -max 217.815 $res_outputs ;# 445.0 - 227.185
+set_output_delay -clock clk -min -196.461 $res_outputs ;# 0.0 - 196.461
 
-set_input_delay  -clock clk -max 787.804 $scan_inputs_clk ;# 500.0 + 287.804
-set_input_delay  -clock clk -min 250.665 $scan_inputs_clk ;# 0.0 + 250.665
-set_output_delay -clock clk -max 212.196 $scan_outputs_clk ;# 500.0 - 287.804
-set_output_delay -clock clk -min -250.665 $scan_outputs_clk ;# 0.0 - 250.665
+set_input_delay  -clock clk -max 727.185 $scan_inputs_clk ;# 500.0 + 227.185
+set_input_delay  -clock clk -min 196.461 $scan_inputs_clk ;# 0.0 + 196.461
+set_output_delay -clock clk -max 272.815 $scan_outputs_clk ;# 500.0 - 227.185
+set_output_delay -clock clk -min -196.461 $scan_outputs_clk ;# 0.0 - 196.461
 
 # ------------------------------------------------------------------------------
 # Fabric interface on hclk
 # ------------------------------------------------------------------------------
-# hclk: arrival at u_ctl.ack_low[0]$_SDFF_PP0_/CLK, 41.234 ps early and 50.013 ps late
+# hclk: arrival at u_ctl.ack_low[1]$_SDFF_PP0_/CLK, 38.262 ps early and 45.658 ps late
 
-set_input_delay  -clock hclk -max 1270.013 [concat $ahb_inputs [get_ports hresetn]] ;# 1220.0 + 50.013
-set_input_delay  -clock hclk -min 41.234 [concat $ahb_inputs [get_ports hresetn]] ;# 0.0 + 41.234
-set_output_delay -clock hclk -max 1169.987 $ahb_outputs ;# 1220.0 - 50.013
-set_output_delay -clock hclk -min -41.234 $ahb_outputs ;# 0.0 - 41.234
+set_input_delay  -clock hclk -max 1265.658 [concat $ahb_inputs [get_ports hresetn]] ;# 1220.0 + 45.658
+set_input_delay  -clock hclk -min 38.262 [concat $ahb_inputs [get_ports hresetn]] ;# 0.0 + 38.262
+set_output_delay -clock hclk -max 1174.342 $ahb_outputs ;# 1220.0 - 45.658
+set_output_delay -clock hclk -min -38.262 $ahb_outputs ;# 0.0 - 38.262
 
-set_input_delay  -clock hclk -max 1270.013 $scan_inputs_hclk ;# 1220.0 + 50.013
-set_input_delay  -clock hclk -min 41.234 $scan_inputs_hclk ;# 0.0 + 41.234
-set_output_delay -clock hclk -max 1169.987 $scan_outputs_hclk ;# 1220.0 - 50.013
-set_output_delay -clock hclk -min -41.234 $scan_outputs_hclk ;# 0.0 - 41.234
+set_input_delay  -clock hclk -max 1265.658 $scan_inputs_hclk ;# 1220.0 + 45.658
+set_input_delay  -clock hclk -min 38.262 $scan_inputs_hclk ;# 0.0 + 38.262
+set_output_delay -clock hclk -max 1174.342 $scan_outputs_hclk ;# 1220.0 - 45.658
+set_output_delay -clock hclk -min -38.262 $scan_outputs_hclk ;# 0.0 - 38.262
 
 # ------------------------------------------------------------------------------
 # Test controls on both clocks
 # ------------------------------------------------------------------------------
-set_input_delay -clock clk -max 787.804 $scan_controls ;# 500.0 + 287.804
-set_input_delay -clock clk -min 250.665 $scan_controls ;# 0.0 + 250.665
-set_input_delay -clock hclk -max 550.013 $scan_controls -add_delay ;# 500.0 + 50.013
-set_input_delay -clock hclk -min 41.234 $scan_controls -add_delay ;# 0.0 + 41.234
+set_input_delay -clock clk -max 727.185 $scan_controls ;# 500.0 + 227.185
+set_input_delay -clock clk -min 196.461 $scan_controls ;# 0.0 + 196.461
+set_input_delay -clock hclk -max 545.658 $scan_controls -add_delay ;# 500.0 + 45.658
+set_input_delay -clock hclk -min 38.262 $scan_controls -add_delay ;# 0.0 + 38.262
 
 # ------------------------------------------------------------------------------
 # Clock domain crossing

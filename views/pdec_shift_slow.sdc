@@ -4,7 +4,7 @@
 # Generator: make handoff, scripts/handoff_sdc.tcl (in OpenSTA), from
 #            constraints/pdec_shift.sdc and constraints/pdec_common.sdc
 # Layout:    build/pdec/orfs/results/asap7/pdec/eco/6_final.def, the final layout,
-#            MD5 44830a3528003415ef7a09dacabe1765
+#            MD5 7d5635de2feb4bd4cb5389d0d867c7a8
 # Committed as views/pdec_shift_slow.sdc; the sign-off run compares it with
 # the build's copy ([[rebuilt]] of signoff/pdec.toml).
 #
@@ -13,8 +13,8 @@
 # clock arrival at the registers, which the flow's constraints take from the
 # built tree; here that arrival stands as a number of this layout, the
 # arrival at the register nearest the mean:
-#   clk: u_xbar.llr_wdata[181]$_DFF_P_/CLK, 436.040 ps early, 500.174 ps late
-#   hclk: u_ctl.ack_low[0]$_SDFF_PP0_/CLK, 78.655 ps early, 97.312 ps late
+#   clk: u_sort_arb.u_sorter0.stage2_metric_q[7]$_DFF_P_/CLK, 314.768 ps early, 369.060 ps late
+#   hclk: u_ctl.ack_low[1]$_SDFF_PP0_/CLK, 65.941 ps early, 80.543 ps late
 # The timing models need no port delays; at the top the chip's own
 # constraints time them.
 
@@ -81,45 +81,45 @@ set_load 10.0 $ahb_outputs
 # the late arrival is added to an input's maximum delay and taken off an
 # output's, and the early arrival likewise for the minimum delays.
 set_propagated_clock [all_clocks]
-# clk: arrival at u_xbar.llr_wdata[181]$_DFF_P_/CLK, 436.040 ps early and 500.174 ps late
+# clk: arrival at u_sort_arb.u_sorter0.stage2_metric_q[7]$_DFF_P_/CLK, 314.768 ps early and 369.060 ps late
 
-set_input_delay  -clock clk -max 1000.174 [concat $llr_inputs $job_inputs] ;# 500.0 + 500.174
-set_input_delay  -clock clk -min 436.040 [concat $llr_inputs $job_inputs] ;# 0.0 + 436.040
-set_output_delay -clock clk -max -0.174 [concat $llr_outputs $job_outputs] ;# 500.0 - 500.174
-set_output_delay -clock clk -min -436.040 [concat $llr_outputs $job_outputs] ;# 0.0 - 436.040
+set_input_delay  -clock clk -max 869.060 [concat $llr_inputs $job_inputs] ;# 500.0 + 369.060
+set_input_delay  -clock clk -min 314.768 [concat $llr_inputs $job_inputs] ;# 0.0 + 314.768
+set_output_delay -clock clk -max 130.940 [concat $llr_outputs $job_outputs] ;# 500.0 - 369.060
+set_output_delay -clock clk -min -314.768 [concat $llr_outputs $job_outputs] ;# 0.0 - 314.768
 
-set_input_delay  -clock clk -max 945.174 $res_inputs ;# 445.0 + 500.174
-set_input_delay  -clock clk -min 436.040 $res_inputs ;# 0.0 + 436.040
-set_output_delay -clock clk -max -55.174 $res_outputs ;# 445.0 - 500.174
-set_output_delay -clock clk -min -436.040 $res_outputs ;# 0.0 - 436.040
+set_input_delay  -clock clk -max 814.060 $res_inputs ;# 445.0 + 369.060
+set_input_delay  -clock clk -min 314.768 $res_inputs ;# 0.0 + 314.768
+set_output_delay -clock clk -max 75.940 $res_outputs ;# 445.0 - 369.060
+set_output_delay -clock clk -min -314.768 $res_outputs ;# 0.0 - 314.768
 
-set_input_delay  -clock clk -max 1000.174 $scan_inputs_clk ;# 500.0 + 500.174
-set_input_delay  -clock clk -min 436.040 $scan_inputs_clk ;# 0.0 + 436.040
-set_output_delay -clock clk -max -0.174 $scan_outputs_clk ;# 500.0 - 500.174
-set_output_delay -clock clk -min -436.040 $scan_outputs_clk ;# 0.0 - 436.040
+set_input_delay  -clock clk -max 869.060 $scan_inputs_clk ;# 500.0 + 369.060
+set_input_delay  -clock clk -min 314.768 $scan_inputs_clk ;# 0.0 + 314.768
+set_output_delay -clock clk -max 130.940 $scan_outputs_clk ;# 500.0 - 369.060
+set_output_delay -clock clk -min -314.768 $scan_outputs_clk ;# 0.0 - 314.768
 
 # ------------------------------------------------------------------------------
 # Fabric interface on hclk
 # ------------------------------------------------------------------------------
-# hclk: arrival at u_ctl.ack_low[0]$_SDFF_PP0_/CLK, 78.655 ps early and 97.312 ps late
+# hclk: arrival at u_ctl.ack_low[1]$_SDFF_PP0_/CLK, 65.941 ps early and 80.543 ps late
 
-set_input_delay  -clock hclk -max 1317.312 [concat $ahb_inputs [get_ports hresetn]] ;# 1220.0 + 97.312
-set_input_delay  -clock hclk -min 78.655 [concat $ahb_inputs [get_ports hresetn]] ;# 0.0 + 78.655
-set_output_delay -clock hclk -max 1122.688 $ahb_outputs ;# 1220.0 - 97.312
-set_output_delay -clock hclk -min -78.655 $ahb_outputs ;# 0.0 - 78.655
+set_input_delay  -clock hclk -max 1300.543 [concat $ahb_inputs [get_ports hresetn]] ;# 1220.0 + 80.543
+set_input_delay  -clock hclk -min 65.941 [concat $ahb_inputs [get_ports hresetn]] ;# 0.0 + 65.941
+set_output_delay -clock hclk -max 1139.457 $ahb_outputs ;# 1220.0 - 80.543
+set_output_delay -clock hclk -min -65.941 $ahb_outputs ;# 0.0 - 65.941
 
-set_input_delay  -clock hclk -max 1317.312 $scan_inputs_hclk ;# 1220.0 + 97.312
-set_input_delay  -clock hclk -min 78.655 $scan_inputs_hclk ;# 0.0 + 78.655
-set_output_delay -clock hclk -max 1122.688 $scan_outputs_hclk ;# 1220.0 - 97.312
-set_output_delay -clock hclk -min -78.655 $scan_outputs_hclk ;# 0.0 - 78.655
+set_input_delay  -clock hclk -max 1300.543 $scan_inputs_hclk ;# 1220.0 + 80.543
+set_input_delay  -clock hclk -min 65.941 $scan_inputs_hclk ;# 0.0 + 65.941
+set_output_delay -clock hclk -max 1139.457 $scan_outputs_hclk ;# 1220.0 - 80.543
+set_output_delay -clock hclk -min -65.941 $scan_outputs_hclk ;# 0.0 - 65.941
 
 # ------------------------------------------------------------------------------
 # Test controls on both clocks
 # ------------------------------------------------------------------------------
-set_input_delay -clock clk -max 1000.174 $scan_controls ;# 500.0 + 500.174
-set_input_delay -clock clk -min 436.040 $scan_controls ;# 0.0 + 436.040
-set_input_delay -clock hclk -max 597.312 $scan_controls -add_delay ;# 500.0 + 97.312
-set_input_delay -clock hclk -min 78.655 $scan_controls -add_delay ;# 0.0 + 78.655
+set_input_delay -clock clk -max 869.060 $scan_controls ;# 500.0 + 369.060
+set_input_delay -clock clk -min 314.768 $scan_controls ;# 0.0 + 314.768
+set_input_delay -clock hclk -max 580.543 $scan_controls -add_delay ;# 500.0 + 80.543
+set_input_delay -clock hclk -min 65.941 $scan_controls -add_delay ;# 0.0 + 65.941
 
 # ------------------------------------------------------------------------------
 # Clock domain crossing
