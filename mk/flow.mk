@@ -49,9 +49,10 @@ SYNTH_DONT_USE = $(PLATFORM_DONT_USE) DFFHQx4* SDF* $(OTHER_VT_SEQUENTIAL)
 # The delay cells HB1xp67 to HB4xp67 stay barred here with the platform's
 # other small cells; flow/post_cts.tcl frees them for the hold repair after the
 # tree alone (HOLD_CELLS), so that placement and setup repair never use them as
-# buffers. The layout takes no new SLVT cell. Release 1.0 ended with 10,369
-# SLVT cells, 4,481 of them from synthesis; barred, the repairs also size most
-# of synthesis's SLVT cells away and still meet the clock (runs/r19_release.rst).
+# buffers. No stage before the ECO takes a new SLVT cell; the ECO's setup
+# repair on the extracted layout may. Release 1.0 ended with 10,369 SLVT
+# cells, 4,481 of them from synthesis; barred, the repairs also size most of
+# synthesis's SLVT cells away and still meet the clock (runs/r19_release.rst).
 PNR_DONT_USE = $(PLATFORM_DONT_USE) DFFHQx4* DFFHQN* $(OTHER_VT_SEQUENTIAL) *_ASAP7_75t_SL
 
 ASAP7_DIR    = $(FLOW_HOME)/platforms/asap7

@@ -11,6 +11,7 @@ import sys
 
 CELL = re.compile(r"^[A-Za-z0-9]+_ASAP7_75t_(L|R|SL|SRAM)$")
 MACRO = re.compile(r"^fakeram")
+PHYSICAL = re.compile(r"^(DECAP|FILLER|TAPCELL)")
 DECLARATION = ("module", "endmodule", "input", "output", "inout", "wire", "assign", "supply0", "supply1")
 INSTANCE = re.compile(r"^([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*)\)$", re.S)
 
@@ -31,6 +32,9 @@ def count_cell(cell, counts, path):
     flavour = CELL.match(cell)
     if flavour:
         counts[flavour.group(1)] = counts.get(flavour.group(1), 0) + 1
+        if not PHYSICAL.match(cell):
+            key = "logic " + flavour.group(1)
+            counts[key] = counts.get(key, 0) + 1
     elif not MACRO.match(cell):
         raise ValueError(f"{path}: cell {cell} is neither an ASAP7 cell nor a memory")
 
@@ -79,6 +83,8 @@ def main():
         print(f"check_vt: FAIL: {error}")
         return 1
 
+    logic = {flavour.split()[1]: count for flavour, count in counts.items() if flavour.startswith("logic ")}
+    counts = {flavour: count for flavour, count in counts.items() if not flavour.startswith("logic ")}
     total = sum(counts.values())
     if total == 0:
         print(f"check_vt: FAIL: no standard cell found in {args.netlist}")
@@ -87,6 +93,10 @@ def main():
     share = 100.0 * counts.get("SL", 0) / total
     for flavour in sorted(counts):
         print(f"check_vt: {flavour:4s} {counts[flavour]:8d} {100.0 * counts[flavour] / total:6.2f}%")
+    logic_total = sum(logic.values())
+    if logic_total:
+        print(f"check_vt: logic cells (no fill, decap or taps): SLVT {100.0 * logic.get('SL', 0) / logic_total:.2f}%"
+              f" of {logic_total}")
     verdict = "PASS" if share <= args.max_share else "FAIL"
     print(f"check_vt: {verdict}: SLVT {share:.2f}% of {total} cells, at most {args.max_share:.2f}%")
     return 0 if verdict == "PASS" else 1
