@@ -624,7 +624,7 @@ Three engines, register enables as clock gates    106,658
 
 The planned size is the size as built, and the estimate is kept only for
 comparison. The following table gives the cells of each unit in the
-synthesized netlist and in the layout of release 1.0 (run r18), beside the
+synthesized netlist and in the layout of release 1.1 (run r19), beside the
 first estimate. It is written by ``make unit-cells``. Most synthesized cells carry no
 hierarchical name, and each of them is counted with the unit that holds
 the registers most of its loads reach, so the read-data selects of the
@@ -635,33 +635,33 @@ gates that the repairs rebuilt are counted apart.
 =======================================  ================  ==========  =========  =======
 Unit                                     First estimate    Flip-flops  Synthesis  Placed
 =======================================  ================  ==========  =========  =======
-Engine 0 (u_engine0)                     9,000             3,562       22,720     21,905
-Engine 1 (u_engine1)                     9,000             3,282       23,344     22,583
-Engine 2 (u_engine2)                     9,000             3,282       21,482     20,681
-Sorters and arbiter (u_sort_arb)         6,000             1,856       9,068      8,730
-Crossbar (u_xbar)                        6,000             3,233       9,256      9,023
-Intake (u_intake)                                          424         1,631      1,562
-Scheduler (u_sched)                                        1,619       5,357      5,241
-Page allocator (u_palloc)                                  513         2,083      2,064
-Frozen-set builder (u_fsb)                                 1,426       6,383      6,181
-Result unit (u_result)                                     607         2,530      2,490
-Control port and resets (u_ctl)                            214         799        790
-Control units together                   10,000            4,803       18,783     18,328
+Engine 0 (u_engine0)                     9,000             3,562       22,720     22,115
+Engine 1 (u_engine1)                     9,000             3,282       23,344     22,732
+Engine 2 (u_engine2)                     9,000             3,282       21,482     20,794
+Sorters and arbiter (u_sort_arb)         6,000             1,856       9,068      8,642
+Crossbar (u_xbar)                        6,000             3,233       9,256      9,127
+Intake (u_intake)                                          424         1,631      1,574
+Scheduler (u_sched)                                        1,619       5,357      5,105
+Page allocator (u_palloc)                                  513         2,083      2,025
+Frozen-set builder (u_fsb)                                 1,426       6,383      5,971
+Result unit (u_result)                                     607         2,530      2,493
+Control port and resets (u_ctl)                            214         799        792
+Control units together                   10,000            4,803       18,783     17,960
 Clock gates                                                0           1,887      1,887
-Scan output buffers                                        0           0          4
-Tie cells                                                  0           0          49
-Clock tree buffers (clkbuf)                                0           0          2,353
-Hold buffers and delay cells (hold)                        0           0          5,459
-Clock tree and hold cells together       5,000 to 9,000    0           0          7,812
-Repair buffers and inverters (rebuffer)                    0           0          16,278
-Gates rebuilt by the repair (remap)                        0           0          3,146
-Slew and load buffers (load_slew, wire)                    0           0          5,404
-Port buffers (input, output)                               0           0          222
+Scan output buffers                                        0           0          6
+Tie cells                                                  0           0          48
+Clock tree buffers (clkbuf)                                0           0          934
+Hold buffers and delay cells (hold)                        0           0          4,510
+Clock tree and hold cells together       5,000 to 9,000    0           0          5,444
+Repair buffers and inverters (rebuffer)                    0           0          15,221
+Gates rebuilt by the repair (remap)                        0           0          3,124
+Slew and load buffers (load_slew, wire)                    0           0          6,620
+Port buffers (input, output)                               0           0          228
 Other                                                      0           0          10
-Logic cells                              53,000 to 57,000  20,018      106,540    136,062
+Logic cells                              53,000 to 57,000  20,018      106,540    133,958
 Tap and end cap cells                                      0           0          6,121
-Filler cells                                               0           0          83,853
-Decap cells                                                0           0          116,458
+Filler cells                                               0           0          82,123
+Decap cells                                                0           0          117,216
 Memories                                 10                0           10         10
 =======================================  ================  ==========  =========  =======
 
@@ -684,18 +684,20 @@ The large differences have the following causes.
 - Clock gates. The estimate had none. The 1,884 gates of synthesis took
   about 10,000 enable multiplexers out of the netlist (table above), and
   the RTL adds one for each engine.
-- Clock tree and hold cells. The tree holds 2,353 buffers, and each
-  memory has a clock buffer of its own (section 6.6, counted under other).
-  The
-  hold repairs inserted 278 cells at placement, 3,702 after the tree, 453
-  on the global routes and 1,035 in the ECO (r17 and r18 logs), of which
-  5,459 remain. In r15 they were 15,630, most of them plain buffers on the
-  global routes (section 6.5).
+- Clock tree and hold cells. The tree holds 934 buffers (2,353 in
+  release 1.0), and each memory has a clock buffer of its own (section
+  6.6, counted under other). The hold repairs inserted 210 cells at
+  placement, 2,358 after the tree, 908 on the global routes and 1,044 in
+  the ECO (r19 logs), of which 4,510 remain. In r15 they were 15,630, most
+  of them plain buffers on the global routes (section 6.5).
 - Repair cells. The estimate left out the setup, slew and load repairs.
-  The buffers and inverters named rebuffer split the loads of many nets,
-  mostly with pairs of inverters. The slew and load buffers include the
-  buffer trees of ``scan_en`` and ``scan_mode`` and the buffers of wires
-  over 150 µm (section 6.6).
+  Timing-driven global placement keeps the buffers and inverters that it
+  adds on its way (about 12,000, named rebuffer), many of them splitting
+  the loads of the netlist's high-fanout selects and enables: synthesis
+  drives 724 nets of more than 32 loads from single cells. The slew and
+  load buffers include the buffer trees of ``scan_en`` and ``scan_mode``
+  and the buffers of wires over 150 µm (section 6.6). Run r19 gives the
+  cells that each step adds.
 
 Taps, end caps, fillers and decaps fill the rows of the core at its 46%
 utilization (section 6.1) and are counted apart from the logic.
@@ -892,13 +894,57 @@ some 5,500 cells for misses that the extracted layout did not have (run r16).
 6.6 Clock tree
 --------------
 
-``clk`` reaches about 20,000 flip-flops, 1,900 clock gates and the ten
-memories, and ``hclk`` the 70 flip-flops of the fabric side of the
-control unit. Each gets its own tree, built with buffers only, on M4 and
-above. The tree builder balances the branches behind clock gates against
-the free branches, and its skew, with a reserve for routing, is bounded
-at 40 ps. The clock slew at register pins is aimed at 70 ps at the slow
-corner, which keeps it under 60 ps at the typical corner.
+``clk`` reaches 19,946 flip-flops and the ten memories, 12,659 of the
+flip-flops through a clock gate, and ``hclk`` the 72 flip-flops of the
+fabric side of the control unit. The three engine gates stand in front of
+whole engines, and the 1,884 gates that synthesis inferred each in front of
+6 to 13 registers. Each clock gets its own tree of buffers on M4 and above.
+The tree for the 4:1 die has the levels given in the following table
+(release 1.1; arrivals at the slow corner from the tree step's estimate).
+
+=============  ====================  =========================================  ==========
+Level          Cells                 Place                                      Arrival
+=============  ====================  =========================================  ==========
+Root           BUFx16f               45 µm south of the ``clk`` pin, which      29 ps
+                                     stands on the north edge at the center
+                                     line
+Trunk          BUFx12f to BUFx24,    along the long axis, about 100 µm and      85 to
+               two levels            250 µm east and west of the root           165 ps
+Engine gates   ICGx3                 at the trunk's first level, each in front  85 ps
+                                     of its engine's own tree
+Branches       BUFx12f to BUFx24,    across the 128 µm height of the die        160 to
+               two or three levels                                              265 ps
+Leaves         BUFx6f, BUFx12f       at most 64 pins each, within the slew      240 to
+                                     aim                                        295 ps
+Inferred       ICGx1 to ICGx8        beside their registers, where the placer   290 ps
+gates                                puts them
+Registers                                                                       300 to
+                                                                                337 ps
+=============  ====================  =========================================  ==========
+
+A register is reached through six or seven buffers and at most two gates,
+each stage about 45 ps at the slow corner, and the extracted wires add
+about 25 ps to the estimate. The tree thus gives about 330 ps of latency
+on the estimate and 360 ps once routed and extracted, against the aim of
+400 ps. The branch and leaf buffers are LVT cells of x6f to x24: with RVT
+cells the same tree was 60 ps later, and the builder's smaller buffers
+(x2 to x4) drove long wires at 55 to 65 ps a level. The leaves aim at a
+register clock slew of 56 ps at the slow corner, four fifths of 70 ps,
+which keeps it under 45 ps at the typical corner against the limit of
+60 ps. A leaf then drives up to 64 pins. The tree's skew is bounded at
+60 ps with the builder's reserve for routing. The port registers lie
+within 30 ps of their mean arrival at the slow corner once routed, against
+the limit of 55.55 ps, so the budget keeps 10 ps in hand.
+
+The inferred gates are clocked a median of 36 ps before their registers,
+which is the gate's own delay, because each drives its registers directly
+or through a single leaf. At sign-off on the layout of release 1.1 the
+worst end is a sorter's output register (+32.0 ps at SS), and the next two
+are gate enables (+35.1 and +35.7 ps), both from the frozen-set builder's
+register ``job_n[1]``; in release 1.0 the enables were the worst ends. The
+engine gates are clocked up to 250 ps before the last of their
+registers, and their enables keep 249 to 345 ps of slack on the flow's
+extraction.
 
 The memories are clocked ahead of the slice registers of the crossbar. The
 tree builder first balances each memory clock pin like a register. Each
@@ -918,14 +964,20 @@ the default rule. After the tree the constraints are read again, so that
 the port budgets count from the mean arrival at the registers. Nets of
 over 150 µm and the nets of ``scan_en`` and ``scan_mode``, with their case
 analysis released, are buffered, and the timing is repaired at the slow
-and the fast corner together. Setup is repaired first, to 30 ps past its
-limit, because a path of engine 2 that read +31 ps on the global routes
-was 53 ps short once routed and extracted (run r16). The hold repair
+and the fast corner together. Setup is repaired to its limit, and no
+stage before the ECO takes a new SLVT cell. The hold repair
 that follows may use the delay cells HB1xp67 to HB4xp67, which stay barred
 as buffers in every other step, so that a short scan link between
 neighbouring flip-flops takes one delay cell rather than a string of
 buffers. Every hold repair of the flow pads only the ends that miss its
 margin of 10 ps.
+
+Release 1.0 built its tree with a skew bound of 40 ps and the builder's own
+choice of cells. Its levels above the leaves aimed at a slew of 37.5 ps,
+it padded branches to the bound and took BUFx2 to BUFx4 for a third of its
+2,363 buffers, which gave a latency of about 500 ps once extracted and
+12.5 mW on the workload. Run r19 gives the figures of both trees and of
+the trials between them.
 
 6.7 Routing and fill
 --------------------
@@ -944,7 +996,8 @@ added next to a routed wire. The ASAP7 technology has no antenna rules.
 The last timing misses are repaired by a scripted ECO on the routed and
 filled database. It reads the extracted parasitics at both corners,
 repairs slew with the test controls released from their case analysis,
-then setup, with the logic of failing cones free to be rebuilt, then hold
+then setup to 20 ps, the guard band for the memories' typical-only models,
+with the logic of failing cones free to be rebuilt, then hold
 at a margin of 10 ps with the delay cells, moves
 only the new cells, routes the touched nets again and gives the layout
 that sign-off reads. The ECO pads only the ends that miss the margin. With

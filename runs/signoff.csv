@@ -5,17 +5,17 @@ pdec,bench_codeword_interval_cycles,856.47
 pdec,bench_cycles,69771
 pdec,bench_engines,3
 pdec,bench_sorter_round_trip_cycles,7
-pdec,cell_area_um2,19542.6
+pdec,cell_area_um2,19202
 pdec,core_area_um2,57759.7
 pdec,die_area_um2,65741
 pdec,engine_cycles_per_codeword,2569.41
 pdec,excepted_endpoints,636
 pdec,exceptions,10
-pdec,hold_slack_ns,0.002154
+pdec,hold_slack_ns,0.004778
 pdec,max_delays_ns,1.111
 pdec,period_ns,1.111
-pdec,power_mw,94.675
-pdec,setup_slack_ns,0.044504
+pdec,power_mw,90.7885
+pdec,setup_slack_ns,0.031954
 pdec,synth_cells,106540
 pdec,timed_endpoints,87308
-pdec,wire_length_um,2.77283e+06
+pdec,wire_length_um,2.7837e+06
