@@ -13,8 +13,8 @@ These notes give what a chip team needs to place, connect, time, power and
 test ``pdec`` at the top level. The function, ports, formats and registers
 are specified in the Arica-PDEC interface specification, and the
 floorplan, clocking, resets and test in the Arica-PDEC plan. Every figure
-below comes from the layout of release 1.0, its whole sign-off run r18
-(runs/r18_release.rst) or the project's own checks on the same layout,
+below comes from the layout of release 1.1, its sign-off runs r19
+(runs/r19_release.rst) or the project's own checks on the same layout,
 unless another run is named.
 
 2 Deliverables
@@ -31,8 +31,8 @@ target and script, and the layout that it came from, the final DEF and its
 MD5, and holds no date: the same layout gives the same bytes (r15, built
 three times, on one and on three threads). The flow gave the same base
 layout on 7 and on 8 threads and from clean clones (r16, r17), and the same
-final DEF of release 1.0 (MD5 44830a35) in the working build and in the
-release run's clean clone (r18). The files are given in the following
+final DEF of release 1.0 (MD5 44830a35, r18) and of release 1.1 (MD5
+7d5635de, r19) in the working build and in the release run's clean clone. The files are given in the following
 table.
 
 =========================  =====  ==========================================
@@ -132,25 +132,27 @@ two-stage synchronizers. The top must declare them asynchronous.
 
 The clock insertion delay from each clock pin to the registers on the
 extracted layout is given in the following table (flow/report_clock.tcl,
-release 1.0, with the 5% derates).
+release 1.1, with the 5% derates).
 
 ======  ===========  ===========  ========  ===========  ===========
 Clock   Corner       Registers    Mean      Earliest     Latest
 ======  ===========  ===========  ========  ===========  ===========
-clk     SS, late     19,946       499.6 ps  474.3 ps     579.8 ps
-clk     FF, early    19,946       247.7 ps  226.1 ps     293.3 ps
-hclk    SS, late     72           95.8 ps   94.7 ps      97.4 ps
-hclk    FF, early    72           39.9 ps   39.1 ps      41.4 ps
+clk     SS, late     19,946       360.4 ps  322.6 ps     410.2 ps
+clk     FF, early    19,946       190.2 ps  164.5 ps     231.0 ps
+hclk    SS, late     72           81.3 ps   80.2 ps      82.7 ps
+hclk    FF, early    72           36.2 ps   34.4 ps      38.4 ps
 ======  ===========  ===========  ========  ===========  ===========
 
-The memories' clock pins are reached 17.0 to 76.5 ps ahead of the mean at
-SS, each through a clock buffer of its own. The port budgets of section
+The memories' clock pins are reached 12.7 to 83.4 ps ahead of the mean at
+SS, each through a clock buffer of its own. The tree is about 140 ps
+shorter than in release 1.0 (499.6 ps mean at SS), so a top that was
+balanced to 1.0's models must be balanced again. The port budgets of section
 6.8 of the plan count from the mean arrival at the registers. The models
 are written with the tree propagated, so their arcs count from the clock
-pins. The registers on a port path of ``clk`` arrive within 474.3 to
-518.4 ps at SS (flow/report_clock.tcl); the sign-off clocks check gives
-a port skew of 22.5 ps at SS and 16.6 ps at FF for ``clk`` (2.3 and
-1.0 ps for ``hclk``) against its limit of 55.55 ps (111.1 ps).
+pins. The registers on a port path of ``clk`` arrive within 336.7 to
+382.3 ps at SS (flow/report_clock.tcl); the sign-off clocks check gives
+a port skew of 23.7 ps at SS and 23.2 ps at FF for ``clk`` (1.2 and
+1.9 ps for ``hclk``) against its limit of 55.55 ps (111.1 ps).
 
 5 Timing at the ports
 =====================
@@ -162,8 +164,8 @@ of the ``hclk`` period on ``ahb_*``, ``hresetn`` and scan bit 15, each
 with a minimum of 0. Every input was timed with a BUFx4 driver and every
 output into 5 fF, or 10 fF on the AHB-Lite outputs. With these budgets,
 5% derates on cells and wires and 10% on the memories, the worst setup
-slack was +44.5 ps (mission mode, SS) and the worst hold slack +2.2 ps
-(FF, both modes), in the release run of release 1.0.
+slack was +32.0 ps (mission mode, SS) and the worst hold slack +4.8 ps
+(FF, both modes), in the recorded run of release 1.1 (r19).
 
 ``rst_n`` is asserted without a clock and released through the core's
 synchronizer, and is bounded by a maximum delay of 1.111 ns only.
@@ -194,18 +196,18 @@ analysis, exceptions and derates are those of the flow's files, and the
 clocks are propagated. The reference arrivals of the released layout are
 given in the following table; a new layout gives new numbers.
 
-=====  ======  =====  ==========================================  ==========  ==========
-Mode   Corner  Clock  Register (clock pin)                        Early       Late
-=====  ======  =====  ==========================================  ==========  ==========
-func   SS      clk    u_engine2.survivors_q[27]$_DFFE_PP_         429.383 ps  501.412 ps
-func   SS      hclk   u_ctl.hold_wdata[0]$_DFFE_PP_               75.742 ps   95.905 ps
-func   FF      clk    u_engine1.u_list.l2_q[24]$_DFFE_PP_         246.621 ps  287.375 ps
-func   FF      hclk   u_ctl.hold_wdata[6]$_DFFE_PP_               39.838 ps   49.641 ps
-shift  SS      clk    u_xbar.llr_wdata[181]$_DFF_P_               436.039 ps  500.173 ps
-shift  SS      hclk   u_ctl.ack_low[0]$_SDFF_PP0_                 78.649 ps   97.307 ps
-shift  FF      clk    u_xbar.llr_ret_q[518]$_DFF_P_               250.863 ps  287.587 ps
-shift  FF      hclk   u_ctl.ack_low[0]$_SDFF_PP0_                 41.231 ps   50.009 ps
-=====  ======  =====  ==========================================  ==========  ==========
+=====  ======  =====  ==================================================  ==========  ==========
+Mode   Corner  Clock  Register (clock pin)                                Early       Late
+=====  ======  =====  ==================================================  ==========  ==========
+func   SS      clk    u_engine0.u_list.l2_q[73]$_DFFE_PP_                 307.854 ps  360.836 ps
+func   SS      hclk   u_ctl.hold_index[3]$_DFFE_PP_                       63.889 ps   81.703 ps
+func   FF      clk    u_fsb.info_map[969]$_DFFE_PP_                       190.259 ps  220.812 ps
+func   FF      hclk   u_ctl.ahb_hrdata[14]$_DFFE_PP_                      35.933 ps   45.023 ps
+shift  SS      clk    u_sort_arb.u_sorter0.stage2_metric_q[7]$_DFF_P_     314.768 ps  369.060 ps
+shift  SS      hclk   u_ctl.ack_low[1]$_SDFF_PP0_                         65.941 ps   80.543 ps
+shift  FF      clk    u_sort_arb.u_sorter0.stage1_metric_q[87]$_DFF_P_    196.461 ps  227.185 ps
+shift  FF      hclk   u_ctl.ack_low[1]$_SDFF_PP0_                         38.262 ps   45.658 ps
+=====  ======  =====  ==================================================  ==========  ==========
 
 ``make check-sdc`` reads each file in ``sta`` with the final netlist and
 parasitics and requires that it prints no warning or error while doing so,
@@ -213,9 +215,9 @@ and that every port's worst setup and hold slack, for a rising and a falling
 transition, equals the slack under the flow's own constraints within
 0.01 ps. The files hold the arrivals to 0.001 ps and the slacks are
 compared to 0.001 ps, so the two roundings give at most 0.002 ps. On the
-layout of release 1.0 all four files read with no message, and the largest
-difference in any mode, corner, port and transition was 0.001 ps (r18;
-0.002 ps on r17).
+layout of release 1.1 all four files read with no message, and the largest
+difference in any mode, corner, port and transition was 0.002 ps (r19, on
+the working build; 0.001 ps on release 1.0).
 
 6 Supply
 ========
@@ -226,14 +228,15 @@ sides of the 1.6 um ring in the core margin (72 shapes of VDD and 71 of
 VSS); the ring's north and south sides are on M8. The top feeds them on
 M9.
 
-The sign-off power check gave 94.68 mW on the bench's sustained workload
-at TT, in the mission mode at the signed-off periods. The memories are
+The sign-off power check gave 90.79 mW on the bench's sustained workload
+at TT, in the mission mode at the signed-off periods (94.68 mW in release
+1.0). The memories are
 counted by what their Liberty views and the specification's figures give,
 5 mW for each fakeram7_64x256 (five of them) and 2 mW for each
 fakeram_256x64 (five), 35.0 mW in all, so the total is an estimate;
 ``pdec_sram_power.csv`` lists the figure of each memory instance. The static drop
-inside the block at that power was 0.95% of the supply on VDD and 0.61%
-on VSS, with ideal supplies at every pin shape, against a limit of 3% for
+inside the block at that power was 0.81% of the supply on VDD and 1.04%
+on VSS (r19), with ideal supplies at every pin shape, against a limit of 3% for
 the block. The top's own drop adds to these, so the top's budget is 3%
 less the block's share.
 
@@ -243,7 +246,8 @@ less the block's share.
 In shift mode ``scan_mode`` and ``scan_en`` are both 1, every clock gate is
 open, ``rst_n`` reaches the core without its synchronizer, and both clocks
 run at 10 ns. The 16 chains are given in the following table (the
-project's chain report on the final netlist of release 1.0). Each runs from
+project's chain report on the final netlist of release 1.1, which has the
+lengths and inversions of release 1.0's). Each runs from
 ``scan_in[i]`` to ``scan_out[i]``. The kit's scan flip-flop has an inverted
 output only, so a chain with an odd count of inversions delivers its data
 inverted.
@@ -353,32 +357,35 @@ timing does.
 The worst cases fall on different ports; the tolerance is the sum of the
 worst timer, table and clock terms, and the data term per fF, each rounded
 up to the next 0.5 ps (0.05 ps per fF) above the sum. The following table
-gives the worst terms of the release layout (run r18) and of a trial layout
+gives the worst terms of release 1.0's layout (run r18), of a trial layout
 of the same RTL (r18's trial with its pins moved out of the corners,
-runs/r18_release.rst), at SS and FF:
+runs/r18_release.rst) and of release 1.1's layout (run r19), at SS and FF:
 
-==========================  ====================  ====================
-Term                        r18, SS / FF          trial, SS / FF
-==========================  ====================  ====================
-Timer, inputs               5.31 / 2.75 ps        7.06 / 4.46 ps
-Tables, inputs              0.77 / 0.43 ps        0.73 / 0.43 ps
-Timer, outputs              0.45 / 0.27 ps        0.51 / 0.29 ps
-Tables, outputs             0.87 / 0.53 ps        0.84 / 0.36 ps
-Clock pins                  3.76 / 3.48 ps        3.35 / 3.07 ps
-Data pins                   0.59 / 0.11 ps/fF     0.23 / 0.07 ps/fF
-Derived: inputs             10.0 / 7.0 ps         11.5 / 8.0 ps
-  plus, per fF              0.60 / 0.15 ps        0.25 / 0.10 ps
-Derived: outputs            5.5 / 4.5 ps          5.0 / 4.0 ps
-==========================  ====================  ====================
+==========================  ====================  ====================  ====================
+Term                        r18, SS / FF          trial, SS / FF        r19, SS / FF
+==========================  ====================  ====================  ====================
+Timer, inputs               5.31 / 2.75 ps        7.06 / 4.46 ps        5.67 / 4.00 ps
+Tables, inputs              0.77 / 0.43 ps        0.73 / 0.43 ps        0.79 / 0.44 ps
+Timer, outputs              0.45 / 0.27 ps        0.51 / 0.29 ps        0.38 / 0.28 ps
+Tables, outputs             0.87 / 0.53 ps        0.84 / 0.36 ps        1.15 / 0.59 ps
+Clock pins                  3.76 / 3.48 ps        3.35 / 3.07 ps        2.14 / 2.44 ps
+Data pins                   0.59 / 0.11 ps/fF     0.23 / 0.07 ps/fF     0.51 / 0.14 ps/fF
+Derived: inputs             10.0 / 7.0 ps         11.5 / 8.0 ps         9.0 / 7.0 ps
+  plus, per fF              0.60 / 0.15 ps        0.25 / 0.10 ps        0.55 / 0.15 ps
+Derived: outputs            5.5 / 4.5 ps          5.0 / 4.0 ps          4.0 / 3.5 ps
+==========================  ====================  ====================  ====================
 
-The check holds the larger figure of the two layouts: an input may differ
-by 11.5 ps plus 0.60 ps per fF of its model capacitance at SS, and by 8 ps
-plus 0.15 ps per fF at FF; an output by 5.5 ps at SS and 4.5 ps at FF. On
-the release layout the tolerances of the 197 timed inputs run from 12.13
-to 25.78 ps at SS and from 8.17 to 11.58 ps at FF (``ahb_haddr[15]`` to
+The check holds the larger figure of the two layouts of release 1.0: an
+input may differ by 11.5 ps plus 0.60 ps per fF of its model capacitance
+at SS, and by 8 ps plus 0.15 ps per fF at FF; an output by 5.5 ps at SS
+and 4.5 ps at FF. Every term measured on release 1.1's layout lies within
+these (``make model-tolerance``, r19), so they stand unchanged, and
+``make check-model`` passes on that layout (its largest share of a
+tolerance is 2.98 ps of 4.5 ps, 66%, at the FF output ``res_data[25]``). On release
+1.0's layout the tolerances of the 197 timed inputs ran from 12.13 to
+25.78 ps at SS and from 8.17 to 11.58 ps at FF (``ahb_haddr[15]`` to
 ``job_data[18]``). ``make model-tolerance`` fails where the terms measured
-on a layout need more than the check holds; on the release layout it
-passes.
+on a layout need more than the check holds.
 
 The figures moved since they were first derived on r15 (10 ps plus 0.3 ps
 per fF and 5 ps at SS, 6 ps plus 0.25 ps per fF and 3.5 ps at FF, measured
@@ -412,10 +419,10 @@ release layout's model).
   the bounds between ``clk`` and ``hclk`` inside the control unit, which
   no port arc crosses.
 
-8.5 Results on release 1.0
+8.5 Results on release 1.1
 --------------------------
 
-``make check-model`` passes on the layout of release 1.0 (run r18) at SS
+``make check-model`` passes on the layout of release 1.1 (run r19) at SS
 and FF. The worst difference of each interface group, the
 model's slack less the layout's, is given in the following table at SS and
 FF, in ps; a negative figure is a model more pessimistic than the layout.
@@ -425,36 +432,36 @@ shortest (hold) clock-to-output delay set.
 ========  ======  ============  ============  ============  ============
 Group     Corner  Input setup   Input hold    Output setup  Output hold
 ========  ======  ============  ============  ============  ============
-llr\_     SS      +3.00         -3.76         -4.60         +3.07
-job\_     SS      -15.85        +12.98        -4.28         +2.77
-res\_     SS      -0.74         -1.54         -4.55         +3.32
-ahb\_     SS      -4.85         -2.32         -1.99         +1.19
-scan\_    SS      -9.97         +7.70         -4.48         +3.35
-resets    SS      -4.88         -1.38
-llr\_     FF      +2.97         -3.46         -3.66         +3.01
-job\_     FF      -5.74         +4.30         -3.76         +2.61
-res\_     FF      +0.50         -4.03         -3.89         +3.00
-ahb\_     FF      -1.66         -1.67         -1.75         +1.36
-scan\_    FF      -4.40         +3.11         -3.90         +3.00
-resets    FF      -1.73         -1.47
+llr\_     SS      -2.99         +2.18         -1.92         +1.25
+job\_     SS      -11.22        +9.57         -2.90         +1.49
+res\_     SS      -1.73         +1.08         -2.88         +1.93
+ahb\_     SS      -4.95         -2.03         -1.54         +0.96
+scan\_    SS      -9.98         +8.26         -2.65         +1.91
+resets    SS      -5.10         -1.11
+llr\_     FF      +1.96         -2.33         -2.54         +1.83
+job\_     FF      -5.85         +4.70         -2.76         +1.69
+res\_     FF      -1.57         -2.49         -2.98         +2.06
+ahb\_     FF      -1.75         -1.55         -1.67         +1.23
+scan\_    FF      -4.59         +3.62         -2.90         +2.06
+resets    FF      -1.70         -5.31
 ========  ======  ============  ============  ============  ============
 
-The table is of the own checks of the release run (r18). The largest
-share of a tolerance taken is 87%, by the setup check of ``scan_out[1]``
-at FF (-3.90 of 4.5 ps); at SS it is 84%, by ``llr_ready``'s (-4.60 of
-5.5 ps). The resets' setup is that
-of ``rst_n`` (section 8.2), their hold that of ``hresetn``. The abstract
-matched the DEF: an outline of 512.800 x 128.200 um, 312 pins, wiring on
-M1 to M9, all obstructed, and the pin table's 310 rows. Under r17's ECO,
-which did not move the corner pins, the figures differed by at most
-0.15 ps, and failed the tolerance then held at FF outputs (3.5 ps).
+The table is of ``make check-model`` on the working build, whose final DEF
+is the release clone's (MD5 7d5635de). The largest share of a tolerance
+taken is 66%, by the setup check of ``res_data[25]`` at FF (-2.98 of
+4.5 ps); at SS it is 53%, by ``job_ready``'s (-2.90 of 5.5 ps). The
+resets' setup is that of ``rst_n`` (section 8.2), their hold that of
+``hresetn``. The abstract matched the DEF: an outline of 512.800 x
+128.200 um, 312 pins, wiring on M1 to M9, all obstructed, and the pin
+table's 310 rows. On
+release 1.0 the largest share was 87%, by ``scan_out[1]`` at FF.
 
 9 Open points for the top
 =========================
 
 * The top's hold at the ports should be judged on flat timing with both
   netlists, not on the models alone, which differ from the layout by up to
-  the tolerances of section 8.3 (at FF by up to 3.9 ps at the outputs,
+  the tolerances of section 8.3 (at FF by up to 3.0 ps at the outputs,
   section 8.5).
 * The models are of the mission mode only, and carry ``rst_n`` as a
   clocked input (section 8.4).

@@ -908,33 +908,34 @@ Level          Cells                 Place                                      
 Root           BUFx16f               45 µm south of the ``clk`` pin, which      29 ps
                                      stands on the north edge at the center
                                      line
-Trunk          BUFx12f to BUFx24,    along the long axis, about 100 µm and      85 to
-               two levels            250 µm east and west of the root           165 ps
+Trunk          BUFx12f to BUFx24,    along the long axis, 70 to 105 µm east     85 to
+               two levels            and west of the root, then 160 to 180 µm   165 ps
 Engine gates   ICGx3                 at the trunk's first level, each in front  85 ps
                                      of its engine's own tree
 Branches       BUFx12f to BUFx24,    across the 128 µm height of the die        160 to
                two or three levels                                              265 ps
 Leaves         BUFx6f, BUFx12f       at most 64 pins each, within the slew      240 to
                                      aim                                        295 ps
-Inferred       ICGx1 to ICGx8        beside their registers, where the placer   290 ps
-gates                                puts them
+Inferred       ICGx1 to ICGx8        beside their registers, where the placer   about
+gates                                puts them                                  290 ps
 Registers                                                                       300 to
                                                                                 337 ps
 =============  ====================  =========================================  ==========
 
 A register is reached through six or seven buffers and at most two gates,
-each stage about 45 ps at the slow corner, and the extracted wires add
-about 25 ps to the estimate. The tree thus gives about 330 ps of latency
-on the estimate and 360 ps once routed and extracted, against the aim of
-400 ps. The branch and leaf buffers are LVT cells of x6f to x24: with RVT
+each stage 35 to 60 ps at the slow corner. The tree thus gives 300 to
+337 ps of latency on the estimate, and a mean of 360.4 ps once routed and
+extracted, against the aim of 400 ps. The branch and leaf buffers are LVT cells of x6f to x24: with RVT
 cells the same tree was 60 ps later, and the builder's smaller buffers
 (x2 to x4) drove long wires at 55 to 65 ps a level. The leaves aim at a
 register clock slew of 56 ps at the slow corner, four fifths of 70 ps,
-which keeps it under 45 ps at the typical corner against the limit of
-60 ps. A leaf then drives up to 64 pins. The tree's skew is bounded at
-60 ps with the builder's reserve for routing. The port registers lie
-within 30 ps of their mean arrival at the slow corner once routed, against
-the limit of 55.55 ps, so the budget keeps 10 ps in hand.
+which the sign-off clocks check reads as 49.8 ps at the typical corner
+against the limit of 60 ps. A leaf then drives up to 64 pins. The tree's
+skew is bounded at 60 ps with the builder's reserve for routing. The port
+registers lie within 30 ps of their mean arrival at the slow corner once
+routed (the flow's extraction), and the sign-off clocks check reads a
+port skew of 23.7 ps at SS against the limit of 55.55 ps, so the budget keeps
+at least 10 ps in hand.
 
 The inferred gates are clocked a median of 36 ps before their registers,
 which is the gate's own delay, because each drives its registers directly

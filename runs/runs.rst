@@ -38,6 +38,9 @@ r16   Closure trials, best       --        --        --        3     4,297     -
 r16   u_dec1 after a channel     -37.4     -0.19     +4.0      3     4,627     0    --          2bb27c3
 r17   Release 1.0, FAIL slew     +44.5     0         +2.3      3     6,274     0    136,064     7e2eb11
 r18   Release 1.0, PASS          +44.5     0         +2.2      3     6,274     0    136,062     92ae8a0
+r19   Trial p2, routing target   +29.3     0         +1.8      3     4,438     --   130,393     --
+r19   Trial q1, LVT tree         +17.9     0         +4.5      3     6,145     --   132,989     --
+r19   Release 1.1                +32.0     0         +4.8      3     2,458     0    133,958     50756fa
 ====  =========================  ========  ========  ========  ====  ========  ===  ==========  =======
 
 Cells are synthesis counts for synthesis runs and placed standard cells
@@ -48,4 +51,6 @@ global routes (r06: after the tree), and that of r10, r12 to r15, r16, r17
 and r18 is the sign-off command's on the extracted layout. The r16 rows are
 the best global route of the closure trials and one routed trial
 (runs/r16_closure.rst). r18 keeps r17's base layout, so its overflow is
-r17's. DRC is the detailed router's count.
+r17's. The r19 trials are two of those in runs/r19_release.rst that ran
+through the sign-off slack check; their timing is the sign-off command's
+and their cells the repair report's. DRC is the detailed router's count.

@@ -10,7 +10,7 @@ layout at 900 MHz, with an AHB-Lite control port at 450 MHz.
 
 ![Routed layout](runs/pictures/routed.png)
 
-The picture shows the routed layout of release 1.0 (run r18; signal and
+The picture shows the routed layout of release 1.1 (run r19; signal and
 clock wiring, the supply straps hidden): the control strip and the
 reliability and west decision memories in the far west, u_llr0 and u_llr1,
 the engines, crossbar and sorters in the middle with the two channel
@@ -21,60 +21,61 @@ runs/pictures/congestion.png draws the global route's overflow.
 
 ## Status
 
-The block is **signed off**. Release 1.0 is commit 92ae8a0. Its whole
-sign-off run under the release bars (run r18, runs/r18_release.rst) was
-made by `make signoff` with `SIGNOFF_WHOLE_FLAGS=--release` and
-`SIGNOFF_WHOLE_JOBS=6` in a clean clone of 0ab26b3, which built the layout
-and views and was then brought to 92ae8a0; the commits between add the
-committed views, the model check's tolerance, documents and
-runs/signoff.csv, none an input of a build stage, so nothing was built
-again. The run ended with `SIGNOFF PASS pdec: 31 passed; not applicable:
-frozen, antenna, levels`, in 87 minutes at -j 6, with lock, rebuilt (the
-nine committed views equal the ones just built), goals (the die's
-65,741 um2 against 65,744), faults (5 of 5) and record (22 of 22) among
-the passed checks.
+Release 1.1 is commit 50756fa, and it is **not signed off**: one goal of
+1.1 is missed. Its whole sign-off run under the release bars (run r19,
+runs/r19_release.rst), made by `make signoff` with
+`SIGNOFF_WHOLE_FLAGS=--release` and `SIGNOFF_WHOLE_JOBS=6` in a clean clone
+of 6c84e74 brought to 50756fa (the commits between add the views, the
+record, documents and the pending row, none an input of a build stage),
+ended with `SIGNOFF FAIL pdec (not signed off): 30 passed; failed: goals;
+not applicable: frozen, antenna, levels`. The one failed item is the power
+goal of 1.1, 90.79 mW against 88.0 mW, which signoff/pending lists; the
+goal of 20 ps of setup slack passed (+32.0 ps). Every other check passed,
+lock, rebuilt (the nine committed views equal the ones just built),
+faults (5 of 5) and record (22 of 22) among them. The clean clone built
+the same final DEF (MD5 7d5635de) as the working build.
 
-The project's own checks then ran in the same `make signoff` (`make
-own-checks`): all passed, in 18 minutes. The floorplan check
-passed every rule, the pins' 7.48 um from the die corners among them; the
-SLVT share (7.40%), the scan flush of all 16 chains, the four-state check
-after reset, the two gate-level bench runs, check-sdc (largest difference
-0.001 ps) and check-model (the models against the layout within the
-tolerances of doc/integration.rst, section 8.3, and the abstract against
-the DEF) passed.
-The figures of the recorded checks (bench, size, placement, routing, power,
-slack, exceptions and constrained, all passing) come from a run with
-`--record` on the working build, which holds the same final DEF (MD5
-44830a35) as the clean clone.
+The project's own checks ran in the same clean clone (`make own-checks`,
+beside the sign-off run, since the failed run stops `make signoff`): all
+passed. The floorplan check passed every rule, the pins' 7.48 um from the
+die corners among them; the SLVT share (0.39% of all instances, 0.47% of
+the logic cells), the scan flush of all 16 chains, the four-state check
+after reset, the two gate-level bench runs, check-sdc and check-model (the
+models against the layout within the tolerances of doc/integration.rst,
+section 8.3, and the abstract against the DEF) passed.
 
-Release 1.0 keeps the base layout of r17, the first release run, which
-failed its electrical check and the model check. The ECO now extracts its
-routed result after each round and routes again alone the net of any pin
-that misses its slew limit there (its routing had laid two nets four times
-longer than their global routes), which cleared the two slew misses; it
-also moves the pins that global placement slid into a die corner. The model check's tolerance was derived again from terms measured
-on the layout (runs/r18_release.rst).
-
-The layout was rebuilt for the frozen outline and its repairs moved to
-their causes (runs/r16_closure.rst): the die is 4:1, each memory has its
-own clock buffer, the double-width clock rule is on the trunk only, every
-stage's estimate reads the extraction rules, the hold repairs pad only the
-ends that miss their margin, and the test controls are buffered before
-routing. Against r15, the hold cells fell from about 15,200 to 5,459 and
-the register clock arrivals at SS from a spread of 201.5 ps to 105.5 ps.
-The global route still overflows against the platform's reserve (below).
+Release 1.0 (commit 92ae8a0, run r18) stays the signed-off release; its
+run under the same bars ended with SIGNOFF PASS.
 
 The RTL is frozen at commit 69160ac (doc/plan.rst, section 6.1). Its die is
 512.800 x 128.200 um (65,741 um2, 4.00:1) and its core 499.824 x 115.560 um
 at 46.0% utilization.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the layout that `make signoff` builds from commit
-92ae8a0, with the whole sign-off run under its release bars (run r18).
-It is signed off (see the status above). A first release run, of commit
-7e2eb11 (run r17, runs/r17_release.rst), failed its electrical check;
-that commit is not the release.
+Release 1.1 is the layout that `make signoff` builds from commit
+50756fa, on the RTL, outline and memory sites of release 1.0. It
+changes the layout's clock tree and repairs, and keeps every check of 1.0
+(runs/r19_release.rst):
+
+- The clock tree aims at a clock slew of 60 ps on its levels and 56 ps at
+  the registers rather than the libraries' 37.5 ps, is bounded at 60 ps of
+  skew rather than 40 ps, and takes only LVT buffers of x6f to x24. It holds 934
+  buffers against 2,353, and its mean latency at SS fell from 499.6 ps
+  to 360.4 ps (doc/plan.rst, section 6.6).
+- The setup repairs before the ECO aim at the limit rather than 30 ps past
+  it, and no stage before the ECO takes a new SLVT cell. The ECO repairs
+  setup to 20 ps on the extracted layout, the guard band that release 1.1
+  keeps at sign-off. `make repair-report` gives the cells that each step
+  adds by kind and the worst setup ends on the global routes against the
+  extracted layout.
+- signoff/pdec.toml holds the targets of 1.1 as goals: power at most
+  88.0 mW on the workload and setup slack at least 20 ps.
+- The hand-off views were written again from the new layout (final DEF
+  MD5 7d5635de); their pin places are unchanged. The tree's latency is
+  about 140 ps shorter, so a top balanced to 1.0's models must be balanced
+  again (doc/integration.rst, section 4).
+
 The chip team receives the following files. Those kept in `views/` are
 committed, and the sign-off run compares each with the one just built
 (check `rebuilt`); the others are built by `make handoff` into
@@ -89,80 +90,105 @@ committed, and the sign-off run compares each with the one just built
 | pdec_func_slow.sdc, pdec_func_fast.sdc, pdec_shift_slow.sdc, pdec_shift_fast.sdc | views | constraints that stand alone, with the layout's clock arrivals as numbers, scripts/handoff_sdc.tcl |
 | 6_final.gds, 6_final.v, 6_final.spef | build | the ECO's final layout, netlist and extracted parasitics |
 
+## Release 1.0
+
+Release 1.0 is commit 92ae8a0, signed off by its whole sign-off run under
+the release bars (run r18, runs/r18_release.rst). It builds from its
+commit as it did: `git checkout 92ae8a0` in a clean clone, then `make
+PNR_THREADS=8 SIGNOFF_WHOLE_JOBS=6 SIGNOFF_WHOLE_FLAGS=--release signoff`,
+which gives its final DEF (MD5 44830a35) and its committed views. Its
+lock check compares the limits and benches, which are the same in both
+releases.
+
 ## Targets and results
 
-The following table holds each target of the specification against the
-figure of release 1.0 (run r18, commit 92ae8a0).
+The following table holds each target of the specification and of release
+1.1 against the figures of release 1.0 (run r18, commit 92ae8a0) and
+release 1.1 (run r19, commit 50756fa).
 
-| Target | Specification | Measured |
-|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup slack >= 0 | +44.5 ps in func at SS; +246.2 ps at TT, +317.5 ps at FF |
-| Hold at FF | >= 0 | +2.2 ps in func and shift at FF; +11.6 ps at SS, +11.4 ps at TT |
-| Shift mode, 10 ns | setup and hold >= 0 | setup +278.3 ps at SS, +565.9 ps at TT, +722.5 ps at FF; hold as in func |
-| Fabric clock | 2.222 ns | met (the worst slacks above cover both clocks) |
-| Throughput, N = 256, K = 60 | interval x engines <= 4,096 cycles | 856.47 x 3 = 2,569 cycles |
-| Engines | 3 to 6 | 3 |
-| Sorter round trip, no contention | <= 10 cycles | 7 cycles |
-| Allocator, back-to-back grants | 1 page a cycle | 1.00 cycles a page |
-| Allocator, free to grant | next cycle | 1 cycle |
-| Result bit-exact with the model | all runs | 16 of 16 bench items on the RTL; 24 of 24 gate-level runs (synthesized and final netlists, three random starts and all ones each) |
-| Bench from random starts | (bench) | 36 of 36 runs, seeds 1 to 3 (`make bench`) |
-| Line and branch coverage | >= 90% | 99.85% of lines, 99.30% of branches |
-| Mutants | 26 of 30 general, 14 of 20 control | 27 of 30 and 18 of 20 |
-| Placed cells | about 50,000 (estimate) | 136,062 logic cells, 6,121 taps and end caps, 200,311 filler and decap cells, 10 memories (synthesis 106,540) |
-| Outline | 4:1, 46% starting utilization, die at most 65,744 um2 | die 512.800 x 128.200 um (65,741 um2, 4.00:1), core 499.824 x 115.560 um at 46.0% |
-| SLVT share | <= 25% of cells | 7.40% of all instances (scripts/check_vt.py; r15 3.80%) |
-| Power, sustained workload at TT | (reported) | 94.68 mW (memories from the specification's figures, an estimate) |
-| Static IR drop | 3% per rail | 0.87% VDD, 1.28% VSS (sign-off ir check at 94.68 mW; memory power from the specification's figures, an estimate) |
-| DRC and LVS | no class beyond a stock block's; LVS clean | DRC passed on 136 of 676 windows (94,582 markers in 13 rules that stock blocks also break, not judged); LVS passed by tracing metal to cell pins (the kit has no LVS deck); routing: 0 opens, shorts and rule violations |
-| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 |
+| Target | Specification | 1.0 (r18) | 1.1 (r19) |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup slack >= 0 | +44.5 ps in func at SS; +246.2 ps at TT, +317.5 ps at FF | +32.0 ps in func at SS; +216.8 ps at TT, +296.5 ps at FF |
+| Setup guard band (goal of 1.1) | >= 20 ps at sign-off | (none) | +32.0 ps |
+| Hold at FF | >= 0 | +2.2 ps in func and shift at FF; +11.6 ps at SS, +11.4 ps at TT | +4.8 ps in func and shift at FF; +15.6 ps at SS, +15.9 ps at TT |
+| Shift mode, 10 ns | setup and hold >= 0 | setup +278.3 ps at SS, +565.9 ps at TT, +722.5 ps at FF; hold as in func | setup +247.3 ps at SS, +510.5 ps at TT, +660.5 ps at FF; hold as in func |
+| Fabric clock | 2.222 ns | met (the worst slacks above cover both clocks) | met |
+| Throughput, N = 256, K = 60 | interval x engines <= 4,096 cycles | 856.47 x 3 = 2,569 cycles | 856.47 x 3 = 2,569 cycles |
+| Engines | 3 to 6 | 3 | 3 |
+| Sorter round trip, no contention | <= 10 cycles | 7 cycles | 7 cycles |
+| Allocator, back-to-back grants | 1 page a cycle | 1.00 cycles a page | 1.00 cycles a page |
+| Allocator, free to grant | next cycle | 1 cycle | 1 cycle |
+| Result bit-exact with the model | all runs | 16 of 16 bench items on the RTL; 24 of 24 gate-level runs | 16 of 16 bench items on the RTL; 24 of 24 gate-level runs (synthesized and final netlists, three random starts and all ones each) | |
+| Line and branch coverage | >= 90% | 99.85% of lines, 99.30% of branches | 99.85% of lines, 99.30% of branches |
+| Mutants | 26 of 30 general, 14 of 20 control | 27 of 30 and 18 of 20 | 27 of 30 and 18 of 20 |
+| Placed cells | about 50,000 (estimate) | 136,062 logic cells (synthesis 106,540) | 133,958 logic cells (synthesis 106,540), 6,121 taps and end caps, 199,339 filler and decap cells, 10 memories |
+| Outline | 4:1, 46% starting utilization, die at most 65,744 um2 | die 512.800 x 128.200 um (65,741 um2, 4.00:1) | as 1.0 |
+| SLVT share | <= 25% of cells | 7.40% of all instances, 7.62% of logic cells | 0.39% of all instances, 0.47% of logic cells |
+| Power, sustained workload at TT (goal of 1.1: <= 88.0 mW) | (reported) | 94.68 mW | 90.79 mW |
+| Static IR drop | 3% per rail | 0.87% VDD, 1.28% VSS | 0.81% VDD, 1.04% VSS (memory power from the specification's figures, an estimate) |
+| DRC and LVS | no class beyond a stock block's; LVS clean | DRC passed on 136 of 676 windows; LVS passed; routing clean | DRC passed on 136 of 676 windows (96,689 markers in 14 stock rules, not judged); LVS passed; routing: 0 opens, shorts and rule violations |
+| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 | signals on M2 to M7 |
 
-The cell count is 2.7 times the estimate: each engine synthesizes to about
+Power, drop and the memory paths' timing rest on the memories' typical-only
+models and the specification's memory figures, so they are estimates. The
+cell count is 2.7 times the estimate: each engine synthesizes to about
 22,000 cells against the plan's 9,000, so `NUM_ENGINES` is 3, the count
 nearest the estimate. doc/plan.rst, section 5.1, gives the size by unit as
 built against the first estimate (`make unit-cells`).
 
-The following table compares the closure figures of release 1.0 (r18)
-with r15, the last layout signed off before the frozen outline, and r17,
-the first release run (runs/r17_release.rst and runs/r18_release.rst give
-the sources).
+The following table compares the layout figures of release 1.1 with those
+of release 1.0 (runs/r19_release.rst gives the sources and the trials
+between them).
 
-| Figure | r15 | r17 | r18, release 1.0 |
-|---|---|---|---|
-| Die | 493.737 x 133.154 um, 3.71:1 | 512.800 x 128.200 um, 4.00:1 | as r17 |
-| Global-route overflow before detailed routing | 13,693 | 6,274 (best 4,297 in r16) | as r17 (same base layout) |
-| Hold cells after the tree, on the global routes, in the ECO | 4,685, 7,990, 2,539 | 3,702, 453, 1,037 (278 more at placement) | 3,702, 453, 1,035 (278 at placement) |
-| Hold cells in the final netlist | 15,630 | 5,461 | 5,459 |
-| clk register arrivals at SS, late | 266.9 to 468.4 ps | 474.2 to 577.6 ps | 474.3 to 579.8 ps |
-| clk port skew at SS, limit 55.55 ps | 54.8 ps | 22.6 ps (FF 16.6 ps; hclk 2.4 and 1.0 ps) | 22.5 ps (FF 16.6 ps; hclk 2.3 and 1.0 ps) |
-| Worst setup, func SS | +61.1 ps | +44.5 ps | +44.5 ps |
-| Worst hold, FF | +9.3 ps | +2.3 ps | +2.2 ps |
-| ECO slew repair | 60 buffers on 28 nets, all test controls | 14 buffers on 14 data nets; 2 pins over the limit after its routing | 14 buffers on 14 data nets, then 2 nets routed again alone; no pin over the limit |
-| Pins nearer than 7.48 um to a die corner | 0 | 35 (r17's record said 20; the floorplan check counts 35) | 0 (58 moved by the ECO) |
-| Logic cells | 141,732 | 136,064 | 136,062 |
-| Wire length (sign-off) | 2.20 m | 2.77 m | 2.77 m |
-| Power, workload at TT | 89.71 mW | 94.68 mW | 94.68 mW |
-
-Four figures moved the wrong way against r15, for the following reasons.
-Hold at FF fell to +2.2 ps because every repair now pads only the ends
-that miss its margin of 10 ps on the flow's own extraction, where r15's
-repairs also kept slack in hand at ends that met it (2,539 ECO cells for
-10 ends); sign-off reads the padded ends up to 7.6 ps worse. Setup at SS
-fell to +44.5 ps because the worst paths now end at clock-gate enables,
-whose gates are clocked about 130 ps before the registers in a tree whose
-mean latency rose from 406 to 500 ps. Power rose by 5.5% with the wire
-length, which the placer's lower routing target (0.75 of capacity) spread
-by a quarter, and with a clock tree of 2,353 buffers against 1,161. The
-SLVT share rose from 3.80% to 7.40% because the setup repairs now aim
-30 ps past the limit and swap more cells to SLVT on the way.
+| Figure | 1.0 (r18) | 1.1 (r19) |
+|---|---|---|
+| Power, workload at TT | 94.68 mW | 90.79 mW |
+| of which the memories (their Liberty views and the specification's figures) | 25.74 + 35.0 mW | 25.74 + 35.0 mW |
+| Clock tree buffers (cells, power) | 2,363, 12.50 mW | 944, 8.67 mW |
+| Flip-flops | 12.07 mW | 12.16 mW |
+| Clock gates | 1.23 mW | 1.12 mW |
+| Other logic | 4.56 mW | 4.35 mW |
+| Repair buffers and inverters (rebuffer) | 16,278, 2.37 mW | 15,221, 2.14 mW |
+| Slew, load and long-wire buffers | 5,404, 1.02 mW | 6,620, 1.44 mW |
+| Gates rebuilt by the repair, hold cells | 0.13, 0.06 mW | 0.12, 0.05 mW |
+| clk register arrivals at SS, late (mean) | 474.3 to 579.8 ps (499.6 ps) | 322.6 to 410.2 ps (360.4 ps) |
+| clk port skew at SS and FF, limit 55.55 ps | 22.5 and 16.6 ps | 23.7 and 23.2 ps (hclk 1.2 and 1.9 ps) |
+| Global-route overflow before detailed routing | 6,274 | 2,458 |
+| Wire length (sign-off) | 2.77 m | 2.78 m |
+| Worst setup, func SS | +44.5 ps | +32.0 ps |
+| Worst hold, FF | +2.2 ps | +4.8 ps |
+| SLVT share (all instances, logic cells) | 7.40%, 7.62% | 0.39%, 0.47% |
+| Hold cells in the final netlist | 5,459 | 4,510 |
+| Logic cells | 136,062 | 133,958 |
+| CI run (`.ci/run`, clean clone) | 752 s | 956 s (under the release run's load) |
 
 ## Open items and known weaknesses
 
-- The global route overflows by 6,274 tracks against the platform's 25%
-  reserve (best 4,297 in r16), on M6 most, in the middle band of the die;
-  every overflowing gcell edge has free tracks and detailed routing clears
-  it. Ten attempts and their figures are in runs/r16_closure.rst. The
-  overflow moves by 3,000 either way between runs with small changes.
+- Power on the workload is 90.79 mW against the goal of 88.0 mW of release
+  1.1 (signoff/pending). The new tree took 3.8 mW off the tree buffers (12.50 to 8.67 mW);
+  trials with the repairs' power recovery (every move taken back), the
+  placer's full routing target (0.9 mW less, but clk port registers up
+  to 68 and 97 ps from their mean against the limit of 55.55 ps) and registers lined
+  up for their clock (setup 40 ps short before the ECO) gave no layout
+  nearer the goal (runs/r19_release.rst). Of the standard cells' power,
+  the flip-flops' own clock power (12.2 mW) and the leaf nets of the tree
+  (their pin and wire capacitance, 5.2 mW) set most of what is left.
+- The tree's buffers take 8.67 mW on the workload against the aim of
+  7.0 mW; its 934 buffers and its mean latency of 360.4 ps at SS meet
+  their aims of 1,300 and 400 ps.
+- The layout holds 133,958 logic cells against the aim of 122,000:
+  timing-driven global placement keeps about 12,000 buffers and inverters
+  for the netlist's high-fanout selects and enables, and a placement that
+  kept none of them needed more cells later (134,193).
+- The global route overflows by 2,458 tracks against the platform's 25%
+  reserve (6,274 in release 1.0), in the middle band of the die; every
+  overflowing gcell edge has free tracks and detailed routing clears it.
+  The plan asks for none.
+- On the global routes made again after the repairs, the worst setup ends
+  read up to 166 ps worse than once extracted, and of the extracted
+  layout's 100 worst ends the estimate overstated 8 by over 5 ps and one
+  by 18.1 ps. No margin is kept for this before the ECO, which repairs
+  setup on the extracted layout.
 - Global placement slides 35 connected AHB-Lite pins of the west edge to
   4.1 to 7.4 um from the south-west corner. The ECO moves them out again
   on the routed layout (58 pins by 3.36 um), so the delivered layout keeps
@@ -170,22 +196,18 @@ SLVT share rose from 3.80% to 7.40% because the setup repairs now aim
   fixed after the pin step doubled the overflow (r16), and pins moved after
   global placement gave a placement whose tree missed the clk port skew
   (r18 trial).
-- The model check's tolerance was derived again on the release layout and
-  a trial layout (doc/integration.rst, section 8.3): the clock pin's term
-  grew with the clock pin's net (14.35 fF against 9.58 fF on r15). The
-  figures derived on r15 failed on r17 and r18 at FF outputs, by up to
-  0.40 ps. A third layout may need more; `make model-tolerance` tells.
+- The model check's tolerance was derived on two layouts of release 1.0
+  (doc/integration.rst, section 8.3) and holds on the layout of 1.1 with
+  its terms measured again (r19); a new layout may need more, and
+  `make model-tolerance` tells.
 - The ECO's detailed routing can lay a net far longer than its global
-  route in the crowded middle band (235 um for 55 in r17); the ECO now
+  route in the crowded middle band (235 um for 55 in r17); the ECO
   extracts its result and routes such nets again, for up to six rounds,
   and reports what remains. Its own timing of new nets is an estimate on
-  their global routes.
-- The tree's latency rose from a mean of 406 ps (r15) to 500 ps at SS, and
-  the tree holds 2,353 buffers against 1,161. The worst setup paths now
-  run into clock-gate enables, whose gates are clocked about 130 ps before
-  the registers.
+  their global routes. Its setup repair may use SLVT cells, which no
+  earlier stage takes (457 in release 1.1).
 - The placed cell count is 2.7 times the 50,000-cell estimate.
-- Hold at FF is thin (+2.2 ps), and setup at SS +44.5 ps, both met.
+- Hold at FF is thin (+4.8 ps), met.
 - The grid doubles the M1 rails on M2, and M8 carries only the ring,
   because M8 straps over the rows stop the grid builder.
 - Five mutants survive (runs/r11_mutant_survivors.rst), argued equivalent
@@ -200,9 +222,9 @@ SLVT share rose from 3.80% to 7.40% because the setup repairs now aim
   coverage has been measured.
 - The timing models cover the mission mode only; `rst_n` must be timed
   with them as a clocked input (doc/integration.rst, section 8.2).
-- DRC is judged on 136 of the die's 676 windows, the sample that the
-  sign-off command draws; 94,607 markers lie in 13 rules that stock blocks
-  break too and are not judged.
+- DRC is judged on 136 of the die's 676 windows (96,689 markers in 14 stock rules), the sample that the sign-off command
+  draws; the markers in the rules that stock blocks break too are not
+  judged.
 
 ## Layout
 
@@ -246,14 +268,16 @@ platform. Verilator runs the bench. Python 3 with NumPy runs the model.
 | `make unit-cells UNIT_DEF=... UNIT_NETLIST=...` | Cells by unit of a netlist and a layout DEF, beside the first estimate |
 | `make signoff` | Everything above from the sources, the whole sign-off run (`SIGNOFF_WHOLE_FLAGS`, by default `--record`; a release run gives `--release` instead, which compares the figures with the recorded ones), and the own checks |
 | `make clock-report CLOCK_STAGE=4_cts` | Clock arrivals at the registers after a stage |
+| `make repair-report` | The cells that each stage adds, removes and resizes by kind, and the worst setup ends on the global routes against the extracted layout |
 | `make pictures`, `make routed-picture` | The placed layout with the congestion map, and the routed layout |
 
 The test command is `make ci`. `.ci/run` installs what it needs and calls it.
-Its run from a clean clone of 92ae8a0, with an empty HOME, passed 8 of 8
-checks in 752 s on this machine while the release run used it too (early
-sign-off 433 s, flow through placement 227 s, equivalence 55 s, with the
-function checks beside them).
+Its run from a clean clone of 50756fa (release 1.1), with an empty HOME,
+passed 8 of 8 checks in 956 s on this machine while the release run used
+it too (early sign-off 581 s, flow through placement 266 s, equivalence
+70 s, with the function checks beside them); release 1.0's took 752 s.
 A clean clone builds the final layout with `make PNR_THREADS=8 eco` in
-about 9 minutes, and the hand-off views take 11 to 14 more; the flow gives
-the same final DEF on 7 and on 8 threads and in clean clones (r17, r18). DRC, the gate-level runs and the
-mutants take the longest in the whole sign-off run.
+about 11 minutes, and the hand-off views take 11 to 14 more; the flow gives
+the same final DEF on 7 and on 8 threads and in clean clones (r17, r18,
+r19). DRC, the gate-level runs and the mutants take the longest in the
+whole sign-off run.
