@@ -164,8 +164,9 @@ bit 31. Bits beyond c(A - 1) are zero.
 5.1 Register map
 ----------------
 
-The registers are 32 bits wide and are mapped at offsets 0x000 to 0x030.
-In the Type column, RO is read-only, RW read-write, WO write-only with
+The registers are 32 bits wide and are mapped at offsets 0x000 to 0x034.
+JOBS_FAILED, at 0x034, is present from release 1.2 on, and in earlier
+releases the map ends at 0x030. In the Type column, RO is read-only, RW read-write, WO write-only with
 reads returning zero, and WC a read-only value that a write of any value
 clears. Unused bits read zero, and counters count on ``clk`` and wrap
 unless the table gives a saturation. The register map is given in the
@@ -199,11 +200,19 @@ Offset  Name           Type  Function
 0x030   DROPPED_BEATS  RO    Bits 15:0, LLR beats dropped because their tag
                              was not that of the oldest job waiting for
                              beats (section 3). Saturates at 0xFFFF
+0x034   JOBS_FAILED    RO    Results sent with error code 0 and pass = 0
 ======  =============  ====  ===============================================
 
 A job is in the table from the cycle after its descriptor is taken until
-the cycle after its last result word is taken. JOBS_DONE and JOBS_REFUSED
-count a result when its last word is taken. The round trip of
+the cycle after its last result word is taken. JOBS_DONE, JOBS_REFUSED
+and JOBS_FAILED count a result when its last word is taken, and take the
+new value at the end of the cycle after the one in which that word is
+taken. A read that the core performs in that cycle returns the value
+before the count, and a read in any later cycle includes it. A result
+with a non-zero error code is counted in JOBS_REFUSED and never in
+JOBS_FAILED, so JOBS_DONE is at least the sum of the two, and exceeds
+it by the results that passed their CRC, until one of the counters
+wraps. The round trip of
 SORT_TRIP_MAX runs from the first cycle of an engine's sorter request to
 the cycle in which the engine applies the survivors, both counted, and
 saturates at 31. FREE_TO_GRANT is 1 when the channel page is granted in
@@ -216,7 +225,7 @@ which it is taken. DROPPED_BEATS is cleared by the core reset alone.
 
 An access is mapped when ``ahb_hsize`` = 2 (32-bit), the address is
 word-aligned, bits 15:6 of the address are zero and the offset is at most
-0x030. Every other access is answered OKAY at once, with no wait state.
+0x034. Every other access is answered OKAY at once, with no wait state.
 Its read data is zero and a write has no effect, also during a core reset.
 
 A mapped access crosses into the core domain and back, so its data phase
@@ -310,6 +319,9 @@ Reliability write while building    The builder uses a mix of old and new
 a mask                              entries. Reload only with STATUS = 0.
 Beat with a tag other than that of  Taken, dropped and counted in
 the oldest job waiting for beats    DROPPED_BEATS
+Read of JOBS_DONE, JOBS_REFUSED or  The read returns the value before the
+JOBS_FAILED performed in the cycle  count (section 5.1)
+in which the counter counts
 Mapped access during core reset     Ends with ERROR and no effect
 Other access during core reset      Answered OKAY with zero at once
 ==================================  ========================================
@@ -330,8 +342,8 @@ descriptor is waiting, ``llr_ready`` one cycle after the first descriptor
 is taken, and ``res_valid`` with the first result.
 
 The reset clears the job table, the pages, the engines and every register
-and counter on ``clk``, REL_INDEX, DROPPED_BEATS and a half-written pair of
-reliability entries included. Jobs that were in the block are lost without
+and counter on ``clk``, REL_INDEX, DROPPED_BEATS, JOBS_FAILED and a
+half-written pair of reliability entries included. Jobs that were in the block are lost without
 a result. The reliability memory keeps its contents. The LLR source may
 still hold beats of a job that the reset abandoned, and cannot withdraw
 the one it presents. These beats wait at the port until a job is accepted
@@ -376,7 +388,8 @@ more wait states.
 
 From the first rising edge of ``hclk`` with ``hresetn`` low,
 ``ahb_hreadyout`` is high and ``ahb_hresp`` low. The core goes on decoding
-and its registers keep their values. A write that is open when ``hresetn``
+and its registers keep their values, JOBS_DONE, JOBS_REFUSED and
+JOBS_FAILED among them. A write that is open when ``hresetn``
 falls is either completed with the written value or not performed, and no
 other register changes, because the registers that hold an access for the
 core have no reset. An open read is abandoned. The first transfer in the

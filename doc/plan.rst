@@ -1106,3 +1106,133 @@ register enables into further gates, about 1,900 of them, which took some
 10,000 cells out of the netlist (section 5.1). Synthesis leaves the test
 enable of the gates that it adds tied low, and it is moved to ``scan_en``
 together with the scan swap after the floorplan.
+
+8 Functional ECO of release 1.2
+===============================
+
+Release 1.2 adds the register JOBS_FAILED (interface specification,
+section 5.1) to the signed-off layout of release 1.1 as a functional ECO.
+The RTL, the testbench and the scripts of release 1.1 stay as they are, so
+that ``make`` still rebuilds its layout. The RTL change and the
+testbench change are patches that ``make`` applies to a copy of the
+sources, and a scripted stage carries the change into the final database of
+release 1.1.
+
+8.1 Change by unit
+------------------
+
+The change touches three units, as the following table gives.
+
+=============  =============================================================
+Unit           Change
+=============  =============================================================
+Result unit    A 32-bit counter of results sent with error code 0 and the
+               pass bit 0. It counts in the cycle of ``end_valid``, as
+               JOBS_DONE does, when the job was decoded and the best path's
+               key holds a failed CRC, and it is cleared by the core's
+               synchronous reset ``rst``
+Control unit   Register number 13 selects the counter in the read
+               multiplexer of ``read_core``, and the mapped range of the
+               bus decode ends at register 13 in place of 12
+Top            The counter's bus from the result unit to the control unit
+=============  =============================================================
+
+8.2 Cells
+---------
+
+Synthesis of the patched RTL with the synthesis script of release 1.1
+gives 32 flip-flops, one clock gate for every six or seven of them, and
+the incrementer and enable of the counter. The read multiplexer of the 32
+``read_core`` bits gains one input each, and the bus decode of the mapped
+range changes the next state of the bus state machine and the enable of
+the registers that hold an access. Synthesis maps the whole design again
+and names its gates afresh, so its netlist is matched to the layout by
+register names alone. The registers whose logic changed are found by
+elaborating both RTL versions without optimisation and comparing each
+register's logic, which the patch leaves alone outside its own lines, and
+by random simulation of both netlists. Each changed register input then
+gets its cone from the new netlist, down to the first nets that the layout
+already holds with the same structure.
+
+The cells of the change in run r20 are given in the following table.
+
+=================================  =====  ====================================
+Cells                              Count  Source
+=================================  =====  ====================================
+Flip-flops of JOBS_FAILED          32     New registers, as scan flip-flops
+Clock gates                        5      One for each group of the counter
+Gates of the new cones             278    Counter, read multiplexer, decode
+Cells of the repairs               119    Buffers, hold cells, resized gates
+Gates removed                      206    Old cones left without a load
+=================================  =====  ====================================
+
+Of the 43 register inputs that changed (32 ``read_core`` bits, four
+``hold_index`` bits, ``hold_write``, two ``bus_state`` bits,
+``data_phase``, ``ahb_hreadyout``, ``ahb_hresp`` and the enable of the gate
+of the held access), every one gets a new cone.
+
+8.3 Steps
+---------
+
+The stage starts from the final database of release 1.1 and runs the
+following steps in one session of the router:
+
+1. The edits are read and made: new cells and nets, new connections of the
+   changed register inputs, and the old inputs released.
+2. Gates left without a load are removed, repeatedly, together with their
+   nets.
+3. The filler cells are removed and every cell of the start database is
+   locked. Each new flip-flop starts at the mean of the start cells that
+   its cones reach, each clock gate among its flip-flops, and each gate at
+   the mean of its placed neighbours. The new cells then settle where the
+   pull of their nets balances, each net weighted by the inverse of its
+   pin count, and are legalised into the gaps that the fillers leave.
+   Placed at the mean of their neighbours alone, the counter's
+   incrementer spread over 55 um and missed setup by 2.8 ns after routing
+   (run r20).
+4. Each new clock gate takes its clock from the nearest leaf net of the
+   ``clk`` tree, and the new flip-flops from their gate. Their test enables
+   go to ``scan_en``.
+5. The new flip-flops join the ``clk`` chains. Each goes into one of the
+   shortest chains, at the link between two flip-flops where it adds the
+   least wire, so that the chain lengths still differ by one at most and
+   no chain end changes.
+6. The nets on new or removed cells and the changed links are routed again
+   globally and in detail, with every other wire left in place.
+7. The routed result is extracted, and repairs run with every cell of the
+   start database held (dont_touch), so that only the change's own
+   violations are repaired and only new cells are sized or added. Rounds
+   of repair, routing and extraction go on while the setup slack is below
+   half the ECO's setup margin or a hold end misses.
+8. Fill is placed again, and the final report and GDS steps of the flow
+   run on the result.
+
+8.4 Hazards
+-----------
+
+The hazards that the change must not bring, and how each is avoided, are
+given in the following table.
+
+================  ===========================================================
+Hazard            Handling
+================  ===========================================================
+Reset             The counter has the synchronous core reset of the other
+                  counters, so it is zero from the first cycle after the core
+                  leaves reset and is untouched by ``hresetn``
+AHB crossing      No new crossing. The register number is held on ``hclk``
+                  and read on ``clk`` as before, and the counter reaches the
+                  bus only through ``read_core``
+Mapped range      Register 13 (0x034) is mapped and 14 and 15 (0x038,
+                  0x03C) are not. Size, alignment and address bits 15:6
+                  decode as before
+Scan              The new flip-flops are scan flip-flops on ``scan_en``, and
+                  the new clock gates pass the clock during shift. The chain
+                  ends stay, so no chain ends on a synchronizer's first stage
+Clock             The new gates hang on ``clk`` leaves next to the result
+                  unit, so their flip-flops see the latency of the
+                  neighbouring registers. No tree buffer and no clock pin of
+                  a port register changes, which keeps the port skew of
+                  release 1.1
+Timing            The read multiplexer is one level deeper. The counter's
+                  incrementer is short, and its enable comes from registers
+================  ===========================================================
