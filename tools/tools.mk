@@ -138,6 +138,6 @@ define run_router_port_slacks
 	@echo "laypnr: scripts/router_port_slacks.tcl at $(1) under $(2) $(3): $(4)"
 	@PORT_SLACKS_TCL=$(CURDIR)/scripts/port_slacks.tcl SLACK_SDC=$(abspath $(2)) \
 	SLACK_EXTRA="$(abspath $(3))" SLACK_OUT=$(abspath $(4)) \
-	$(ORFS) FLOW_VARIANT=eco CORNERS=$(1) run RUN_SCRIPT=$(CURDIR)/scripts/router_port_slacks.tcl \
+	$(ORFS) FLOW_VARIANT=$(SIGNED_VARIANT) CORNERS=$(1) run RUN_SCRIPT=$(CURDIR)/scripts/router_port_slacks.tcl \
 	    RUN_LOG_NAME_STEM=6_router_port_slacks_$(1) > $(4:.csv=.log) 2>&1 || { tail -20 $(4:.csv=.log); exit 1; }
 endef
