@@ -29,6 +29,7 @@ GRT_ODB       = $(RESULTS)/5_1_grt.odb
 ROUTE_ODB     = $(RESULTS)/5_route.odb
 FINAL_DEF     = $(RESULTS)/6_final.def
 FINAL_GDS     = $(RESULTS)/6_final.gds
+SIGNED_VARIANT ?= eco
 ECO_RESULTS   = $(ORFS_WORK)/results/asap7/$(TOP)/eco
 ECO_ODB       = $(ECO_RESULTS)/6_1_fill.odb
 SIGNED_DEF    = $(ECO_RESULTS)/6_final.def
@@ -315,7 +316,7 @@ views: handoff
 # Timing model of a corner; the slow session writes the abstract and pin order too
 $(HANDOFF)/pdec_%.lib: $(SIGNED_DEF) flow/write_views.tcl flow/nearest_edge.tcl $(FUNC_SDC) constraints/pdec_common.sdc
 	@mkdir -p $(HANDOFF)
-	VIEW_CORNER=$* VIEW_DIR=$(abspath $(HANDOFF)) VIEW_LAYOUT="$(LAYOUT_NAME)" $(ORFS) FLOW_VARIANT=eco CORNERS=$* \
+	VIEW_CORNER=$* VIEW_DIR=$(abspath $(HANDOFF)) VIEW_LAYOUT="$(LAYOUT_NAME)" $(ORFS) FLOW_VARIANT=$(SIGNED_VARIANT) CORNERS=$* \
 	    run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=6_views_$*
 
 $(HANDOFF)/pdec.lef $(HANDOFF)/pdec_pins.csv: $(HANDOFF)/pdec_slow.lib

@@ -9,6 +9,8 @@
 GL_BUILD       ?= build/gl
 GL_ODB         ?= $(PLACED_ODB)
 GL_BENCH_TESTS ?= size reset_core
+GL_BENCH_TB    ?= tb/pdec_tb.sv
+GL_XCHECK_TB   ?= tb/gl/x_check_tb.sv
 
 ifdef GL_NETLIST
 GL_SCAN_NETLIST = $(GL_NETLIST)
@@ -78,8 +80,8 @@ scan-flush-mutant: scan-flush
 GL_XCHECK = $(GL_BUILD)/x_check
 
 x-check: $(GL_BUILD)/vt_cells.v
-	$(call simulate_pass,$(GL_CELLS),$(GL_MACROS) $(RTL_FILES) tb/gl/x_check_tb.sv,x_check_tb,,,$(GL_XCHECK)/rtl.log,x check: passed)
-	$(call simulate_pass,$(GL_CELLS),$(GL_MACROS) $(GL_SIM_NETLIST) tb/gl/x_check_tb.sv,x_check_tb,,,$(GL_XCHECK)/netlist.log,x check: passed)
+	$(call simulate_pass,$(GL_CELLS),$(GL_MACROS) $(RTL_FILES) $(GL_XCHECK_TB),x_check_tb,,,$(GL_XCHECK)/rtl.log,x check: passed)
+	$(call simulate_pass,$(GL_CELLS),$(GL_MACROS) $(GL_SIM_NETLIST) $(GL_XCHECK_TB),x_check_tb,,,$(GL_XCHECK)/netlist.log,x check: passed)
 	@grep "report only" $(GL_XCHECK)/rtl.log $(GL_XCHECK)/netlist.log
 
 # The register behind res_last keeps its own value, so no reset reaches it
@@ -98,4 +100,4 @@ x-check-mutant: $(GL_BUILD)/vt_cells.v
 gl-bench: $(addprefix gl-bench-,$(GL_BENCH_TESTS))
 
 gl-bench-%: $(GL_BUILD)/vt_cells.v
-	$(call simulate_pass,$(GL_CELLS),$(GL_MACROS) $(GL_SIM_NETLIST) tb/pdec_tb.sv,pdec_tb,,+test=$*,$(GL_BUILD)/bench/$*.log,BENCH PASS)
+	$(call simulate_pass,$(GL_CELLS),$(GL_MACROS) $(GL_SIM_NETLIST) $(GL_BENCH_TB),pdec_tb,,+test=$*,$(GL_BUILD)/bench/$*.log,BENCH PASS)

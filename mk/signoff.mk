@@ -29,7 +29,7 @@ signoff-whole:
 # Every check runs, and a failing one fails the target once all have run.
 own-checks: $(SIGNED_DEF) $(FLOORPLAN_DEF) $(addprefix $(HANDOFF)/,$(RELEASED_VIEWS))
 	$(MAKE) -k layout-checks clock-report scan-flush x-check gl-bench check-sdc check-model \
-	    CLOCK_STAGE=6_final CLOCK_VARIANT=eco GL_NETLIST=$(SIGNED_NETLIST)
+	    CLOCK_STAGE=6_final CLOCK_VARIANT=$(SIGNED_VARIANT) GL_NETLIST=$(SIGNED_NETLIST)
 
 # Floorplan rules and SLVT share on the built files, which nothing here
 # remakes: a missing file fails. The sign-off command's fault runs call it on
