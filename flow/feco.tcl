@@ -320,8 +320,11 @@ check_placement -verbose
 # ------------------------------------------------------------------------------
 # Clock
 # ------------------------------------------------------------------------------
-# Leaf nets of the clk tree: nets from a tree buffer to register clock pins,
-# whose buffer chain reaches the clk port without a clock gate.
+# The tree feeds the clock gates of the start database from nets that it
+# balanced for gated registers. Every new gate takes the one of those nets
+# on clk that lies nearest to the new gates' mean, so that the new
+# flip-flops see the latency of the other gated registers, and the counter's
+# groups see no skew between them.
 proc clock_root {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
         if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
@@ -335,43 +338,54 @@ proc clock_root {net} {
     return ""
 }
 
-set leaves {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" && [$net getSigType] ne "SIGNAL"} continue
-    set driver ""
-    set sinks 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} { incr sinks }
-    }
-    if {$driver eq "" || !$sinks || ![string match BUF* [[$driver getMaster] getName]]} continue
+set gate_nets [dict create]
+foreach inst [$block getInsts] {
+    if {[is_new $inst] || ![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [dict exists $gate_nets [$net getName]]} continue
     if {[clock_root $net] ne "clk"} continue
-    lappend leaves [list $net $driver]
+    dict set gate_nets [$net getName] $net
 }
-puts "feco.tcl: [llength $leaves] leaf nets of the clk tree"
+puts "feco.tcl: [dict size $gate_nets] nets of the clk tree feed clock gates"
 
-foreach name $leaf_gates {
-    set gate [$block findInst $name]
-    lassign [centre $gate] x y
+if {[llength $leaf_gates]} {
+    set xs {}
+    set ys {}
+    foreach name $leaf_gates {
+        lassign [centre [$block findInst $name]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     set best ""
-    foreach leaf $leaves {
-        lassign $leaf net driver
-        lassign [centre $driver] bx by
-        set distance [expr {abs($bx - $x) + abs($by - $y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
+    dict for {name net} $gate_nets {
+        foreach iterm [$net getITerms] {
+            if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+            lassign [centre [$iterm getInst]] gx gy
+            set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
+        }
     }
     lassign $best distance net
-    [$gate findITerm CLK] connect $net
+    foreach name $leaf_gates {
+        [[$block findInst $name] findITerm CLK] connect $net
+    }
     touch $net
-    puts "feco.tcl: $name on leaf [$net getName], [format %.1f [expr {double($distance) / $dbu}]] um away"
+    puts "feco.tcl: [llength $leaf_gates] new clock gates on [$net getName], its nearest gate\
+          [format %.1f [expr {double($distance) / $dbu}]] um from their mean"
 }
 
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
-# The clk chains are traced from their scan inputs. Each new flop goes into
-# a shortest chain, at the link where it adds the least wire, so that the
-# lengths differ by one at most and no chain end moves.
+# The clk chains are traced from their scan inputs. Each chain holds a
+# vertical band of the core (section 7.2 of the plan), so an even share of
+# the new flops would send most of them across the die. A new flop goes to
+# the link where it adds the least wire, among the chains that are at most
+# scan_spread flops longer than the shortest, so that no chain end moves
+# and the longest chain grows by a few flops at most.
+set scan_spread 8
 set clk_chains 15
 
 proc scan_output {inst} {
@@ -430,13 +444,14 @@ for {set index 0} {$index < $clk_chains} {incr index} {
 puts "feco.tcl: clk chain lengths before [lmap chain $chains { llength $chain }]"
 if {[tcl::mathfunc::min {*}[lmap chain $chains { llength $chain }]] < 2} { error "feco.tcl: a clk chain was not traced" }
 
+set added_wire 0
 foreach name [lsort $scan_flops] {
     set flop [$block findInst $name]
     set shortest [tcl::mathfunc::min {*}[lmap chain $chains { llength $chain }]]
     set best ""
     for {set index 0} {$index < $clk_chains} {incr index} {
         set chain [lindex $chains $index]
-        if {[llength $chain] != $shortest} continue
+        if {[llength $chain] > $shortest + $scan_spread} continue
         for {set link 0} {$link < [llength $chain] - 1} {incr link} {
             set before [lindex $chain $link]
             set after [lindex $chain [expr {$link + 1}]]
@@ -445,6 +460,7 @@ foreach name [lsort $scan_flops] {
         }
     }
     lassign $best added index link
+    set added_wire [expr {$added_wire + $added}]
     set chain [lindex $chains $index]
     set before [lindex $chain $link]
     set after [lindex $chain [expr {$link + 1}]]
@@ -460,6 +476,7 @@ foreach name [lsort $scan_flops] {
     lset chains $index [linsert $chain [expr {$link + 1}] $flop]
 }
 puts "feco.tcl: clk chain lengths after [lmap chain $chains { llength $chain }]"
+puts "feco.tcl: the new links add [format %.1f [expr {double($added_wire) / $dbu}]] um of scan wire"
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -557,14 +574,15 @@ proc repair_round {round spef} {
     return [dict size $::touched]
 }
 
-# Rounds go on while the change's own ends miss the margins
-set margin_setup [expr {$::env(ECO_SETUP_MARGIN) * 0.5}]
+# Rounds go on while an end misses the setup margin or hold, and a round
+# still changes something
 for {set round 2} {$round <= 7} {incr round} {
     set changed [repair_round $round $out_dir/feco_round_[expr {$round - 1}].spef]
     set setup [worst_slack -max]
     set hold [worst_slack -min]
     puts "feco.tcl: after round $round, $changed nets routed again, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
-    if {$setup >= $margin_setup && $hold >= 0} break
+    report_checks -path_delay max -group_path_count 3 -format end
+    if {($setup >= $::env(ECO_SETUP_MARGIN) && $hold >= 0) || !$changed} break
 }
 report_checks -path_delay max -through [get_pins -of_objects [get_cells feco_*]] -format full_clock_expanded -fields {fanout cap slew}
 report_checks -path_delay min -through [get_pins -of_objects [get_cells feco_*]] -format full_clock_expanded -fields {fanout cap slew}

@@ -104,8 +104,9 @@ $(FECO_GDS): $(FECO_DEF)
 # ------------------------------------------------------------------------------
 # Hand-off views, own checks and sign-off of the ECO layout
 # ------------------------------------------------------------------------------
-# The targets of the base run again on the ECO's files. The ECO's layout,
-# netlists and database are never remade from there (make -o).
+# The targets of the base run again on the ECO's files. The ECO's database
+# and the patched netlist are never remade from there (make -o), so that the
+# base's rules for them stay idle, and the views follow the ECO's final DEF.
 FECO_HANDOFF = $(FECO_DIR)/handoff
 FECO_VARS    = SIGNED_VARIANT=feco ECO_RESULTS=$(FECO_RESULTS) SIGNED_DEF=$(FECO_DEF) SIGNED_GDS=$(FECO_GDS) \
                SIGNED_NETLIST=$(FECO_FINAL_V) HANDOFF=$(FECO_HANDOFF) VIEWS_WORK=$(FECO_DIR)/views \
@@ -113,7 +114,7 @@ FECO_VARS    = SIGNED_VARIANT=feco ECO_RESULTS=$(FECO_RESULTS) SIGNED_DEF=$(FECO
                GL_BENCH_TB=$(FECO_SRC)/tb/pdec_tb.sv GL_XCHECK_TB=$(FECO_SRC)/tb/gl/x_check_tb.sv \
                SIGNOFF_CFG=signoff/pdec_feco.toml
 FECO_MAKE    = $(MAKE) --no-print-directory $(FECO_VARS) \
-               -o $(FECO_ODB) -o $(FECO_DEF) -o $(FECO_GDS) -o $(FECO_FINAL_V) -o $(FECO_NETLIST)
+               -o $(FECO_ODB) -o $(FECO_NETLIST)
 
 .PHONY: feco-handoff feco-views feco-own-checks feco-layout-checks feco-signoff-whole feco-bench
 
@@ -157,3 +158,27 @@ feco-check-model:
 feco-equiv: $(FECO_DEF)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FECO_FINAL_V) EQUIV_DESIGN=$(FECO_DESIGN) \
 	  EQUIV_HINTS=$(FECO_DIR)/synth/hints EQUIV_DIR=$(FECO_DIR)/equiv -o $(FECO_FINAL_V)
+
+# ------------------------------------------------------------------------------
+# Removed gates in the frozen table of the ECO's configuration
+# ------------------------------------------------------------------------------
+# feco-except checks that the committed list is the ECO's, and
+# feco-except-write writes it after the ECO has changed.
+FECO_EXCEPT = python3 scripts/eco_except.py --removed $(FECO_REPORTS)/removed.txt --config signoff/pdec_feco.toml \
+                --patterns "feco_*" "u_result.jobs_failed*"
+
+.PHONY: feco-except feco-except-write
+
+feco-except: $(FECO_DEF)
+	$(FECO_EXCEPT)
+
+feco-except-write: $(FECO_DEF)
+	$(FECO_EXCEPT) --write
+
+# ------------------------------------------------------------------------------
+# Mutants of the ECO's own logic against the patched bench
+# ------------------------------------------------------------------------------
+.PHONY: feco-mutants
+
+feco-mutants:
+	python3 scripts/eco_mutants.py --mutants eco/mutants.txt --work $(FECO_DIR)/mutants --threads 4

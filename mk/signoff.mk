@@ -1,21 +1,47 @@
 # ==============================================================================
-# signoff.mk : whole sign-off of the routed block and own checks
+# signoff.mk : whole sign-off of both layouts and own checks
 # ==============================================================================
-# 'make signoff' builds the block from the sources to GDS and the hand-off
-# views, runs the sign-off command on it in full, both modes and every corner,
-# records its figures in runs/signoff.csv, and then runs the project's own
-# checks of what the command does not measure.
+# 'make signoff' builds the base block from the sources to GDS and its
+# hand-off views, then the functional ECO of release 1.2 on it with its own
+# views, and runs the sign-off command in full on both, side by side, each
+# with SIGNOFF_WHOLE_JOBS jobs. The project's own checks of what the command
+# does not measure follow on both layouts. A failure of the base's run stops
+# neither the ECO's build nor its run; every part runs, and the target fails
+# at the end if one of them failed, with a line for each.
 
 SIGNOFF_WHOLE_JOBS  ?= 4
 SIGNOFF_WHOLE_FLAGS ?= --record
+FECO_SIGNOFF_FLAGS  ?= $(SIGNOFF_WHOLE_FLAGS)
+SIGNOFF_LOGS         = build/signoff/logs
 
 .PHONY: signoff signoff-whole own-checks layout-checks check-sdc check-model model-tolerance
 
-# The whole run's faults read the hand-off views, the final layout and the
-# floorplan DEF, so all are built before it.
-signoff: handoff $(FLOORPLAN_DEF)
-	$(MAKE) signoff-whole
-	$(MAKE) own-checks
+# The whole runs' faults read the hand-off views, the final layouts and the
+# floorplan DEF, so all are built before them.
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/*.rc
+	@part() { name=$$1; shift; echo "signoff: $$name started, log $(SIGNOFF_LOGS)/$$name.log"; \
+	  "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$name.rc; \
+	  echo "signoff: $$name ended with exit $$(cat $(SIGNOFF_LOGS)/$$name.rc)"; }; \
+	part base-build $(MAKE) handoff $(FLOORPLAN_DEF); \
+	( part base-signoff $(MAKE) signoff-whole ) & base_job=$$!; \
+	( part eco-build $(MAKE) feco-handoff; \
+	  if [ "$$(cat $(SIGNOFF_LOGS)/eco-build.rc)" = 0 ]; then \
+	    part eco-signoff $(MAKE) feco-signoff-whole SIGNOFF_WHOLE_FLAGS="$(FECO_SIGNOFF_FLAGS)"; \
+	  else echo 1 > $(SIGNOFF_LOGS)/eco-signoff.rc; fi ) & eco_job=$$!; \
+	wait $$base_job $$eco_job; \
+	part base-own-checks $(MAKE) own-checks; \
+	part eco-own-checks $(MAKE) feco-own-checks; \
+	part eco-equiv $(MAKE) feco-equiv; \
+	failed=0; \
+	for name in base-build base-signoff eco-build eco-signoff base-own-checks eco-own-checks eco-equiv; do \
+	  rc=$$(cat $(SIGNOFF_LOGS)/$$name.rc 2>/dev/null || echo missing); \
+	  verdict=$$(grep -h "^SIGNOFF " $(SIGNOFF_LOGS)/$$name.log 2>/dev/null | tail -1); \
+	  echo "signoff: $$name exit $$rc $$verdict"; \
+	  [ "$$rc" = 0 ] || failed=1; \
+	done; \
+	[ $$failed = 0 ]
 
 signoff-whole:
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_WHOLE_FLAGS)

@@ -563,7 +563,9 @@ def main():
         elif cell not in added:
             print('eco_cones: changed %s/%s' % (cell, pin))
 
-    # Layout nets by structure: a port or a gate's own output ahead of a buffer's
+    # Layout nets by structure: a gate's own output ahead of a buffer's, and
+    # for a port the output of its input buffer ahead of the port's own net,
+    # so that the ports keep the loads that the layout gave them
     numbers = {}
     layout_structure = structures(layout, numbers)
     new_structure = structures(new, numbers)
@@ -571,8 +573,13 @@ def main():
     def rank(net):
         cell = layout.driver[net][0]
         if cell == 'port':
+            return (3, net)
+        if function_of(layout.cells[cell]) not in BUFFERS:
             return (0, net)
-        return (2 if function_of(layout.cells[cell]) in BUFFERS else 1, net)
+        inputs = [other for pin, other in layout.pins[cell].items() if other != net]
+        if inputs and layout.driver.get(inputs[0], ('',))[0] == 'port':
+            return (1, net)
+        return (2, net)
 
     by_structure = {}
     for net in layout.driver:

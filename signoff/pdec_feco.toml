@@ -160,33 +160,35 @@ reason = "fabric reset timed as an hclk input and used as delivered; it meets th
 [frozen]
 start = "build/pdec/orfs/results/asap7/pdec/eco/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["feco_*", "u_result.jobs_failed*", "_109577_", "_110132_", "_111145_", "_111213_", "_111250_", "_112459_", "_112461_", "_128448_", "_128455_",
-          "_128457_", "_128458_", "_128461_", "_128462_", "_128463_", "_128464_", "_128465_", "_128466_",
-          "_128467_", "_128468_", "_128469_", "_128470_", "_128471_", "_128472_", "_128473_", "_128474_",
-          "_128475_", "_128476_", "_128477_", "_128478_", "_128479_", "_128480_", "_128481_", "_128482_",
-          "_128483_", "_128484_", "_128777_", "_128778_", "_128779_", "_128890_", "_128891_", "_128893_",
-          "_128914_", "_140309_", "_140310_", "_140311_", "_140312_", "_140313_", "_140314_", "_140575_",
-          "_140576_", "_140577_", "_140578_", "_140579_", "_140580_", "_140581_", "_140582_", "_140583_",
-          "_140584_", "_140589_", "_140590_", "_140661_", "_140662_", "_140663_", "_140664_", "_140665_",
-          "_140666_", "_140667_", "_140668_", "_140669_", "_140670_", "_140671_", "_140672_", "_140673_",
-          "_140674_", "_140675_", "_140676_", "_140677_", "_140678_", "_140697_", "_140799_", "_140800_",
-          "_140801_", "_140803_", "_141496_", "_141497_", "_141504_", "_141505_", "_141506_", "_141507_",
-          "_141508_", "_141509_", "_141510_", "_141550_", "_141597_", "_141598_", "_141599_", "_141600_",
-          "_141610_", "_141909_", "_141910_", "_141911_", "_141912_", "_141913_", "_141914_", "_141915_",
-          "_141916_", "_142006_", "_142007_", "_142008_", "_142009_", "_142010_", "_142011_", "_142012_",
-          "_142013_", "_142014_", "_142015_", "_142016_", "_142017_", "_142018_", "_142019_", "_142020_",
-          "_142021_", "_142022_", "_142023_", "_142024_", "_142025_", "_142026_", "_142027_", "_142028_",
-          "_142029_", "_142030_", "_142031_", "_142032_", "_142033_", "_142034_", "_142035_", "_142036_",
-          "_142037_", "_142038_", "_142039_", "_158143_", "_158144_", "_158165_", "_158166_", "_158167_",
-          "_158168_", "_158169_", "_158170_", "_158178_", "_158298_", "_158299_", "_158300_", "_158301_",
-          "_158302_", "_158303_", "_158304_", "_158629_", "_158630_", "_171064_", "_171185_", "_171186_",
-          "_171501_", "_171700_", "_171929_", "_181139_", "_181245_", "hold39186", "hold39191", "hold39195",
-          "hold39197", "hold39207", "input1952", "input1953", "input1954", "input1955", "input1956",
-          "input1957", "input1959", "input1960", "input1961", "input1962", "input1963", "input1964",
-          "input1965", "input1966", "input1969", "input1971", "input1993", "rebuffer13765", "rebuffer15202",
-          "rebuffer25969", "rebuffer26298", "rebuffer26300", "rebuffer3478", "rebuffer40539", "rebuffer40540",
-          "rebuffer7780", "rebuffer8403", "rebuffer8404", "remap28458", "remap28459", "remap28524",
-          "remap28525", "remap28603", "remap28604", "remap34754"]
+except = ["feco_*", "u_result.jobs_failed*", "_109577_", "_110132_", "_111145_", "_111213_", "_111250_",
+          "_112459_", "_112461_", "_128448_", "_128455_", "_128457_", "_128458_", "_128461_",
+          "_128462_", "_128463_", "_128464_", "_128465_", "_128466_", "_128467_", "_128468_",
+          "_128469_", "_128470_", "_128471_", "_128472_", "_128473_", "_128474_", "_128475_",
+          "_128476_", "_128477_", "_128478_", "_128479_", "_128480_", "_128481_", "_128482_",
+          "_128483_", "_128484_", "_128777_", "_128778_", "_128779_", "_128890_", "_128891_",
+          "_128893_", "_128914_", "_140309_", "_140310_", "_140311_", "_140312_", "_140313_",
+          "_140314_", "_140575_", "_140576_", "_140577_", "_140578_", "_140579_", "_140580_",
+          "_140581_", "_140582_", "_140583_", "_140584_", "_140589_", "_140590_", "_140661_",
+          "_140662_", "_140663_", "_140664_", "_140665_", "_140666_", "_140667_", "_140668_",
+          "_140669_", "_140670_", "_140671_", "_140672_", "_140673_", "_140674_", "_140675_",
+          "_140676_", "_140677_", "_140678_", "_140697_", "_140799_", "_140800_", "_140801_",
+          "_140803_", "_141496_", "_141497_", "_141504_", "_141505_", "_141506_", "_141507_",
+          "_141508_", "_141509_", "_141510_", "_141550_", "_141597_", "_141598_", "_141599_",
+          "_141600_", "_141610_", "_141909_", "_141910_", "_141911_", "_141912_", "_141913_",
+          "_141914_", "_141915_", "_141916_", "_142006_", "_142007_", "_142008_", "_142009_",
+          "_142010_", "_142011_", "_142012_", "_142013_", "_142014_", "_142015_", "_142016_",
+          "_142017_", "_142018_", "_142019_", "_142020_", "_142021_", "_142022_", "_142023_",
+          "_142024_", "_142025_", "_142026_", "_142027_", "_142028_", "_142029_", "_142030_",
+          "_142031_", "_142032_", "_142033_", "_142034_", "_142035_", "_142036_", "_142037_",
+          "_142038_", "_142039_", "_158143_", "_158144_", "_158165_", "_158166_", "_158167_",
+          "_158168_", "_158169_", "_158170_", "_158178_", "_158298_", "_158299_", "_158300_",
+          "_158301_", "_158302_", "_158303_", "_158304_", "_158629_", "_158630_", "_171064_",
+          "_171185_", "_171186_", "_171501_", "_171700_", "_171929_", "_181139_", "_181245_",
+          "hold39186", "hold39191", "hold39195", "hold39197", "hold39207", "rebuffer13765",
+          "rebuffer15202", "rebuffer25969", "rebuffer26298", "rebuffer26300", "rebuffer3478",
+          "rebuffer40539", "rebuffer40540", "rebuffer7780", "rebuffer8403", "rebuffer8404",
+          "remap28458", "remap28459", "remap28524", "remap28525", "remap28603", "remap28604",
+          "remap34754"]
 reason = "new cells and flip-flops of the JOBS_FAILED change, and the gates of the replaced cones that no longer drive anything (doc/plan.rst, section 8)"
 
 # Targets of release 1.2: the guard band of release 1.1, and the power of
