@@ -200,3 +200,104 @@ covers each.
        fails on a copy of the scheduler that compares urgencies unsigned.
        NOW itself is not run to its wrap, which takes 16.8 million
        cycles.
+
+3 Release 1.2 change
+====================
+
+The specification of JOBS_FAILED (interface specification, sections 5 to
+7) and the plan of its functional ECO (plan, section 8) were reviewed in
+the same way, against the first trial layout of the ECO, run r20. The
+findings are listed in the following table. E1 and E2 were found on that
+trial layout, and the ECO stage was changed before the layout of release
+1.2 was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - The new flip-flops are shared out evenly over the 15 ``clk``
+       chains, but each chain holds a vertical band of the core and the
+       counter lies at its west end. ``jobs_failed[28]`` went between two
+       flip-flops 450 um east, a 20 um link became two of 437 um, and the
+       new links added about 6.6 mm of scan wire that loads the counter's
+       outputs in mission mode.
+     - Serious
+     - A new flip-flop goes to the link where it adds the least wire,
+       among the chains at most 8 flip-flops longer than the shortest.
+       The chain ends stay.
+     - The ECO stage's report of the chain lengths and the added wire
+       (225 um in the layout of release 1.2); the scan flush of the ECO
+       netlist through all 16 chains (own checks)
+   * - E2
+     - Each new clock gate hung on the nearest leaf net of ungated
+       flip-flops, so the new flip-flops were one gate deeper than their
+       neighbours, about 70 ps late at SS, and gate 1 sat on another leaf
+       than gates 2 to 5, which left 64 ps of skew inside the counter on
+       its worst path.
+     - Serious
+     - All new gates take the tree net that feeds the nearest clock gate
+       of the start database, a net that the tree balanced for gated
+       registers.
+     - Clock report of the ECO layout (own checks); sign-off slack and
+       clocks of the ECO's configuration
+   * - E3
+     - The cones reused the net of an input port in place of its input
+       buffer's output, so 17 input buffers of ``ahb_haddr``,
+       ``ahb_hsize`` and ``ahb_hwrite`` lost their loads and were removed,
+       and the ports drove the new gates directly, which changes their
+       load in the hand-off views and cost a hold miss of 24.5 ps.
+     - Minor
+     - A port's input buffer output is preferred to the port's own net.
+       Input buffers now stay, and 189 gates are removed in place of 206.
+     - The frozen table of the ECO's configuration lists no input
+       buffer; check-model of the ECO's views
+   * - E4
+     - "A read in that cycle" in section 5.1 could mean the cycle in which
+       the last word is taken, and the cycle of the core's read is not
+       visible at the ports.
+     - Minor
+     - Section 5.1 gives cycles T, T + 1 and T + 2 and the window at the
+       ports in which a read must include a result, and section 6 the
+       same outcome.
+     - Bench run ``errors``, count timing: a result held at its last word
+       while a read is open, then released 0 to 7 cycles into the read,
+       with JOBS_DONE and JOBS_FAILED alike
+   * - E5
+     - Read JOBS_DONE as 10, then two failed results leave, then read
+       JOBS_REFUSED as 3 and JOBS_FAILED as 9: the sum exceeds JOBS_DONE.
+     - Minor
+     - The relation of the three counters is stated for reads with no
+       result leaving between them, modulo 2^32.
+     - Bench, every run, counters read with the table empty
+   * - E6
+     - Section 5.1 ended the map at 0x030 in earlier releases, but section
+       5.2 mapped 0x034 without a release. ID and ENGINES are the same in
+       both releases, so software could not tell them apart.
+     - Minor
+     - Section 5.2 gives both bounds. Software tells the releases apart by
+       the wait states of a read of 0x034. No register is added, because
+       the change asked for is JOBS_FAILED alone.
+     - Bench, every run, wait states on the read of 0x034; the patched
+       bench fails on the frozen RTL for that reason
+   * - E7
+     - The counter's wrap at 2^32 is never reached, so a counter that
+       saturates would pass, and 0x03C is never accessed.
+     - Minor
+     - The wrap is not tested: the bench cannot set the counter and 2^32
+       results are out of reach, as for JOBS_DONE. 0x038 and other
+       unmapped offsets are tested.
+     - Listed as not tested in the release notes
+   * - E8
+     - Section 5.2 said that a write to an RO register "takes the same
+       time" without saying as what, and section 7.1 named JOBS_FAILED but
+       not the other two counters.
+     - Editorial
+     - A write to an RO register takes the time of any other mapped
+       access, and section 7.1 names all three counters.
+     - Bench run ``errors``: writes of 0x034 against writes of ID

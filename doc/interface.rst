@@ -165,8 +165,10 @@ bit 31. Bits beyond c(A - 1) are zero.
 ----------------
 
 The registers are 32 bits wide and are mapped at offsets 0x000 to 0x034.
-JOBS_FAILED, at 0x034, is present from release 1.2 on, and in earlier
-releases the map ends at 0x030. In the Type column, RO is read-only, RW read-write, WO write-only with
+JOBS_FAILED, at 0x034, is present from release 1.2 on. In earlier releases
+the map ends at 0x030, so software tells the releases apart by a read of
+0x034, which has wait states from release 1.2 on and none before. In the
+Type column, RO is read-only, RW read-write, WO write-only with
 reads returning zero, and WC a read-only value that a write of any value
 clears. Unused bits read zero, and counters count on ``clk`` and wrap
 unless the table gives a saturation. The register map is given in the
@@ -205,14 +207,17 @@ Offset  Name           Type  Function
 
 A job is in the table from the cycle after its descriptor is taken until
 the cycle after its last result word is taken. JOBS_DONE, JOBS_REFUSED
-and JOBS_FAILED count a result when its last word is taken, and take the
-new value at the end of the cycle after the one in which that word is
-taken. A read that the core performs in that cycle returns the value
-before the count, and a read in any later cycle includes it. A result
-with a non-zero error code is counted in JOBS_REFUSED and never in
-JOBS_FAILED, so JOBS_DONE is at least the sum of the two, and exceeds
-it by the results that passed their CRC, until one of the counters
-wraps. The round trip of
+and JOBS_FAILED count a result whose last word is taken in cycle T at the
+end of cycle T + 1, all three in the same cycle. A read that the core
+performs in cycle T or T + 1 therefore returns the value before the count,
+and a read from cycle T + 2 on includes it. At the ports, a read includes
+every result whose last word was taken before the rising edge of ``hclk``
+that samples its address phase, and none whose last word is taken after
+the edge that ends its data phase. A result with a non-zero error code is
+counted in JOBS_REFUSED and never in JOBS_FAILED. With no result leaving
+between the reads (STATUS = 0, for example), JOBS_DONE equals JOBS_REFUSED
+plus JOBS_FAILED plus the results that passed their CRC, modulo 2^32.
+The round trip of
 SORT_TRIP_MAX runs from the first cycle of an engine's sorter request to
 the cycle in which the engine applies the survivors, both counted, and
 saturates at 31. FREE_TO_GRANT is 1 when the channel page is granted in
@@ -225,8 +230,9 @@ which it is taken. DROPPED_BEATS is cleared by the core reset alone.
 
 An access is mapped when ``ahb_hsize`` = 2 (32-bit), the address is
 word-aligned, bits 15:6 of the address are zero and the offset is at most
-0x034. Every other access is answered OKAY at once, with no wait state.
-Its read data is zero and a write has no effect, also during a core reset.
+0x034 (0x030 before release 1.2). Every other access is answered OKAY at
+once, with no wait state. Its read data is zero and a write has no effect,
+also during a core reset.
 
 A mapped access crosses into the core domain and back, so its data phase
 has wait states. After an idle bus the data phase takes about 6 ``hclk``
@@ -234,7 +240,8 @@ cycles. An access that follows another mapped access waits until the
 acknowledge of the one before has read low for four ``hclk`` cycles, and
 its data phase takes about 10 to 11 ``hclk`` cycles. The core reads the
 register in the cycle in which it performs the access. A write to an RO
-register and a read of REL_DATA take the same time and have no effect.
+register and a read of REL_DATA have no effect and take the time of any
+other mapped access.
 Only bits 9:0 and 25:16 of the write data are used. A mapped access that
 meets a core reset ends with the two-cycle ERROR response of AHB-Lite
 (section 7.1).
@@ -320,8 +327,9 @@ a mask                              entries. Reload only with STATUS = 0.
 Beat with a tag other than that of  Taken, dropped and counted in
 the oldest job waiting for beats    DROPPED_BEATS
 Read of JOBS_DONE, JOBS_REFUSED or  The read returns the value before the
-JOBS_FAILED performed in the cycle  count (section 5.1)
-in which the counter counts
+JOBS_FAILED performed by the core   count, and from cycle T + 2 on the
+in cycle T or T + 1 of a result     count is included (section 5.1)
+whose last word is taken in T
 Mapped access during core reset     Ends with ERROR and no effect
 Other access during core reset      Answered OKAY with zero at once
 ==================================  ========================================
@@ -342,9 +350,10 @@ descriptor is waiting, ``llr_ready`` one cycle after the first descriptor
 is taken, and ``res_valid`` with the first result.
 
 The reset clears the job table, the pages, the engines and every register
-and counter on ``clk``, REL_INDEX, DROPPED_BEATS, JOBS_FAILED and a
-half-written pair of reliability entries included. Jobs that were in the block are lost without
-a result. The reliability memory keeps its contents. The LLR source may
+and counter on ``clk``, REL_INDEX, DROPPED_BEATS, JOBS_DONE, JOBS_REFUSED,
+JOBS_FAILED and a half-written pair of reliability entries included. Jobs
+that were in the block are lost without a result. The reliability memory
+keeps its contents. The LLR source may
 still hold beats of a job that the reset abandoned, and cannot withdraw
 the one it presents. These beats wait at the port until a job is accepted
 and are then dropped as stray beats (section 3).

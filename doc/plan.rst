@@ -1162,8 +1162,8 @@ Cells                              Count  Source
 Flip-flops of JOBS_FAILED          32     New registers, as scan flip-flops
 Clock gates                        5      One for each group of the counter
 Gates of the new cones             278    Counter, read multiplexer, decode
-Cells of the repairs               119    Buffers, hold cells, resized gates
-Gates removed                      206    Old cones left without a load
+Cells of the repairs               159    Buffers, hold cells, resized gates
+Gates removed                      189    Old cones left without a load
 =================================  =====  ====================================
 
 Of the 43 register inputs that changed (32 ``read_core`` bits, four
@@ -1190,13 +1190,23 @@ following steps in one session of the router:
    Placed at the mean of their neighbours alone, the counter's
    incrementer spread over 55 um and missed setup by 2.8 ns after routing
    (run r20).
-4. Each new clock gate takes its clock from the nearest leaf net of the
-   ``clk`` tree, and the new flip-flops from their gate. Their test enables
-   go to ``scan_en``.
-5. The new flip-flops join the ``clk`` chains. Each goes into one of the
-   shortest chains, at the link between two flip-flops where it adds the
-   least wire, so that the chain lengths still differ by one at most and
-   no chain end changes.
+4. The new clock gates take their clock from the ``clk`` tree net that
+   feeds the start database's clock gate nearest to them. The tree
+   balanced those nets for gated registers, so the new flip-flops, one
+   gate below such a net like every gated register, see the latency of
+   the others, and all five gates share one net, which leaves no skew
+   inside the counter. A leaf net of ungated flip-flops put the new
+   flip-flops about 70 ps after their neighbours (run r20). The new
+   gates' test enables and the flip-flops' scan enables go to
+   ``scan_en``.
+5. The new flip-flops join the ``clk`` chains. Each ``clk`` chain holds a
+   vertical band of the core (section 7.2) and the counter lies at its
+   west end, so an even share of the new flip-flops would cross the die:
+   in run r20 that added about 6.6 mm of scan wire and loaded the
+   counter's outputs. Each new flip-flop therefore goes to the link where
+   it adds the least wire, among the chains that are at most 8 flip-flops
+   longer than the shortest, so that the longest chain grows by 8 and no
+   chain end changes.
 6. The nets on new or removed cells and the changed links are routed again
    globally and in detail, with every other wire left in place.
 7. The routed result is extracted, and repairs run with every cell of the
@@ -1206,6 +1216,9 @@ following steps in one session of the router:
    half the ECO's setup margin or a hold end misses.
 8. Fill is placed again, and the final report and GDS steps of the flow
    run on the result.
+9. The final netlist is proved equal to the patched RTL with ``scan_en``
+   at 0, which also settles every net that the edits took from the layout
+   by its structure.
 
 8.4 Hazards
 -----------
@@ -1227,12 +1240,17 @@ Mapped range      Register 13 (0x034) is mapped and 14 and 15 (0x038,
                   decode as before
 Scan              The new flip-flops are scan flip-flops on ``scan_en``, and
                   the new clock gates pass the clock during shift. The chain
-                  ends stay, so no chain ends on a synchronizer's first stage
-Clock             The new gates hang on ``clk`` leaves next to the result
-                  unit, so their flip-flops see the latency of the
-                  neighbouring registers. No tree buffer and no clock pin of
-                  a port register changes, which keeps the port skew of
-                  release 1.1
-Timing            The read multiplexer is one level deeper. The counter's
-                  incrementer is short, and its enable comes from registers
+                  ends stay, so no chain ends on a synchronizer's first
+                  stage. Four chains grow by up to 8 flip-flops
+Clock             The new gates hang on a tree net that feeds other clock
+                  gates, so their flip-flops see the latency of the other
+                  gated registers. No tree buffer and no clock pin of a port
+                  register changes, which keeps the port skew of release 1.1
+Ports             Where the new cones read an input port, they take the
+                  output of the port's input buffer, so that the port keeps
+                  its load and the hand-off timing arcs of release 1.1
+Timing            The read multiplexer is one level deeper, and the
+                  counter's incrementer is some 24 gates deep. Placed in a
+                  cluster and repaired, it meets the setup margin of the
+                  ECO (run r20)
 ================  ===========================================================
