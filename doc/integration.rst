@@ -58,6 +58,19 @@ pdec_shift_fast.sdc               and FF that stand alone
 6_final.spef               build  Parasitics extracted from the final layout
 =========================  =====  ==========================================
 
+Release 1.2 adds JOBS_FAILED to the layout of release 1.1 as a functional
+ECO (plan, section 8). ``make feco-handoff`` writes its hand-off set to
+``build/feco/handoff`` from the ECO's final layout
+(``build/pdec/orfs/results/asap7/pdec/feco``, final DEF MD5 84770111), and
+``make feco-views`` copies its views into ``eco/views``, which the ECO's
+sign-off configuration compares. ``views/`` keeps the views of release
+1.1. The abstract and the pin order of the two releases are the same but
+for their headers, the clock arrivals of the hand-off constraints differ
+by under 1 ps, and the timing models by fractions of a picosecond and of a
+femtofarad (a new input load of the AHB-Lite address pins' first gates).
+The ECO keeps every port's input buffer, so no port drives a new cell
+directly.
+
 The use of each file is given in the following table.
 
 ==========================================  ================================
@@ -247,31 +260,32 @@ In shift mode ``scan_mode`` and ``scan_en`` are both 1, every clock gate is
 open, ``rst_n`` reaches the core without its synchronizer, and both clocks
 run at 10 ns. The 16 chains are given in the following table (the
 project's chain report on the final netlist of release 1.1, which has the
-lengths and inversions of release 1.0's). Each runs from
+lengths and inversions of release 1.0's, and on that of release 1.2, whose
+ECO put its 32 new flip-flops on chains 0 to 3). Each runs from
 ``scan_in[i]`` to ``scan_out[i]``. The kit's scan flip-flop has an inverted
 output only, so a chain with an odd count of inversions delivers its data
 inverted.
 
-======  =====  ======  ==========
-Chain   Clock  Flops   Inverts
-======  =====  ======  ==========
-0       clk    1,329   yes
-1       clk    1,330   no
-2       clk    1,329   yes
-3       clk    1,330   no
-4       clk    1,330   no
-5       clk    1,329   yes
-6       clk    1,330   no
-7       clk    1,329   yes
-8       clk    1,330   no
-9       clk    1,330   no
-10      clk    1,329   yes
-11      clk    1,330   no
-12      clk    1,329   yes
-13      clk    1,330   no
-14      clk    1,330   no
-15      hclk   70      no
-======  =====  ======  ==========
+======  =====  ======  ==========  ==========  ===========
+Chain   Clock  Flops   Inverts     Flops 1.2   Inverts 1.2
+======  =====  ======  ==========  ==========  ===========
+0       clk    1,329   yes         1,338       no
+1       clk    1,330   no          1,338       no
+2       clk    1,329   yes         1,338       no
+3       clk    1,330   no          1,336       no
+4       clk    1,330   no          1,330       no
+5       clk    1,329   yes         1,329       yes
+6       clk    1,330   no          1,330       no
+7       clk    1,329   yes         1,329       yes
+8       clk    1,330   no          1,330       no
+9       clk    1,330   no          1,330       no
+10      clk    1,329   yes         1,329       yes
+11      clk    1,330   no          1,330       no
+12      clk    1,329   yes         1,329       yes
+13      clk    1,330   no          1,330       no
+14      clk    1,330   no          1,330       no
+15      hclk   70      no          70          no
+======  =====  ======  ==========  ==========  ===========
 
 20,014 scan flip-flops are on the chains. The four flip-flops of the two
 reset synchronizers have no scan twin in the kit and stay out of them. A

@@ -182,3 +182,17 @@ feco-except-write: $(FECO_DEF)
 
 feco-mutants:
 	python3 scripts/eco_mutants.py --mutants eco/mutants.txt --work $(FECO_DIR)/mutants --threads 4
+
+# ------------------------------------------------------------------------------
+# Picture of the ECO's cells at the west end of the die
+# ------------------------------------------------------------------------------
+# Highlighting needs the viewer's GUI mode, drawn off screen.
+.PHONY: feco-picture
+
+feco-picture: $(FECO_DEF) flow/eco_picture.tcl
+	@mkdir -p $(FECO_DIR)/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FECO_DEF) PICTURE_DIR=$(FECO_DIR)/pictures \
+	PICTURE_LEFS="$(PICTURE_LEFS)" $(OPENROAD_VIEW) -gui -exit -no_splash flow/eco_picture.tcl \
+	  > $(FECO_DIR)/pictures/eco_picture.log 2>&1 || { tail -20 $(FECO_DIR)/pictures/eco_picture.log; exit 1; }
+	@test -s $(FECO_DIR)/pictures/eco_cells.png || { echo "feco-picture: no image written"; exit 1; }
+	convert $(FECO_DIR)/pictures/eco_cells.png -resize 1000x -colors 64 $(FECO_DIR)/pictures/eco_cells_small.png
