@@ -53,8 +53,15 @@ proc touch {net} {
     if {$net ne "NULL"} { dict set ::touched [$net getName] 1 }
 }
 
+# The database keeps a register's brackets escaped, as its netlist was read
+# (u_ctl.read_core\[3\]$_DFFE_PP_), so new registers get the same form.
+proc escaped {name} {
+    if {[string first "\\\[" $name] >= 0} { return $name }
+    string map {[ \\[ ] \\]} $name
+}
+
 proc pin_of {cell pin} {
-    set inst [$::block findInst $cell]
+    set inst [$::block findInst [escaped $cell]]
     if {$inst eq "NULL"} { error "feco.tcl: no cell $cell" }
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} { error "feco.tcl: no pin $pin on $cell" }
@@ -68,7 +75,7 @@ while {[gets $edits line] >= 0} {
         cell {
             set master [$db findMaster $second]
             if {$master eq "NULL"} { error "feco.tcl: master $second is not loaded" }
-            lappend new_cells [odb::dbInst_create $block $master $first]
+            lappend new_cells [odb::dbInst_create $block $master [escaped $first]]
         }
         net {
             odb::dbNet_create $block $first
@@ -300,7 +307,7 @@ for {set round 0} {$round < 40} {incr round} {
 # Each new clock gate takes the master that the start database gives most
 # often to a gate of as many registers
 foreach name $leaf_gates {
-    set gate [$block findInst $name]
+    set gate [$block findInst [escaped $name]]
     set fanout [llength [[[$gate findITerm GCLK] getNet] getITerms]]
     set masters [dict create]
     foreach inst [$block getInsts] {
@@ -446,7 +453,7 @@ if {[tcl::mathfunc::min {*}[lmap chain $chains { llength $chain }]] < 2} { error
 
 set added_wire 0
 foreach name [lsort $scan_flops] {
-    set flop [$block findInst $name]
+    set flop [$block findInst [escaped $name]]
     set shortest [tcl::mathfunc::min {*}[lmap chain $chains { llength $chain }]]
     set best ""
     for {set index 0} {$index < $clk_chains} {incr index} {

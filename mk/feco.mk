@@ -105,16 +105,17 @@ $(FECO_GDS): $(FECO_DEF)
 # Hand-off views, own checks and sign-off of the ECO layout
 # ------------------------------------------------------------------------------
 # The targets of the base run again on the ECO's files. The ECO's database
-# and the patched netlist are never remade from there (make -o), so that the
-# base's rules for them stay idle, and the views follow the ECO's final DEF.
+# is never remade from there (make -o), so that the base's rules for it stay
+# idle, and the views follow the ECO's final DEF. NETLIST and RTL_FILES keep
+# the base's values: the base's floorplan and synthesis stamps read them, and
+# a patched value would rebuild the base from the patched RTL.
 FECO_HANDOFF = $(FECO_DIR)/handoff
 FECO_VARS    = SIGNED_VARIANT=feco ECO_RESULTS=$(FECO_RESULTS) SIGNED_DEF=$(FECO_DEF) SIGNED_GDS=$(FECO_GDS) \
                SIGNED_NETLIST=$(FECO_FINAL_V) HANDOFF=$(FECO_HANDOFF) VIEWS_WORK=$(FECO_DIR)/views \
-               NETLIST=$(FECO_NETLIST) RTL_FILES="$(FECO_RTL)" GL_BUILD=$(FECO_DIR)/gl \
+               LAYOUT_NETLIST=$(FECO_NETLIST) GL_RTL_FILES="$(FECO_RTL)" GL_BUILD=$(FECO_DIR)/gl \
                GL_BENCH_TB=$(FECO_SRC)/tb/pdec_tb.sv GL_XCHECK_TB=$(FECO_SRC)/tb/gl/x_check_tb.sv \
                SIGNOFF_CFG=signoff/pdec_feco.toml
-FECO_MAKE    = $(MAKE) --no-print-directory $(FECO_VARS) \
-               -o $(FECO_ODB) -o $(FECO_NETLIST)
+FECO_MAKE    = $(MAKE) --no-print-directory $(FECO_VARS) -o $(FECO_ODB)
 
 .PHONY: feco-handoff feco-views feco-own-checks feco-layout-checks feco-signoff-whole feco-bench
 

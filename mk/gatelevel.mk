@@ -11,6 +11,7 @@ GL_ODB         ?= $(PLACED_ODB)
 GL_BENCH_TESTS ?= size reset_core
 GL_BENCH_TB    ?= tb/pdec_tb.sv
 GL_XCHECK_TB   ?= tb/gl/x_check_tb.sv
+GL_RTL_FILES   ?= $(RTL_FILES)
 
 ifdef GL_NETLIST
 GL_SCAN_NETLIST = $(GL_NETLIST)
@@ -80,7 +81,7 @@ scan-flush-mutant: scan-flush
 GL_XCHECK = $(GL_BUILD)/x_check
 
 x-check: $(GL_BUILD)/vt_cells.v
-	$(call simulate_pass,$(GL_CELLS),$(GL_MACROS) $(RTL_FILES) $(GL_XCHECK_TB),x_check_tb,,,$(GL_XCHECK)/rtl.log,x check: passed)
+	$(call simulate_pass,$(GL_CELLS),$(GL_MACROS) $(GL_RTL_FILES) $(GL_XCHECK_TB),x_check_tb,,,$(GL_XCHECK)/rtl.log,x check: passed)
 	$(call simulate_pass,$(GL_CELLS),$(GL_MACROS) $(GL_SIM_NETLIST) $(GL_XCHECK_TB),x_check_tb,,,$(GL_XCHECK)/netlist.log,x check: passed)
 	@grep "report only" $(GL_XCHECK)/rtl.log $(GL_XCHECK)/netlist.log
 

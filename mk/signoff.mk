@@ -3,11 +3,14 @@
 # ==============================================================================
 # 'make signoff' builds the base block from the sources to GDS and its
 # hand-off views, then the functional ECO of release 1.2 on it with its own
-# views, and runs the sign-off command in full on both, side by side, each
-# with SIGNOFF_WHOLE_JOBS jobs. The project's own checks of what the command
-# does not measure follow on both layouts. A failure of the base's run stops
-# neither the ECO's build nor its run; every part runs, and the target fails
-# at the end if one of them failed, with a line for each.
+# views, and runs the sign-off command in full on both, each with
+# SIGNOFF_WHOLE_JOBS jobs, and then the project's own checks of what the
+# command does not measure on both layouts. The ECO is built while the
+# base's run goes on, and the ECO's run follows it: side by side at six jobs
+# each, the two runs needed more than the machine's 48 GB, and the kernel
+# stopped the base's (run r20). A failure of the base's run stops neither
+# the ECO's build nor its run; every part runs, and the target fails at the
+# end if one of them failed, with a line for each.
 
 SIGNOFF_WHOLE_JOBS  ?= 4
 SIGNOFF_WHOLE_FLAGS ?= --record
@@ -25,12 +28,12 @@ signoff:
 	  "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$name.rc; \
 	  echo "signoff: $$name ended with exit $$(cat $(SIGNOFF_LOGS)/$$name.rc)"; }; \
 	part base-build $(MAKE) handoff $(FLOORPLAN_DEF); \
-	( part base-signoff $(MAKE) signoff-whole ) & base_job=$$!; \
-	( part eco-build $(MAKE) feco-handoff; \
-	  if [ "$$(cat $(SIGNOFF_LOGS)/eco-build.rc)" = 0 ]; then \
-	    part eco-signoff $(MAKE) feco-signoff-whole SIGNOFF_WHOLE_FLAGS="$(FECO_SIGNOFF_FLAGS)"; \
-	  else echo 1 > $(SIGNOFF_LOGS)/eco-signoff.rc; fi ) & eco_job=$$!; \
-	wait $$base_job $$eco_job; \
+	( part eco-build $(MAKE) feco-handoff ) & eco_job=$$!; \
+	part base-signoff $(MAKE) signoff-whole; \
+	wait $$eco_job; \
+	if [ "$$(cat $(SIGNOFF_LOGS)/eco-build.rc)" = 0 ]; then \
+	  part eco-signoff $(MAKE) feco-signoff-whole SIGNOFF_WHOLE_FLAGS="$(FECO_SIGNOFF_FLAGS)"; \
+	else echo 1 > $(SIGNOFF_LOGS)/eco-signoff.rc; fi; \
 	part base-own-checks $(MAKE) own-checks; \
 	part eco-own-checks $(MAKE) feco-own-checks; \
 	part eco-equiv $(MAKE) feco-equiv; \
@@ -60,8 +63,10 @@ own-checks: $(SIGNED_DEF) $(FLOORPLAN_DEF) $(addprefix $(HANDOFF)/,$(RELEASED_VI
 # Floorplan rules and SLVT share on the built files, which nothing here
 # remakes: a missing file fails. The sign-off command's fault runs call it on
 # damaged copies of the final layout.
+LAYOUT_NETLIST ?= $(NETLIST)
+
 layout-checks:
-	python3 scripts/check_layout.py --config flow/config.mk --netlist $(NETLIST) \
+	python3 scripts/check_layout.py --config flow/config.mk --netlist $(LAYOUT_NETLIST) \
 	    --floorplan $(FLOORPLAN_DEF) --placed $(SIGNED_DEF) --lef $(PICTURE_LEFS) \
 	    --pending signoff/pending
 	python3 scripts/check_vt.py --max-share 25 $(SIGNED_DEF)
