@@ -1205,8 +1205,9 @@ following steps in one session of the router:
    in run r20 that added about 6.6 mm of scan wire and loaded the
    counter's outputs. Each new flip-flop therefore goes to the link where
    it adds the least wire, among the chains that are at most 8 flip-flops
-   longer than the shortest, so that the longest chain grows by 8 and no
-   chain end changes.
+   longer than the shortest, so that no chain ends more than 9 flip-flops
+   longer than the shortest and no chain end changes. In run r20 chains 0
+   to 3 took them, with 225 um of new scan wire.
 6. The nets on new or removed cells and the changed links are routed again
    globally and in detail, with every other wire left in place.
 7. The routed result is extracted, and repairs run with every cell of the
@@ -1241,7 +1242,7 @@ Mapped range      Register 13 (0x034) is mapped and 14 and 15 (0x038,
 Scan              The new flip-flops are scan flip-flops on ``scan_en``, and
                   the new clock gates pass the clock during shift. The chain
                   ends stay, so no chain ends on a synchronizer's first
-                  stage. Four chains grow by up to 8 flip-flops
+                  stage. Four chains grow by 6 to 9 flip-flops
 Clock             The new gates hang on a tree net that feeds other clock
                   gates, so their flip-flops see the latency of the other
                   gated registers. No tree buffer and no clock pin of a port
