@@ -279,6 +279,7 @@ if {[dict size $placed] != [llength $new_cells]} {
 # drivers.
 for {set round 0} {$round < 40} {incr round} {
     foreach inst $new_cells {
+        if {[string match ICG* [[$inst getMaster] getName]]} continue
         set x_sum 0.0
         set y_sum 0.0
         set weight_sum 0.0
@@ -302,6 +303,23 @@ for {set round 0} {$round < 40} {incr round} {
         if {$weight_sum == 0} continue
         $inst setLocation [expr {round($x_sum / $weight_sum)}] [expr {round($y_sum / $weight_sum)}]
     }
+}
+
+# A clock gate's enable net would pull it toward the enable's driver, away
+# from its flops, and leave a long gated net: each new gate stands at the
+# mean of its flops.
+foreach name $leaf_gates {
+    set gate [$block findInst [escaped $name]]
+    set xs {}
+    set ys {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] eq $gate} continue
+        lassign [centre [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    $gate setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
 }
 
 # Each new clock gate takes the master that the start database gives most
