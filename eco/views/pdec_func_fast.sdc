@@ -4,7 +4,7 @@
 # Generator: make handoff, scripts/handoff_sdc.tcl (in OpenSTA), from
 #            constraints/pdec_func.sdc and constraints/pdec_common.sdc
 # Layout:    build/pdec/orfs/results/asap7/pdec/feco/6_final.def, the final layout,
-#            MD5 45eb9066f3eeeac0c8d74f1404c6f2a1
+#            MD5 78b20de2a4be8842c708211903923e4d
 # Committed as views/pdec_func_fast.sdc; the sign-off run compares it with
 # the build's copy ([[rebuilt]] of signoff/pdec.toml).
 #
@@ -13,8 +13,8 @@
 # clock arrival at the registers, which the flow's constraints take from the
 # built tree; here that arrival stands as a number of this layout, the
 # arrival at the register nearest the mean:
-#   clk: u_engine0.fifo_data1_q[221]$_DFFE_PP_/CLK, 190.105 ps early, 221.507 ps late
-#   hclk: u_ctl.ahb_hrdata[28]$_DFFE_PP_/CLK, 36.044 ps early, 44.869 ps late
+#   clk: u_sched.e_q[216]$_DFFE_PP_/CLK, 190.414 ps early, 220.982 ps late
+#   hclk: u_ctl.ahb_hrdata[28]$_DFFE_PP_/CLK, 36.039 ps early, 44.865 ps late
 # The timing models need no port delays; at the top the chip's own
 # constraints time them.
 
@@ -82,45 +82,45 @@ set_load 10.0 $ahb_outputs
 # the late arrival is added to an input's maximum delay and taken off an
 # output's, and the early arrival likewise for the minimum delays.
 set_propagated_clock [all_clocks]
-# clk: arrival at u_engine0.fifo_data1_q[221]$_DFFE_PP_/CLK, 190.105 ps early and 221.507 ps late
+# clk: arrival at u_sched.e_q[216]$_DFFE_PP_/CLK, 190.414 ps early and 220.982 ps late
 
-set_input_delay  -clock clk -max 721.507 [concat $llr_inputs $job_inputs] ;# 500.0 + 221.507
-set_input_delay  -clock clk -min 190.105 [concat $llr_inputs $job_inputs] ;# 0.0 + 190.105
-set_output_delay -clock clk -max 278.493 [concat $llr_outputs $job_outputs] ;# 500.0 - 221.507
-set_output_delay -clock clk -min -190.105 [concat $llr_outputs $job_outputs] ;# 0.0 - 190.105
+set_input_delay  -clock clk -max 720.982 [concat $llr_inputs $job_inputs] ;# 500.0 + 220.982
+set_input_delay  -clock clk -min 190.414 [concat $llr_inputs $job_inputs] ;# 0.0 + 190.414
+set_output_delay -clock clk -max 279.018 [concat $llr_outputs $job_outputs] ;# 500.0 - 220.982
+set_output_delay -clock clk -min -190.414 [concat $llr_outputs $job_outputs] ;# 0.0 - 190.414
 
-set_input_delay  -clock clk -max 666.507 $res_inputs ;# 445.0 + 221.507
-set_input_delay  -clock clk -min 190.105 $res_inputs ;# 0.0 + 190.105
-set_output_delay -clock clk -max 223.493 $res_outputs ;# 445.0 - 221.507
-set_output_delay -clock clk -min -190.105 $res_outputs ;# 0.0 - 190.105
+set_input_delay  -clock clk -max 665.982 $res_inputs ;# 445.0 + 220.982
+set_input_delay  -clock clk -min 190.414 $res_inputs ;# 0.0 + 190.414
+set_output_delay -clock clk -max 224.018 $res_outputs ;# 445.0 - 220.982
+set_output_delay -clock clk -min -190.414 $res_outputs ;# 0.0 - 190.414
 
-set_input_delay  -clock clk -max 721.507 $scan_inputs_clk ;# 500.0 + 221.507
-set_input_delay  -clock clk -min 190.105 $scan_inputs_clk ;# 0.0 + 190.105
-set_output_delay -clock clk -max 278.493 $scan_outputs_clk ;# 500.0 - 221.507
-set_output_delay -clock clk -min -190.105 $scan_outputs_clk ;# 0.0 - 190.105
+set_input_delay  -clock clk -max 720.982 $scan_inputs_clk ;# 500.0 + 220.982
+set_input_delay  -clock clk -min 190.414 $scan_inputs_clk ;# 0.0 + 190.414
+set_output_delay -clock clk -max 279.018 $scan_outputs_clk ;# 500.0 - 220.982
+set_output_delay -clock clk -min -190.414 $scan_outputs_clk ;# 0.0 - 190.414
 
 # ------------------------------------------------------------------------------
 # Fabric interface on hclk
 # ------------------------------------------------------------------------------
-# hclk: arrival at u_ctl.ahb_hrdata[28]$_DFFE_PP_/CLK, 36.044 ps early and 44.869 ps late
+# hclk: arrival at u_ctl.ahb_hrdata[28]$_DFFE_PP_/CLK, 36.039 ps early and 44.865 ps late
 
-set_input_delay  -clock hclk -max 1264.869 [concat $ahb_inputs [get_ports hresetn]] ;# 1220.0 + 44.869
-set_input_delay  -clock hclk -min 36.044 [concat $ahb_inputs [get_ports hresetn]] ;# 0.0 + 36.044
-set_output_delay -clock hclk -max 1175.131 $ahb_outputs ;# 1220.0 - 44.869
-set_output_delay -clock hclk -min -36.044 $ahb_outputs ;# 0.0 - 36.044
+set_input_delay  -clock hclk -max 1264.865 [concat $ahb_inputs [get_ports hresetn]] ;# 1220.0 + 44.865
+set_input_delay  -clock hclk -min 36.039 [concat $ahb_inputs [get_ports hresetn]] ;# 0.0 + 36.039
+set_output_delay -clock hclk -max 1175.135 $ahb_outputs ;# 1220.0 - 44.865
+set_output_delay -clock hclk -min -36.039 $ahb_outputs ;# 0.0 - 36.039
 
-set_input_delay  -clock hclk -max 1264.869 $scan_inputs_hclk ;# 1220.0 + 44.869
-set_input_delay  -clock hclk -min 36.044 $scan_inputs_hclk ;# 0.0 + 36.044
-set_output_delay -clock hclk -max 1175.131 $scan_outputs_hclk ;# 1220.0 - 44.869
-set_output_delay -clock hclk -min -36.044 $scan_outputs_hclk ;# 0.0 - 36.044
+set_input_delay  -clock hclk -max 1264.865 $scan_inputs_hclk ;# 1220.0 + 44.865
+set_input_delay  -clock hclk -min 36.039 $scan_inputs_hclk ;# 0.0 + 36.039
+set_output_delay -clock hclk -max 1175.135 $scan_outputs_hclk ;# 1220.0 - 44.865
+set_output_delay -clock hclk -min -36.039 $scan_outputs_hclk ;# 0.0 - 36.039
 
 # ------------------------------------------------------------------------------
 # Test controls on both clocks
 # ------------------------------------------------------------------------------
-set_input_delay -clock clk -max 721.507 $scan_controls ;# 500.0 + 221.507
-set_input_delay -clock clk -min 190.105 $scan_controls ;# 0.0 + 190.105
-set_input_delay -clock hclk -max 544.869 $scan_controls -add_delay ;# 500.0 + 44.869
-set_input_delay -clock hclk -min 36.044 $scan_controls -add_delay ;# 0.0 + 36.044
+set_input_delay -clock clk -max 720.982 $scan_controls ;# 500.0 + 220.982
+set_input_delay -clock clk -min 190.414 $scan_controls ;# 0.0 + 190.414
+set_input_delay -clock hclk -max 544.865 $scan_controls -add_delay ;# 500.0 + 44.865
+set_input_delay -clock hclk -min 36.039 $scan_controls -add_delay ;# 0.0 + 36.039
 
 # ------------------------------------------------------------------------------
 # Clock domain crossing

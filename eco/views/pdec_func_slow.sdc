@@ -4,7 +4,7 @@
 # Generator: make handoff, scripts/handoff_sdc.tcl (in OpenSTA), from
 #            constraints/pdec_func.sdc and constraints/pdec_common.sdc
 # Layout:    build/pdec/orfs/results/asap7/pdec/feco/6_final.def, the final layout,
-#            MD5 45eb9066f3eeeac0c8d74f1404c6f2a1
+#            MD5 78b20de2a4be8842c708211903923e4d
 # Committed as views/pdec_func_slow.sdc; the sign-off run compares it with
 # the build's copy ([[rebuilt]] of signoff/pdec.toml).
 #
@@ -13,8 +13,8 @@
 # clock arrival at the registers, which the flow's constraints take from the
 # built tree; here that arrival stands as a number of this layout, the
 # arrival at the register nearest the mean:
-#   clk: u_sched.e_q[165]$_DFFE_PP_/CLK, 308.190 ps early, 361.388 ps late
-#   hclk: u_ctl.hold_index[3]$_DFFE_PP_/CLK, 63.852 ps early, 81.661 ps late
+#   clk: u_engine0.fifo_data0_q[141]$_DFFE_PP_/CLK, 307.466 ps early, 361.808 ps late
+#   hclk: u_ctl.hold_index[3]$_DFFE_PP_/CLK, 63.849 ps early, 81.658 ps late
 # The timing models need no port delays; at the top the chip's own
 # constraints time them.
 
@@ -82,45 +82,45 @@ set_load 10.0 $ahb_outputs
 # the late arrival is added to an input's maximum delay and taken off an
 # output's, and the early arrival likewise for the minimum delays.
 set_propagated_clock [all_clocks]
-# clk: arrival at u_sched.e_q[165]$_DFFE_PP_/CLK, 308.190 ps early and 361.388 ps late
+# clk: arrival at u_engine0.fifo_data0_q[141]$_DFFE_PP_/CLK, 307.466 ps early and 361.808 ps late
 
-set_input_delay  -clock clk -max 861.388 [concat $llr_inputs $job_inputs] ;# 500.0 + 361.388
-set_input_delay  -clock clk -min 308.190 [concat $llr_inputs $job_inputs] ;# 0.0 + 308.190
-set_output_delay -clock clk -max 138.612 [concat $llr_outputs $job_outputs] ;# 500.0 - 361.388
-set_output_delay -clock clk -min -308.190 [concat $llr_outputs $job_outputs] ;# 0.0 - 308.190
+set_input_delay  -clock clk -max 861.808 [concat $llr_inputs $job_inputs] ;# 500.0 + 361.808
+set_input_delay  -clock clk -min 307.466 [concat $llr_inputs $job_inputs] ;# 0.0 + 307.466
+set_output_delay -clock clk -max 138.192 [concat $llr_outputs $job_outputs] ;# 500.0 - 361.808
+set_output_delay -clock clk -min -307.466 [concat $llr_outputs $job_outputs] ;# 0.0 - 307.466
 
-set_input_delay  -clock clk -max 806.388 $res_inputs ;# 445.0 + 361.388
-set_input_delay  -clock clk -min 308.190 $res_inputs ;# 0.0 + 308.190
-set_output_delay -clock clk -max 83.612 $res_outputs ;# 445.0 - 361.388
-set_output_delay -clock clk -min -308.190 $res_outputs ;# 0.0 - 308.190
+set_input_delay  -clock clk -max 806.808 $res_inputs ;# 445.0 + 361.808
+set_input_delay  -clock clk -min 307.466 $res_inputs ;# 0.0 + 307.466
+set_output_delay -clock clk -max 83.192 $res_outputs ;# 445.0 - 361.808
+set_output_delay -clock clk -min -307.466 $res_outputs ;# 0.0 - 307.466
 
-set_input_delay  -clock clk -max 861.388 $scan_inputs_clk ;# 500.0 + 361.388
-set_input_delay  -clock clk -min 308.190 $scan_inputs_clk ;# 0.0 + 308.190
-set_output_delay -clock clk -max 138.612 $scan_outputs_clk ;# 500.0 - 361.388
-set_output_delay -clock clk -min -308.190 $scan_outputs_clk ;# 0.0 - 308.190
+set_input_delay  -clock clk -max 861.808 $scan_inputs_clk ;# 500.0 + 361.808
+set_input_delay  -clock clk -min 307.466 $scan_inputs_clk ;# 0.0 + 307.466
+set_output_delay -clock clk -max 138.192 $scan_outputs_clk ;# 500.0 - 361.808
+set_output_delay -clock clk -min -307.466 $scan_outputs_clk ;# 0.0 - 307.466
 
 # ------------------------------------------------------------------------------
 # Fabric interface on hclk
 # ------------------------------------------------------------------------------
-# hclk: arrival at u_ctl.hold_index[3]$_DFFE_PP_/CLK, 63.852 ps early and 81.661 ps late
+# hclk: arrival at u_ctl.hold_index[3]$_DFFE_PP_/CLK, 63.849 ps early and 81.658 ps late
 
-set_input_delay  -clock hclk -max 1301.661 [concat $ahb_inputs [get_ports hresetn]] ;# 1220.0 + 81.661
-set_input_delay  -clock hclk -min 63.852 [concat $ahb_inputs [get_ports hresetn]] ;# 0.0 + 63.852
-set_output_delay -clock hclk -max 1138.339 $ahb_outputs ;# 1220.0 - 81.661
-set_output_delay -clock hclk -min -63.852 $ahb_outputs ;# 0.0 - 63.852
+set_input_delay  -clock hclk -max 1301.658 [concat $ahb_inputs [get_ports hresetn]] ;# 1220.0 + 81.658
+set_input_delay  -clock hclk -min 63.849 [concat $ahb_inputs [get_ports hresetn]] ;# 0.0 + 63.849
+set_output_delay -clock hclk -max 1138.342 $ahb_outputs ;# 1220.0 - 81.658
+set_output_delay -clock hclk -min -63.849 $ahb_outputs ;# 0.0 - 63.849
 
-set_input_delay  -clock hclk -max 1301.661 $scan_inputs_hclk ;# 1220.0 + 81.661
-set_input_delay  -clock hclk -min 63.852 $scan_inputs_hclk ;# 0.0 + 63.852
-set_output_delay -clock hclk -max 1138.339 $scan_outputs_hclk ;# 1220.0 - 81.661
-set_output_delay -clock hclk -min -63.852 $scan_outputs_hclk ;# 0.0 - 63.852
+set_input_delay  -clock hclk -max 1301.658 $scan_inputs_hclk ;# 1220.0 + 81.658
+set_input_delay  -clock hclk -min 63.849 $scan_inputs_hclk ;# 0.0 + 63.849
+set_output_delay -clock hclk -max 1138.342 $scan_outputs_hclk ;# 1220.0 - 81.658
+set_output_delay -clock hclk -min -63.849 $scan_outputs_hclk ;# 0.0 - 63.849
 
 # ------------------------------------------------------------------------------
 # Test controls on both clocks
 # ------------------------------------------------------------------------------
-set_input_delay -clock clk -max 861.388 $scan_controls ;# 500.0 + 361.388
-set_input_delay -clock clk -min 308.190 $scan_controls ;# 0.0 + 308.190
-set_input_delay -clock hclk -max 581.661 $scan_controls -add_delay ;# 500.0 + 81.661
-set_input_delay -clock hclk -min 63.852 $scan_controls -add_delay ;# 0.0 + 63.852
+set_input_delay -clock clk -max 861.808 $scan_controls ;# 500.0 + 361.808
+set_input_delay -clock clk -min 307.466 $scan_controls ;# 0.0 + 307.466
+set_input_delay -clock hclk -max 581.658 $scan_controls -add_delay ;# 500.0 + 81.658
+set_input_delay -clock hclk -min 63.849 $scan_controls -add_delay ;# 0.0 + 63.849
 
 # ------------------------------------------------------------------------------
 # Clock domain crossing

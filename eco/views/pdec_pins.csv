@@ -2,7 +2,7 @@
 #
 # Generator: make handoff, flow/write_views.tcl
 # Layout:    build/pdec/orfs/results/asap7/pdec/feco/6_final.def, the final layout,
-#            MD5 45eb9066f3eeeac0c8d74f1404c6f2a1
+#            MD5 78b20de2a4be8842c708211903923e4d
 # Committed as views/pdec_pins.csv; the sign-off run compares it with
 # the build's copy ([[rebuilt]] of signoff/pdec.toml).
 #

@@ -4,7 +4,7 @@
 # Generator: make handoff, scripts/handoff_sdc.tcl (in OpenSTA), from
 #            constraints/pdec_shift.sdc and constraints/pdec_common.sdc
 # Layout:    build/pdec/orfs/results/asap7/pdec/feco/6_final.def, the final layout,
-#            MD5 45eb9066f3eeeac0c8d74f1404c6f2a1
+#            MD5 78b20de2a4be8842c708211903923e4d
 # Committed as views/pdec_shift_fast.sdc; the sign-off run compares it with
 # the build's copy ([[rebuilt]] of signoff/pdec.toml).
 #
@@ -13,8 +13,8 @@
 # clock arrival at the registers, which the flow's constraints take from the
 # built tree; here that arrival stands as a number of this layout, the
 # arrival at the register nearest the mean:
-#   clk: u_xbar.llr_wdata[722]$_DFF_P_/CLK, 197.876 ps early, 226.600 ps late
-#   hclk: u_ctl.ack_low[1]$_SDFF_PP0_/CLK, 38.251 ps early, 45.647 ps late
+#   clk: u_sort_arb.u_sorter0.stage2_metric_q[96]$_DFF_P_/CLK, 195.815 ps early, 228.312 ps late
+#   hclk: u_ctl.ack_low[0]$_SDFF_PP0_/CLK, 38.246 ps early, 45.649 ps late
 # The timing models need no port delays; at the top the chip's own
 # constraints time them.
 
@@ -81,45 +81,45 @@ set_load 10.0 $ahb_outputs
 # the late arrival is added to an input's maximum delay and taken off an
 # output's, and the early arrival likewise for the minimum delays.
 set_propagated_clock [all_clocks]
-# clk: arrival at u_xbar.llr_wdata[722]$_DFF_P_/CLK, 197.876 ps early and 226.600 ps late
+# clk: arrival at u_sort_arb.u_sorter0.stage2_metric_q[96]$_DFF_P_/CLK, 195.815 ps early and 228.312 ps late
 
-set_input_delay  -clock clk -max 726.600 [concat $llr_inputs $job_inputs] ;# 500.0 + 226.600
-set_input_delay  -clock clk -min 197.876 [concat $llr_inputs $job_inputs] ;# 0.0 + 197.876
-set_output_delay -clock clk -max 273.400 [concat $llr_outputs $job_outputs] ;# 500.0 - 226.600
-set_output_delay -clock clk -min -197.876 [concat $llr_outputs $job_outputs] ;# 0.0 - 197.876
+set_input_delay  -clock clk -max 728.312 [concat $llr_inputs $job_inputs] ;# 500.0 + 228.312
+set_input_delay  -clock clk -min 195.815 [concat $llr_inputs $job_inputs] ;# 0.0 + 195.815
+set_output_delay -clock clk -max 271.688 [concat $llr_outputs $job_outputs] ;# 500.0 - 228.312
+set_output_delay -clock clk -min -195.815 [concat $llr_outputs $job_outputs] ;# 0.0 - 195.815
 
-set_input_delay  -clock clk -max 671.600 $res_inputs ;# 445.0 + 226.600
-set_input_delay  -clock clk -min 197.876 $res_inputs ;# 0.0 + 197.876
-set_output_delay -clock clk -max 218.400 $res_outputs ;# 445.0 - 226.600
-set_output_delay -clock clk -min -197.876 $res_outputs ;# 0.0 - 197.876
+set_input_delay  -clock clk -max 673.312 $res_inputs ;# 445.0 + 228.312
+set_input_delay  -clock clk -min 195.815 $res_inputs ;# 0.0 + 195.815
+set_output_delay -clock clk -max 216.688 $res_outputs ;# 445.0 - 228.312
+set_output_delay -clock clk -min -195.815 $res_outputs ;# 0.0 - 195.815
 
-set_input_delay  -clock clk -max 726.600 $scan_inputs_clk ;# 500.0 + 226.600
-set_input_delay  -clock clk -min 197.876 $scan_inputs_clk ;# 0.0 + 197.876
-set_output_delay -clock clk -max 273.400 $scan_outputs_clk ;# 500.0 - 226.600
-set_output_delay -clock clk -min -197.876 $scan_outputs_clk ;# 0.0 - 197.876
+set_input_delay  -clock clk -max 728.312 $scan_inputs_clk ;# 500.0 + 228.312
+set_input_delay  -clock clk -min 195.815 $scan_inputs_clk ;# 0.0 + 195.815
+set_output_delay -clock clk -max 271.688 $scan_outputs_clk ;# 500.0 - 228.312
+set_output_delay -clock clk -min -195.815 $scan_outputs_clk ;# 0.0 - 195.815
 
 # ------------------------------------------------------------------------------
 # Fabric interface on hclk
 # ------------------------------------------------------------------------------
-# hclk: arrival at u_ctl.ack_low[1]$_SDFF_PP0_/CLK, 38.251 ps early and 45.647 ps late
+# hclk: arrival at u_ctl.ack_low[0]$_SDFF_PP0_/CLK, 38.246 ps early and 45.649 ps late
 
-set_input_delay  -clock hclk -max 1265.647 [concat $ahb_inputs [get_ports hresetn]] ;# 1220.0 + 45.647
-set_input_delay  -clock hclk -min 38.251 [concat $ahb_inputs [get_ports hresetn]] ;# 0.0 + 38.251
-set_output_delay -clock hclk -max 1174.353 $ahb_outputs ;# 1220.0 - 45.647
-set_output_delay -clock hclk -min -38.251 $ahb_outputs ;# 0.0 - 38.251
+set_input_delay  -clock hclk -max 1265.649 [concat $ahb_inputs [get_ports hresetn]] ;# 1220.0 + 45.649
+set_input_delay  -clock hclk -min 38.246 [concat $ahb_inputs [get_ports hresetn]] ;# 0.0 + 38.246
+set_output_delay -clock hclk -max 1174.351 $ahb_outputs ;# 1220.0 - 45.649
+set_output_delay -clock hclk -min -38.246 $ahb_outputs ;# 0.0 - 38.246
 
-set_input_delay  -clock hclk -max 1265.647 $scan_inputs_hclk ;# 1220.0 + 45.647
-set_input_delay  -clock hclk -min 38.251 $scan_inputs_hclk ;# 0.0 + 38.251
-set_output_delay -clock hclk -max 1174.353 $scan_outputs_hclk ;# 1220.0 - 45.647
-set_output_delay -clock hclk -min -38.251 $scan_outputs_hclk ;# 0.0 - 38.251
+set_input_delay  -clock hclk -max 1265.649 $scan_inputs_hclk ;# 1220.0 + 45.649
+set_input_delay  -clock hclk -min 38.246 $scan_inputs_hclk ;# 0.0 + 38.246
+set_output_delay -clock hclk -max 1174.351 $scan_outputs_hclk ;# 1220.0 - 45.649
+set_output_delay -clock hclk -min -38.246 $scan_outputs_hclk ;# 0.0 - 38.246
 
 # ------------------------------------------------------------------------------
 # Test controls on both clocks
 # ------------------------------------------------------------------------------
-set_input_delay -clock clk -max 726.600 $scan_controls ;# 500.0 + 226.600
-set_input_delay -clock clk -min 197.876 $scan_controls ;# 0.0 + 197.876
-set_input_delay -clock hclk -max 545.647 $scan_controls -add_delay ;# 500.0 + 45.647
-set_input_delay -clock hclk -min 38.251 $scan_controls -add_delay ;# 0.0 + 38.251
+set_input_delay -clock clk -max 728.312 $scan_controls ;# 500.0 + 228.312
+set_input_delay -clock clk -min 195.815 $scan_controls ;# 0.0 + 195.815
+set_input_delay -clock hclk -max 545.649 $scan_controls -add_delay ;# 500.0 + 45.649
+set_input_delay -clock hclk -min 38.246 $scan_controls -add_delay ;# 0.0 + 38.246
 
 # ------------------------------------------------------------------------------
 # Clock domain crossing

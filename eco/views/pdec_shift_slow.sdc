@@ -4,7 +4,7 @@
 # Generator: make handoff, scripts/handoff_sdc.tcl (in OpenSTA), from
 #            constraints/pdec_shift.sdc and constraints/pdec_common.sdc
 # Layout:    build/pdec/orfs/results/asap7/pdec/feco/6_final.def, the final layout,
-#            MD5 45eb9066f3eeeac0c8d74f1404c6f2a1
+#            MD5 78b20de2a4be8842c708211903923e4d
 # Committed as views/pdec_shift_slow.sdc; the sign-off run compares it with
 # the build's copy ([[rebuilt]] of signoff/pdec.toml).
 #
@@ -13,8 +13,8 @@
 # clock arrival at the registers, which the flow's constraints take from the
 # built tree; here that arrival stands as a number of this layout, the
 # arrival at the register nearest the mean:
-#   clk: u_sort_arb.u_sorter1.stage3_q[135]$_DFF_P_/CLK, 316.808 ps early, 368.617 ps late
-#   hclk: u_ctl.ahb_hreadyout$_SDFFE_PP1P_/CLK, 65.936 ps early, 80.543 ps late
+#   clk: u_sort_arb.u_sorter1.stage3_q[181]$_DFF_P_/CLK, 316.612 ps early, 367.790 ps late
+#   hclk: u_ctl.ahb_hreadyout$_SDFFE_PP1P_/CLK, 65.931 ps early, 80.538 ps late
 # The timing models need no port delays; at the top the chip's own
 # constraints time them.
 
@@ -81,45 +81,45 @@ set_load 10.0 $ahb_outputs
 # the late arrival is added to an input's maximum delay and taken off an
 # output's, and the early arrival likewise for the minimum delays.
 set_propagated_clock [all_clocks]
-# clk: arrival at u_sort_arb.u_sorter1.stage3_q[135]$_DFF_P_/CLK, 316.808 ps early and 368.617 ps late
+# clk: arrival at u_sort_arb.u_sorter1.stage3_q[181]$_DFF_P_/CLK, 316.612 ps early and 367.790 ps late
 
-set_input_delay  -clock clk -max 868.617 [concat $llr_inputs $job_inputs] ;# 500.0 + 368.617
-set_input_delay  -clock clk -min 316.808 [concat $llr_inputs $job_inputs] ;# 0.0 + 316.808
-set_output_delay -clock clk -max 131.383 [concat $llr_outputs $job_outputs] ;# 500.0 - 368.617
-set_output_delay -clock clk -min -316.808 [concat $llr_outputs $job_outputs] ;# 0.0 - 316.808
+set_input_delay  -clock clk -max 867.790 [concat $llr_inputs $job_inputs] ;# 500.0 + 367.790
+set_input_delay  -clock clk -min 316.612 [concat $llr_inputs $job_inputs] ;# 0.0 + 316.612
+set_output_delay -clock clk -max 132.210 [concat $llr_outputs $job_outputs] ;# 500.0 - 367.790
+set_output_delay -clock clk -min -316.612 [concat $llr_outputs $job_outputs] ;# 0.0 - 316.612
 
-set_input_delay  -clock clk -max 813.617 $res_inputs ;# 445.0 + 368.617
-set_input_delay  -clock clk -min 316.808 $res_inputs ;# 0.0 + 316.808
-set_output_delay -clock clk -max 76.383 $res_outputs ;# 445.0 - 368.617
-set_output_delay -clock clk -min -316.808 $res_outputs ;# 0.0 - 316.808
+set_input_delay  -clock clk -max 812.790 $res_inputs ;# 445.0 + 367.790
+set_input_delay  -clock clk -min 316.612 $res_inputs ;# 0.0 + 316.612
+set_output_delay -clock clk -max 77.210 $res_outputs ;# 445.0 - 367.790
+set_output_delay -clock clk -min -316.612 $res_outputs ;# 0.0 - 316.612
 
-set_input_delay  -clock clk -max 868.617 $scan_inputs_clk ;# 500.0 + 368.617
-set_input_delay  -clock clk -min 316.808 $scan_inputs_clk ;# 0.0 + 316.808
-set_output_delay -clock clk -max 131.383 $scan_outputs_clk ;# 500.0 - 368.617
-set_output_delay -clock clk -min -316.808 $scan_outputs_clk ;# 0.0 - 316.808
+set_input_delay  -clock clk -max 867.790 $scan_inputs_clk ;# 500.0 + 367.790
+set_input_delay  -clock clk -min 316.612 $scan_inputs_clk ;# 0.0 + 316.612
+set_output_delay -clock clk -max 132.210 $scan_outputs_clk ;# 500.0 - 367.790
+set_output_delay -clock clk -min -316.612 $scan_outputs_clk ;# 0.0 - 316.612
 
 # ------------------------------------------------------------------------------
 # Fabric interface on hclk
 # ------------------------------------------------------------------------------
-# hclk: arrival at u_ctl.ahb_hreadyout$_SDFFE_PP1P_/CLK, 65.936 ps early and 80.543 ps late
+# hclk: arrival at u_ctl.ahb_hreadyout$_SDFFE_PP1P_/CLK, 65.931 ps early and 80.538 ps late
 
-set_input_delay  -clock hclk -max 1300.543 [concat $ahb_inputs [get_ports hresetn]] ;# 1220.0 + 80.543
-set_input_delay  -clock hclk -min 65.936 [concat $ahb_inputs [get_ports hresetn]] ;# 0.0 + 65.936
-set_output_delay -clock hclk -max 1139.457 $ahb_outputs ;# 1220.0 - 80.543
-set_output_delay -clock hclk -min -65.936 $ahb_outputs ;# 0.0 - 65.936
+set_input_delay  -clock hclk -max 1300.538 [concat $ahb_inputs [get_ports hresetn]] ;# 1220.0 + 80.538
+set_input_delay  -clock hclk -min 65.931 [concat $ahb_inputs [get_ports hresetn]] ;# 0.0 + 65.931
+set_output_delay -clock hclk -max 1139.462 $ahb_outputs ;# 1220.0 - 80.538
+set_output_delay -clock hclk -min -65.931 $ahb_outputs ;# 0.0 - 65.931
 
-set_input_delay  -clock hclk -max 1300.543 $scan_inputs_hclk ;# 1220.0 + 80.543
-set_input_delay  -clock hclk -min 65.936 $scan_inputs_hclk ;# 0.0 + 65.936
-set_output_delay -clock hclk -max 1139.457 $scan_outputs_hclk ;# 1220.0 - 80.543
-set_output_delay -clock hclk -min -65.936 $scan_outputs_hclk ;# 0.0 - 65.936
+set_input_delay  -clock hclk -max 1300.538 $scan_inputs_hclk ;# 1220.0 + 80.538
+set_input_delay  -clock hclk -min 65.931 $scan_inputs_hclk ;# 0.0 + 65.931
+set_output_delay -clock hclk -max 1139.462 $scan_outputs_hclk ;# 1220.0 - 80.538
+set_output_delay -clock hclk -min -65.931 $scan_outputs_hclk ;# 0.0 - 65.931
 
 # ------------------------------------------------------------------------------
 # Test controls on both clocks
 # ------------------------------------------------------------------------------
-set_input_delay -clock clk -max 868.617 $scan_controls ;# 500.0 + 368.617
-set_input_delay -clock clk -min 316.808 $scan_controls ;# 0.0 + 316.808
-set_input_delay -clock hclk -max 580.543 $scan_controls -add_delay ;# 500.0 + 80.543
-set_input_delay -clock hclk -min 65.936 $scan_controls -add_delay ;# 0.0 + 65.936
+set_input_delay -clock clk -max 867.790 $scan_controls ;# 500.0 + 367.790
+set_input_delay -clock clk -min 316.612 $scan_controls ;# 0.0 + 316.612
+set_input_delay -clock hclk -max 580.538 $scan_controls -add_delay ;# 500.0 + 80.538
+set_input_delay -clock hclk -min 65.931 $scan_controls -add_delay ;# 0.0 + 65.931
 
 # ------------------------------------------------------------------------------
 # Clock domain crossing
