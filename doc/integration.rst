@@ -61,7 +61,7 @@ pdec_shift_fast.sdc               and FF that stand alone
 Release 1.2 adds JOBS_FAILED to the layout of release 1.1 as a functional
 ECO (plan, section 8). ``make feco-handoff`` writes its hand-off set to
 ``build/feco/handoff`` from the ECO's final layout
-(``build/pdec/orfs/results/asap7/pdec/feco``, final DEF MD5 45eb9066), and
+(``build/pdec/orfs/results/asap7/pdec/feco``, final DEF MD5 78b20de2), and
 ``make feco-views`` copies its views into ``eco/views``, which the ECO's
 sign-off configuration compares. ``views/`` keeps the views of release
 1.1. The abstract and the pin order of the two releases are the same but

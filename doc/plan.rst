@@ -1162,7 +1162,7 @@ Cells                              Count  Source
 Flip-flops of JOBS_FAILED          32     New registers, as scan flip-flops
 Clock gates                        5      One for each group of the counter
 Gates of the new cones             278    Counter, read multiplexer, decode
-Cells of the repairs               159    Buffers, hold cells, resized gates
+Cells of the repairs               77     Buffers, hold cells, resized gates
 Gates removed                      189    Old cones left without a load
 =================================  =====  ====================================
 
@@ -1196,9 +1196,11 @@ following steps in one session of the router:
    gate below such a net like every gated register, see the latency of
    the others, and all five gates share one net, which leaves no skew
    inside the counter. A leaf net of ungated flip-flops put the new
-   flip-flops about 70 ps after their neighbours (run r20). The new
-   gates' test enables and the flip-flops' scan enables go to
-   ``scan_en``.
+   flip-flops about 70 ps after their neighbours (run r20). Each gate
+   stands at the mean of its flip-flops: drawn by its enable net, a gate
+   had moved 45 um away and its gated net reached 78 ps of slew at TT
+   against the limit of 60 ps. The new gates' test enables and the
+   flip-flops' scan enables go to ``scan_en``.
 5. The new flip-flops join the ``clk`` chains. Each ``clk`` chain holds a
    vertical band of the core (section 7.2) and the counter lies at its
    west end, so an even share of the new flip-flops would cross the die:

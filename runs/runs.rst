@@ -41,6 +41,7 @@ r18   Release 1.0, PASS          +44.5     0         +2.2      3     6,274     0
 r19   Trial p2, routing target   +29.3     0         +1.8      3     4,438     --   130,393     --
 r19   Trial q1, LVT tree         +17.9     0         +4.5      3     6,145     --   132,989     --
 r19   Release 1.1                +32.0     0         +4.8      3     2,458     0    133,958     50756fa
+r20   Release 1.2, ECO           +32.0     0         +5.5      3     --        0    134,161     971dd82
 ====  =========================  ========  ========  ========  ====  ========  ===  ==========  =======
 
 Cells are synthesis counts for synthesis runs and placed standard cells
@@ -53,4 +54,7 @@ the best global route of the closure trials and one routed trial
 (runs/r16_closure.rst). r18 keeps r17's base layout, so its overflow is
 r17's. The r19 trials are two of those in runs/r19_release.rst that ran
 through the sign-off slack check; their timing is the sign-off command's
-and their cells the repair report's. DRC is the detailed router's count.
+and their cells the repair report's. The r20 row is the sign-off record run
+of the ECO layout of release 1.2 (runs/r20_functional_eco.rst); the ECO
+routes only its own nets, so no overflow of a whole global route is
+counted. DRC is the detailed router's count.

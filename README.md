@@ -6,50 +6,127 @@ of 3GPP TS 38.212, clause 5.3.1, from rate-recovered LLRs with CRC-aided
 successive cancellation list decoding at list size 8, for N = 32 to 1,024
 with CRC6 and parity-check bits or CRC11. Three SCL engines share two sorters,
 a page allocator and ten SRAMs behind a crossbar. The block is a flat ASAP7
-layout at 900 MHz, with an AHB-Lite control port at 450 MHz.
+layout at 900 MHz, with an AHB-Lite control port at 450 MHz. Release 1.2
+adds the register JOBS_FAILED to the signed-off layout of release 1.1 as a
+functional ECO.
 
 ![Routed layout](runs/pictures/routed.png)
 
-The picture shows the routed layout of release 1.1 (run r19; signal and
-clock wiring, the supply straps hidden): the control strip and the
-reliability and west decision memories in the far west, u_llr0 and u_llr1,
-the engines, crossbar and sorters in the middle with the two channel
-memories just east of the center line and u_dec1 after a channel east of
-them, u_llr4 alone in the east inner column, and u_llr2 and u_llr3 in the
-east. runs/pictures/placed.png marks the center line, and
+The picture shows the routed layout of release 1.2 (run r20; signal and
+clock wiring, the supply straps hidden), which is that of release 1.1 with
+the ECO's cells in the far west: the control strip and the reliability and
+west decision memories in the far west, u_llr0 and u_llr1, the engines,
+crossbar and sorters in the middle with the two channel memories just east
+of the center line and u_dec1 after a channel east of them, u_llr4 alone
+in the east inner column, and u_llr2 and u_llr3 in the east.
+runs/pictures/placed.png marks the center line, and
 runs/pictures/congestion.png draws the global route's overflow.
 
 ## Status
 
-Release 1.1 is commit 50756fa, and it is **not signed off**: one goal of
-1.1 is missed. Its whole sign-off run under the release bars (run r19,
-runs/r19_release.rst), made by `make signoff` with
-`SIGNOFF_WHOLE_FLAGS=--release` and `SIGNOFF_WHOLE_JOBS=6` in a clean clone
-of 6c84e74 brought to 50756fa (the commits between add the views, the
-record, documents and the pending row, none an input of a build stage),
-ended with `SIGNOFF FAIL pdec (not signed off): 30 passed; failed: goals;
-not applicable: frozen, antenna, levels`. The one failed item is the power
-goal of 1.1, 90.79 mW against 88.0 mW, which signoff/pending lists; the
-goal of 20 ps of setup slack passed (+32.0 ps). Every other check passed,
-lock, rebuilt (the nine committed views equal the ones just built),
-faults (5 of 5) and record (22 of 22) among them. The clean clone built
-the same final DEF (MD5 7d5635de) as the working build.
+Release 1.2 is the layout that commit 971dd82 builds (run r20,
+runs/r20_functional_eco.rst); the commits after it add the record and
+documents only. It is **not signed off yet**: its whole sign-off run under the release
+bars has not been completed on its final layout. The first release run,
+in a clean clone of 66d2ce1 brought to c8ebf24, rebuilt the base layout of
+1.1 byte for byte (final DEF 7d5635de) and the ECO layout of that commit
+(final DEF 45eb9066). The two whole runs side by side at six jobs each
+exceeded the machine's 48 GB and the kernel stopped the base's run. The
+ECO's run under `--release` passed 24 checks and failed one, `clocks`: the
+new flip-flops' clock slew was 78.3 ps at TT against 60 ps, because the
+ECO stage had let the new clock gates drift 45 um from their flip-flops.
+The stage now holds each gate among its flip-flops (final DEF 78b20de2,
+worst new clock slew 49.7 ps at SS). On that layout the sign-off command's
+record run (`--only bench,size,placement,routing,power,slack,exceptions,
+constrained,frozen,clocks --record`) passed all ten checks, the own checks
+all passed (floorplan, SLVT, clocks, scan flush through all 16 chains,
+four-state check with JOBS_FAILED read after reset, two gate-level bench
+runs, check-sdc, check-model), and the proof of the final netlist against
+the patched RTL passed. The clean clone, brought to 971dd82, built the
+same final DEF (78b20de2) and the nine views of `eco/views` byte for byte.
+The whole release run of that layout, and then the base's whole run, were
+started there and had not ended when this commit was made, so their
+outcome is not recorded here.
 
-The project's own checks ran in the same clean clone (`make own-checks`,
-beside the sign-off run, since the failed run stops `make signoff`): all
-passed. The floorplan check passed every rule, the pins' 7.48 um from the
-die corners among them; the SLVT share (0.39% of all instances, 0.47% of
-the logic cells), the scan flush of all 16 chains, the four-state check
-after reset, the two gate-level bench runs, check-sdc and check-model (the
-models against the layout within the tolerances of doc/integration.rst,
-section 8.3, and the abstract against the DEF) passed.
-
-Release 1.0 (commit 92ae8a0, run r18) stays the signed-off release; its
-run under the same bars ended with SIGNOFF PASS.
+Release 1.1 is commit 50756fa, and it is **not signed off**: its whole
+sign-off run under the release bars (run r19, runs/r19_release.rst), made
+by `make signoff` in a clean clone, failed only the power goal of 1.1,
+90.79 mW against 88.0 mW, which signoff/pending lists. Every other check
+and the project's own checks passed. Its views stay in `views/`, and its
+layout is the start of release 1.2's ECO. Release 1.0 (commit 92ae8a0, run
+r18) is signed off; its run under the same bars ended with SIGNOFF PASS.
+Both build from their commits as before (sections below); neither build
+was repeated for release 1.2, whose clean clone rebuilt the final DEF of
+1.1 (MD5 7d5635de) on the way to the ECO.
 
 The RTL is frozen at commit 69160ac (doc/plan.rst, section 6.1). Its die is
 512.800 x 128.200 um (65,741 um2, 4.00:1) and its core 499.824 x 115.560 um
 at 46.0% utilization.
+
+## Release 1.2
+
+Release 1.2 adds one register to the layout of release 1.1, as the
+specification gives it (doc/interface.rst, section 5.1):
+
+| Offset | Name | Type | Function |
+|---|---|---|---|
+| 0x034 | JOBS_FAILED | RO | Results sent with error code 0 and pass = 0 |
+
+It counts like JOBS_DONE, in the same cycle, on `clk`, wrapping, and is
+cleared by the core reset and not by the fabric reset. The mapped range
+ends at 0x034, and 0x038 and above stay unmapped. Software tells the
+releases apart by a read of 0x034, which has wait states from 1.2 on and
+none before.
+
+The change is a functional ECO on the final database of release 1.1
+(final DEF MD5 7d5635de), under the specification's rule for ECOs (plan,
+section 8). The RTL, bench, tests, constraints and flow scripts of 1.1
+stay as they are, so `make` still builds its layout; the RTL change and
+the bench change are the patches of `eco/`, which make applies to a copy
+in `build/feco/src`. `make feco` synthesizes the patched RTL with the
+synthesis script of 1.1, finds the registers whose logic changed from the
+elaborated RTL of both versions, copies their cones from the patched
+netlist into the database, removes the gates left without a load, places
+the new cells in the gaps that the fill leaves with every other cell held,
+hangs the new clock gates on the tree net of the nearest existing gate,
+stitches the new flip-flops into nearby scan chains, routes and repairs
+only what changed, and writes the final database and GDS
+(runs/r20_functional_eco.rst). The proof of its final netlist against the
+patched RTL, with `scan_en` at 0, passed. The ECO has its own sign-off
+configuration, signoff/pdec_feco.toml, with the locked limits, a
+`[frozen]` table that keeps pins, pin order, outline, placement and clock
+tree of 1.1 (but for the ECO's own cells and the removed gates), and its
+own goals: setup slack at least 20 ps and power at most 91.1 mW.
+
+The ECO's figures are given in the following table, from the sign-off
+command's record run on the working build (`--only
+bench,size,placement,routing,power,slack,exceptions,constrained,frozen,clocks
+--record`, final DEF MD5 78b20de2) and the ECO stage's log, against the
+release run of 1.1 (r19).
+
+| Figure | Release 1.1 (r19) | Release 1.2 (r20) |
+|---|---|---|
+| Registers whose logic changed | | 32 new (JOBS_FAILED) and 42 (read_core, bus decode, held access) |
+| Cells added (frozen check) | | 392: 32 flip-flops, 5 clock gates, 278 gates of the new cones, 77 of the repairs |
+| Cells removed, resized, moved | | 189 gates of the old cones; 0 resized; 0 moved |
+| Nets routed again | | 1,306 |
+| Worst setup, func SS (goal of 1.2: >= 20 ps) | +32.0 ps | +32.0 ps |
+| Worst hold, FF | +4.8 ps | +5.5 ps |
+| Shift setup at SS | +247.3 ps | +230.5 ps |
+| Power, workload at TT (goal of 1.2: <= 91.1 mW) | 90.79 mW | 90.79 mW (+0.005 mW) |
+| Clock network power (sign-off's clock group) | 9.78 mW | 9.79 mW |
+| Wire length | 2.784 m | 2.787 m |
+| Placed cells (all but taps and fill), cell area | 133,958, 19,202 um2 | 134,161 (+203), 19,229 um2 |
+| clk port skew at SS, TT, FF (limit 55.55 ps) | 23.7, 23.7, 23.2 ps | 23.4, 23.5, 23.0 ps |
+| Clock slew at TT (limit 60 ps) | 49.8 ps | 49.8 ps |
+| clk register arrivals at SS, late (mean) | 322.6 to 410.2 ps (360.4 ps) | 322.6 to 410.2 ps (360.7 ps) |
+| Scan chains | 15 clk chains of 1,329 and 1,330 flops | chains 0 to 3 of 1,336 to 1,338 flops, the others as before; 225 um of scan wire added |
+
+The chip team receives release 1.2's views from `eco/views/`, written by
+`make feco-views` from the ECO's final layout; `views/` keeps those of
+release 1.1. Both sets have the same abstract and pin order (but for their
+headers); the timing models and the stand-alone constraints of 1.2 differ
+from 1.1's by under 1 ps (doc/integration.rst, section 2).
 
 ## Release 1.1
 
@@ -102,32 +179,34 @@ releases.
 
 ## Targets and results
 
-The following table holds each target of the specification and of release
-1.1 against the figures of release 1.0 (run r18, commit 92ae8a0) and
-release 1.1 (run r19, commit 50756fa).
+The following table holds each target of the specification and of releases
+1.1 and 1.2 against the figures of release 1.0 (run r18, commit 92ae8a0),
+release 1.1 (run r19, commit 50756fa) and release 1.2 (run r20, commit
+971dd82; setup, hold, power and clocks from its record run, the rest as
+marked).
 
-| Target | Specification | 1.0 (r18) | 1.1 (r19) |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup slack >= 0 | +44.5 ps in func at SS; +246.2 ps at TT, +317.5 ps at FF | +32.0 ps in func at SS; +216.8 ps at TT, +296.5 ps at FF |
-| Setup guard band (goal of 1.1) | >= 20 ps at sign-off | (none) | +32.0 ps |
-| Hold at FF | >= 0 | +2.2 ps in func and shift at FF; +11.6 ps at SS, +11.4 ps at TT | +4.8 ps in func and shift at FF; +15.6 ps at SS, +15.9 ps at TT |
-| Shift mode, 10 ns | setup and hold >= 0 | setup +278.3 ps at SS, +565.9 ps at TT, +722.5 ps at FF; hold as in func | setup +247.3 ps at SS, +510.5 ps at TT, +660.5 ps at FF; hold as in func |
-| Fabric clock | 2.222 ns | met (the worst slacks above cover both clocks) | met |
-| Throughput, N = 256, K = 60 | interval x engines <= 4,096 cycles | 856.47 x 3 = 2,569 cycles | 856.47 x 3 = 2,569 cycles |
-| Engines | 3 to 6 | 3 | 3 |
-| Sorter round trip, no contention | <= 10 cycles | 7 cycles | 7 cycles |
-| Allocator, back-to-back grants | 1 page a cycle | 1.00 cycles a page | 1.00 cycles a page |
-| Allocator, free to grant | next cycle | 1 cycle | 1 cycle |
-| Result bit-exact with the model | all runs | 16 of 16 bench items on the RTL; 24 of 24 gate-level runs | 16 of 16 bench items on the RTL; 24 of 24 gate-level runs (synthesized and final netlists, three random starts and all ones each) | |
-| Line and branch coverage | >= 90% | 99.85% of lines, 99.30% of branches | 99.85% of lines, 99.30% of branches |
-| Mutants | 26 of 30 general, 14 of 20 control | 27 of 30 and 18 of 20 | 27 of 30 and 18 of 20 |
-| Placed cells | about 50,000 (estimate) | 136,062 logic cells (synthesis 106,540) | 133,958 logic cells (synthesis 106,540), 6,121 taps and end caps, 199,339 filler and decap cells, 10 memories |
-| Outline | 4:1, 46% starting utilization, die at most 65,744 um2 | die 512.800 x 128.200 um (65,741 um2, 4.00:1) | as 1.0 |
-| SLVT share | <= 25% of cells | 7.40% of all instances, 7.62% of logic cells | 0.39% of all instances, 0.47% of logic cells |
-| Power, sustained workload at TT (goal of 1.1: <= 88.0 mW) | (reported) | 94.68 mW | 90.79 mW |
-| Static IR drop | 3% per rail | 0.87% VDD, 1.28% VSS | 0.81% VDD, 1.04% VSS (memory power from the specification's figures, an estimate) |
-| DRC and LVS | no class beyond a stock block's; LVS clean | DRC passed on 136 of 676 windows; LVS passed; routing clean | DRC passed on 136 of 676 windows (96,689 markers in 14 stock rules, not judged); LVS passed; routing: 0 opens, shorts and rule violations |
-| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 | signals on M2 to M7 |
+| Target | Specification | 1.0 (r18) | 1.1 (r19) | 1.2 (r20) |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup slack >= 0 | +44.5 ps in func at SS; +246.2 ps at TT, +317.5 ps at FF | +32.0 ps in func at SS; +216.8 ps at TT, +296.5 ps at FF | +32.0 ps in func at SS; +218.8 ps at TT, +296.3 ps at FF |
+| Setup guard band (goal of 1.1 and 1.2) | >= 20 ps at sign-off | (none) | +32.0 ps | +32.0 ps |
+| Hold at FF | >= 0 | +2.2 ps in func and shift at FF; +11.6 ps at SS, +11.4 ps at TT | +4.8 ps in func and shift at FF; +15.6 ps at SS, +15.9 ps at TT | +5.5 ps in func and shift at FF; +15.6 ps at SS, +15.9 ps at TT |
+| Shift mode, 10 ns | setup and hold >= 0 | setup +278.3 ps at SS, +565.9 ps at TT, +722.5 ps at FF; hold as in func | setup +247.3 ps at SS, +510.5 ps at TT, +660.5 ps at FF; hold as in func | setup +230.5 ps at SS, +510.2 ps at TT, +660.2 ps at FF; hold as in func |
+| Fabric clock | 2.222 ns | met (the worst slacks above cover both clocks) | met | met |
+| Throughput, N = 256, K = 60 | interval x engines <= 4,096 cycles | 856.47 x 3 = 2,569 cycles | 856.47 x 3 = 2,569 cycles | 856.47 x 3 = 2,569 cycles |
+| Engines | 3 to 6 | 3 | 3 | 3 |
+| Sorter round trip, no contention | <= 10 cycles | 7 cycles | 7 cycles | 7 cycles |
+| Allocator, back-to-back grants | 1 page a cycle | 1.00 cycles a page | 1.00 cycles a page | 1.00 cycles a page |
+| Allocator, free to grant | next cycle | 1 cycle | 1 cycle | 1 cycle |
+| Result bit-exact with the model | all runs | 16 of 16 bench items on the RTL; 24 of 24 gate-level runs | 16 of 16 bench items on the RTL; 24 of 24 gate-level runs (synthesized and final netlists, three random starts and all ones each) | 16 of 16 bench items on the patched RTL; the two own gate-level bench runs on the final netlist passed; the sign-off gate-level runs of 1.2 not yet run |
+| Line and branch coverage | >= 90% | 99.85% of lines, 99.30% of branches | 99.85% of lines, 99.30% of branches | passed in the first release run (same RTL and bench) |
+| Mutants | 26 of 30 general, 14 of 20 control | 27 of 30 and 18 of 20 | 27 of 30 and 18 of 20 | 19 of 19 own mutants of the new logic caught; the sign-off draw not yet run on 1.2 |
+| Placed cells | about 50,000 (estimate) | 136,062 logic cells (synthesis 106,540) | 133,958 logic cells (synthesis 106,540), 6,121 taps and end caps, 199,339 filler and decap cells, 10 memories | 134,161 placed cells (synthesis 107,305), 32 flip-flops and 5 clock gates more |
+| Outline | 4:1, 46% starting utilization, die at most 65,744 um2 | die 512.800 x 128.200 um (65,741 um2, 4.00:1) | as 1.0 | as 1.0 |
+| SLVT share | <= 25% of cells | 7.40% of all instances, 7.62% of logic cells | 0.39% of all instances, 0.47% of logic cells | 0.40% of all instances, 0.48% of logic cells |
+| Power, sustained workload at TT (goal of 1.1: <= 88.0 mW; of 1.2: <= 91.1 mW) | (reported) | 94.68 mW | 90.79 mW | 90.79 mW |
+| Static IR drop | 3% per rail | 0.87% VDD, 1.28% VSS | 0.81% VDD, 1.04% VSS (memory power from the specification's figures, an estimate) | not yet run on 1.2 |
+| DRC and LVS | no class beyond a stock block's; LVS clean | DRC passed on 136 of 676 windows; LVS passed; routing clean | DRC passed on 136 of 676 windows (96,689 markers in 14 stock rules, not judged); LVS passed; routing: 0 opens, shorts and rule violations | LVS passed on the previous ECO layout (first release run); DRC not yet run on 1.2; routing: 0 opens, shorts and rule violations |
+| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 | signals on M2 to M7 | signals on M2 to M7 |
 
 Power, drop and the memory paths' timing rest on the memories' typical-only
 models and the specification's memory figures, so they are estimates. The
@@ -163,6 +242,35 @@ between them).
 | CI run (`.ci/run`, clean clone) | 752 s | 956 s (under the release run's load) |
 
 ## Open items and known weaknesses
+
+Release 1.2 leaves the following open, beside those of 1.1 below, which it
+keeps:
+
+- The whole sign-off run of release 1.2's final layout under the release
+  bars, and the base's whole run, from a clean clone: started, not yet
+  ended (Status). The first ECO run failed `clocks` on the previous layout,
+  mended since.
+- The counter's wrap at 2^32 is not tested: the bench cannot set the
+  counter and 2^32 results are out of reach, as for JOBS_DONE (design
+  review, finding E7). 0x03C is not accessed by the bench; 0x038 and other
+  unmapped offsets are.
+- The changed registers are found from the elaborated RTL and by random
+  simulation, and the edits take nets from the layout by their structure;
+  only the proof of the final netlist against the patched RTL, with
+  `scan_en` at 0, shows the result right. It passed (65 s). The shift path
+  of the new flip-flops is covered by the scan flush alone.
+- Chains 0 to 3 hold 1,336 to 1,338 flip-flops and the others 1,329 and
+  1,330: a shift takes 8 cycles more than an even share would, so that the
+  new links stay short (225 um of wire against 6.6 mm).
+- Legalization moved 4 new cells over 12 rows (the first new clock gate by
+  4.7 um), since the gaps near the counter are few.
+- The power goal of 1.1 (88.0 mW) stays missed in 1.2 (90.79 mW), and its
+  row stays in signoff/pending for the base's configuration.
+- The two whole sign-off runs need more than the machine's 48 GB side by
+  side at six jobs each (r20: the kernel stopped the base's run), so
+  `make signoff` runs them one after the other, some four hours in all.
+
+Release 1.1 leaves the following open:
 
 - Power on the workload is 90.79 mW against the goal of 88.0 mW of release
   1.1 (signoff/pending). The new tree took 3.8 mW off the tree buffers (12.50 to 8.67 mW);
@@ -234,7 +342,8 @@ between them).
 | Specification | `doc/plan.rst`, `doc/interface.rst`, `doc/units.rst` |
 | Design review | `doc/design_review.rst` |
 | Integration notes: hand-off set, pins, clocks, budgets, supply, scan, models against layout | `doc/integration.rst` |
-| Released hand-off views (abstract, timing models, pin order, memory power, stand-alone constraints) | `views/` |
+| Released hand-off views (abstract, timing models, pin order, memory power, stand-alone constraints) | `views/` (release 1.1), `eco/views/` (release 1.2) |
+| Patches of release 1.2 (RTL, bench, four-state check) and the mutants of its logic | `eco/` |
 | Reference model and vector generator | `model/` |
 | Bench and memory models | `tb/` |
 | Vectors from the model, fixed inputs | `tests/cases/`, `tests/fixtures/` |
@@ -266,7 +375,11 @@ platform. Verilator runs the bench. Python 3 with NumPy runs the model.
 | `make own-checks` | The project's own checks on the ECO layout: floorplan and scan structure, SLVT share, clock arrivals, scan flush, four-state check after reset, two bench runs on the final netlist, the hand-off constraints (`check-sdc`) and the models and abstract against the layout (`check-model`) |
 | `make model-tolerance` | The terms of `check-model`'s tolerance measured on the final layout, and whether the check's tolerance covers them |
 | `make unit-cells UNIT_DEF=... UNIT_NETLIST=...` | Cells by unit of a netlist and a layout DEF, beside the first estimate |
-| `make signoff` | Everything above from the sources, the whole sign-off run (`SIGNOFF_WHOLE_FLAGS`, by default `--record`; a release run gives `--release` instead, which compares the figures with the recorded ones), and the own checks |
+| `make feco` | The functional ECO of release 1.2 on the final layout of 1.1: the patched copy of the sources, synthesis of the patched RTL, the changed registers and their cones, the ECO stage, its final database and GDS |
+| `make feco-views`, `make feco-own-checks`, `make feco-equiv` | Release 1.2's hand-off set in `build/feco/handoff` and its views copied into `eco/views/`; the own checks on the ECO layout; the proof of its netlist against the patched RTL |
+| `make feco-bench`, `make feco-mutants` | The sign-off command's lock, design and bench checks on the ECO's configuration; the mutants of the ECO's own logic against the patched bench |
+| `make feco-except`, `make feco-except-write` | Check, or write, the removed gates in the frozen table of signoff/pdec_feco.toml |
+| `make signoff` | Everything above from the sources for both layouts, the whole sign-off run of each (`SIGNOFF_WHOLE_FLAGS` for the base, `FECO_SIGNOFF_FLAGS` for the ECO, by default `--record`; a release run gives `--release`, which compares the figures with the recorded ones), and the own checks and the ECO's proof |
 | `make clock-report CLOCK_STAGE=4_cts` | Clock arrivals at the registers after a stage |
 | `make repair-report` | The cells that each stage adds, removes and resizes by kind, and the worst setup ends on the global routes against the extracted layout |
 | `make pictures`, `make routed-picture` | The placed layout with the congestion map, and the routed layout |
