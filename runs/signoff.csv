@@ -25,16 +25,16 @@ pdec-feco,bench_codeword_interval_cycles,856.47
 pdec-feco,bench_cycles,69815
 pdec-feco,bench_engines,3
 pdec-feco,bench_sorter_round_trip_cycles,7
-pdec-feco,cell_area_um2,19233.6
+pdec-feco,cell_area_um2,19229
 pdec-feco,core_area_um2,57759.7
 pdec-feco,die_area_um2,65741
 pdec-feco,excepted_endpoints,636
 pdec-feco,exceptions,10
-pdec-feco,hold_slack_ns,0.00547
+pdec-feco,hold_slack_ns,0.005503
 pdec-feco,max_delays_ns,1.111
 pdec-feco,period_ns,1.111
-pdec-feco,power_mw,90.7948
-pdec-feco,setup_slack_ns,0.031975
+pdec-feco,power_mw,90.7941
+pdec-feco,setup_slack_ns,0.031983
 pdec-feco,synth_cells,107305
 pdec-feco,timed_endpoints,87446
-pdec-feco,wire_length_um,2.78729e+06
+pdec-feco,wire_length_um,2.78691e+06
