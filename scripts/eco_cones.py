@@ -237,6 +237,37 @@ class Netlist:
             self.loads[net].append((cell, pin))
 
 
+def propagate(netlist, known, leaf, gate):
+    """Fills in the value of every net, depth first from the leaves (a leaf
+    function that returns None for a gate's output) through the gates, whose
+    value gate(master, output pin, sorted (pin, net) inputs, known) gives"""
+    for start in list(netlist.driver) + list(netlist.loads):
+        if start in known:
+            continue
+        stack = [start]
+        while stack:
+            net = stack[-1]
+            if net in known:
+                stack.pop()
+                continue
+            value = leaf(net)
+            if value is not None:
+                known[net] = value
+                stack.pop()
+                continue
+            cell, out_pin = netlist.driver[net]
+            master = netlist.cells[cell]
+            inputs = sorted((pin, other) for pin, other in netlist.pins[cell].items()
+                            if pin not in netlist.outputs_of.get(master, ()))
+            missing = [other for _, other in inputs if other not in known]
+            if missing:
+                stack.extend(missing)
+                continue
+            stack.pop()
+            known[net] = gate(master, out_pin, inputs, known)
+    return known
+
+
 # ------------------------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------------------------
@@ -267,34 +298,13 @@ def structures(netlist, numbers):
             return intern(('gated', cell))
         return None
 
-    for start in list(netlist.driver) + list(netlist.loads):
-        if start in structure:
-            continue
-        stack = [start]
-        while stack:
-            net = stack[-1]
-            if net in structure:
-                stack.pop()
-                continue
-            number = leaf(net)
-            if number is not None:
-                structure[net] = number
-                stack.pop()
-                continue
-            cell, out_pin = netlist.driver[net]
-            master = netlist.cells[cell]
-            inputs = sorted((pin, other) for pin, other in netlist.pins[cell].items()
-                            if pin not in netlist.outputs_of.get(master, ()))
-            missing = [other for _, other in inputs if other not in structure]
-            if missing:
-                stack.extend(missing)
-                continue
-            stack.pop()
-            function = function_of(master)
-            if function in BUFFERS and len(inputs) == 1:
-                structure[net] = structure[inputs[0][1]]
-            else:
-                structure[net] = intern((function, out_pin, tuple((pin, structure[other]) for pin, other in inputs)))
+    def gate(master, out_pin, inputs, known):
+        function = function_of(master)
+        if function in BUFFERS and len(inputs) == 1:
+            return known[inputs[0][1]]
+        return intern((function, out_pin, tuple((pin, known[other]) for pin, other in inputs)))
+
+    propagate(netlist, structure, leaf, gate)
     return structure
 
 
@@ -395,33 +405,13 @@ class Simulation:
                 return self.leaf_word('gated ' + cell)
             return None
 
-        for start in list(netlist.driver) + list(netlist.loads):
-            if start in value:
-                continue
-            stack = [start]
-            while stack:
-                net = stack[-1]
-                if net in value:
-                    stack.pop()
-                    continue
-                word = leaf(net)
-                if word is not None:
-                    value[net] = word
-                    stack.pop()
-                    continue
-                cell, out_pin = netlist.driver[net]
-                master = netlist.cells[cell]
-                inputs = {pin: other for pin, other in netlist.pins[cell].items()
-                          if pin not in netlist.outputs_of.get(master, ())}
-                missing = [other for other in inputs.values() if other not in value]
-                if missing:
-                    stack.extend(missing)
-                    continue
-                stack.pop()
-                scope = {pin: value[other] for pin, other in inputs.items()}
-                scope['ZERO'] = 0
-                scope['ONES'] = MASK
-                value[net] = eval(self.function(master, out_pin), {}, scope) & MASK
+        def gate(master, out_pin, inputs, known):
+            scope = {pin: known[other] for pin, other in inputs}
+            scope['ZERO'] = 0
+            scope['ONES'] = MASK
+            return eval(self.function(master, out_pin), {}, scope) & MASK
+
+        propagate(netlist, value, leaf, gate)
         return value
 
 
