@@ -26,7 +26,8 @@ runs/pictures/congestion.png draws the global route's overflow.
 
 Release 1.2 is the layout that commit 971dd82 builds (run r20,
 runs/r20_functional_eco.rst); the commits after it add the record and
-documents only. It is **not signed off yet**: its whole sign-off run under the release
+documents, and rewrite the edit script's traversal with the same edit file
+byte for byte. It is **not signed off yet**: its whole sign-off run under the release
 bars has not been completed on its final layout. The first release run,
 in a clean clone of 66d2ce1 brought to c8ebf24, rebuilt the base layout of
 1.1 byte for byte (final DEF 7d5635de) and the ECO layout of that commit
@@ -385,12 +386,15 @@ platform. Verilator runs the bench. Python 3 with NumPy runs the model.
 | `make pictures`, `make routed-picture` | The placed layout with the congestion map, and the routed layout |
 
 The test command is `make ci`. `.ci/run` installs what it needs and calls it.
-Its run from a clean clone of 50756fa (release 1.1), with an empty HOME,
-passed 8 of 8 checks in 956 s on this machine while the release run used
-it too (early sign-off 581 s, flow through placement 266 s, equivalence
-70 s, with the function checks beside them); release 1.0's took 752 s.
-A clean clone builds the final layout with `make PNR_THREADS=8 eco` in
-about 11 minutes, and the hand-off views take 11 to 14 more; the flow gives
-the same final DEF on 7 and on 8 threads and in clean clones (r17, r18,
-r19). DRC, the gate-level runs and the mutants take the longest in the
+Its run from a clean clone of 971dd82 (release 1.2), with an empty HOME,
+passed 9 of 9 checks in 696 s on this machine (early sign-off 387 s, flow
+through placement 215 s, equivalence 54 s, with the function checks of
+the base and of the ECO's patched copy beside them); release 1.1's took
+956 s under the load of its release run.
+A clean clone builds the base's final layout with `make PNR_THREADS=8 eco`
+in about 11 minutes, and the hand-off views take 11 to 14 more; the ECO of
+release 1.2 takes about 5 minutes more (`make PNR_THREADS=8 feco`), and
+its views 15. The flow gives the same final DEF on 7 and on 8 threads and
+in clean clones (r17, r18, r19), and the ECO the same final DEF and views
+in a clean clone (r20). DRC, the gate-level runs and the mutants take the longest in the
 whole sign-off run.
