@@ -187,8 +187,7 @@ to ``hclk`` within its budget (plan, section 7.1), and the block's
 behaviour under it is given in section 7.2 of the interface
 specification.
 ``scan_en`` and ``scan_mode`` are held at 0 in the mission mode and at 1 in
-the shift mode. In the shift mode every port has a budget of 445 ps of the
-10 ns period.
+the shift mode. The shift mode keeps the budgets of the mission mode.
 
 5.1 Hand-off constraints
 ------------------------

@@ -100,16 +100,19 @@ Code   Condition
 
 Here n\ :sub:`PC` is 3 for CRC6 and 0 for CRC11. A refused job still takes
 its beats, max(1, 2^n / 8) of them, and discards them. It is answered with
-a status word alone, code 1 to 4, once its last beat is in.
+a status word alone, code 1 to 4, once its last beat is in. When no other
+result is waiting or leaving, its status word is presented 5 or 6 cycles
+after its last beat is taken.
 
-A descriptor is accepted when a job table entry is free and, for a job
-that passes the checks, when all its channel pages are free. A refused
+A descriptor is accepted when a job table entry is free and, for a job that
+passes the checks, when all its channel pages are free. A refused
 descriptor takes an entry but no page. ``job_ready`` is high in the first
-cycle in which both are available, and at the earliest in the second
-cycle after ``job_valid`` rises, so a descriptor that waited for pages or
-an entry is taken in the cycle after the free. Descriptors are taken at
-most every third cycle, and after a job of P channel pages with P > 1 the
-next one is taken P + 1 cycles later at the earliest.
+cycle in which both are available, and at the earliest in the second cycle
+after ``job_valid`` rises, so a descriptor that waited for pages or an
+entry is taken in the cycle after the free. A result frees its entry and
+channel pages in the cycle after its last word is taken. Descriptors are
+taken at most every third cycle, and after a job of P channel pages the
+next one is taken P cycles later at the earliest.
 
 3 LLR beats
 ===========
@@ -118,10 +121,12 @@ A job's beats follow its descriptor, and the jobs' beats come in the order
 of their descriptors. Beat b carries LLRs 8b to 8b + 7 at bits 8k + 7 to 8k
 for LLR 8b + k. An LLR of -128 is taken as -127. ``llr_ready`` is low while
 no accepted job is waiting for beats, so a job's first beat is taken at
-the earliest in the cycle after its descriptor. The port can take a beat
-every cycle.
+the earliest in the cycle after its descriptor.
 
-While a job is waiting for beats, every beat presented is taken. A beat
+While a job is waiting for beats, every beat presented is taken, with one
+exception. When the first beat of a refused job is taken in the cycle
+after a good job's last beat, and a beat that is not a stray is taken in
+the next cycle, ``llr_ready`` is low in the cycle after that. A beat
 whose tag equals the tag of the oldest job still waiting for beats is that
 job's next beat. A beat with any other tag is dropped and counted in
 DROPPED_BEATS (section 5.1), and it does not change any job's beat count,
@@ -197,8 +202,10 @@ Offset  Name           Type  Function
 0x028   ALLOC_CYCLES   WC    Sum over the pools of the cycles in which the
                              pool had pages still to grant
 0x02C   FREE_TO_GRANT  RO    Cycles from the last free of channel pages
-                             that a waiting descriptor saw to the next
-                             channel grant
+                             that met a waiting descriptor (presented
+                             since the cycle before, passing its
+                             checks, needing more pages than are
+                             free) to the next channel grant
 0x030   DROPPED_BEATS  RO    Bits 15:0, LLR beats dropped because their tag
                              was not that of the oldest job waiting for
                              beats (section 3). Saturates at 0xFFFF
@@ -235,16 +242,16 @@ once, with no wait state. Its read data is zero and a write has no effect,
 also during a core reset.
 
 A mapped access crosses into the core domain and back, so its data phase
-has wait states. After an idle bus the data phase takes about 6 ``hclk``
-cycles. An access that follows another mapped access waits until the
-acknowledge of the one before has read low for four ``hclk`` cycles, and
-its data phase takes about 10 to 11 ``hclk`` cycles. The core reads the
-register in the cycle in which it performs the access. A write to an RO
-register and a read of REL_DATA have no effect and take the time of any
-other mapped access.
-Only bits 9:0 and 25:16 of the write data are used. A mapped access that
-meets a core reset ends with the two-cycle ERROR response of AHB-Lite
-(section 7.1).
+has wait states. An access that follows another mapped access waits until
+the acknowledge of the one before has read low for four ``hclk`` cycles. At
+the rated clocks a mapped access has 4 or 5 wait states when its address
+phase is sampled 5 or more ``hclk`` cycles after the edge that ended the
+previous mapped access, and 9 - g or 10 - g when it is sampled g < 5 cycles
+after it. The core reads the register in the cycle in which it performs the
+access. A write to an RO register and a read of REL_DATA have no effect and
+take the time of any other mapped access. Only bits 9:0 and 25:16 of the
+write data are used. A mapped access that meets a core reset ends with the
+two-cycle ERROR response of AHB-Lite (section 7.1).
 
 5.3 Reliability sequence
 ------------------------
@@ -255,7 +262,9 @@ by writing REL_INDEX = 0 and then the 1,024 entries of the sequence, least
 reliable first, two in each of 512 REL_DATA writes. Every second write
 writes a memory row from the pair that it carries and the pair of the
 write before it, so the two writes of a row must follow one another.
-REL_INDEX reads 0 again after the 512th write.
+REL_INDEX reads 0 again after the 512th write. Any permutation of 0 to
+1,023 can be loaded, and the mask is then built with it in place of Q
+(plan, section 2.2). Other contents are forbidden.
 
 5.4 Deadline counter
 --------------------
@@ -352,11 +361,12 @@ is taken, and ``res_valid`` with the first result.
 The reset clears the job table, the pages, the engines and every register
 and counter on ``clk``, REL_INDEX, DROPPED_BEATS, JOBS_DONE, JOBS_REFUSED,
 JOBS_FAILED and a half-written pair of reliability entries included. Jobs
-that were in the block are lost without a result. The reliability memory
-keeps its contents. The LLR source may
-still hold beats of a job that the reset abandoned, and cannot withdraw
-the one it presents. These beats wait at the port until a job is accepted
-and are then dropped as stray beats (section 3).
+that were in the block are lost without a result. A result that is leaving
+when the reset begins ends without ``res_last``, and the result sink must
+discard it. The reliability memory keeps its contents. The LLR source may
+still hold beats of a job that the reset abandoned, and cannot withdraw the
+one it presents. These beats wait at the port until a job is accepted and
+are then dropped as stray beats (section 3).
 
 The fabric side learns of a core reset from its core-reset flag. ``rst_n``
 sets the first two stages of the flag directly, so a pulse of one ``clk``
@@ -389,8 +399,8 @@ acknowledge high from the reset until it has seen the flag set and then
 clear, and after that takes no request until it has seen the request low.
 The bus logic starts no new request until the acknowledge has read low for
 four ``hclk`` cycles. A mapped access whose address phase is sampled from
-the fifth edge of ``hclk`` after ``rst_n`` rises is therefore served, with
-more wait states.
+the fifth edge of ``hclk`` after ``rst_n`` rises, or from the sixth under
+the allowance above, is therefore served, with more wait states.
 
 7.2 Fabric reset
 ----------------
@@ -398,8 +408,9 @@ more wait states.
 From the first rising edge of ``hclk`` with ``hresetn`` low,
 ``ahb_hreadyout`` is high and ``ahb_hresp`` low. The core goes on decoding
 and its registers keep their values, JOBS_DONE, JOBS_REFUSED and
-JOBS_FAILED among them. A write that is open when ``hresetn``
-falls is either completed with the written value or not performed, and no
-other register changes, because the registers that hold an access for the
-core have no reset. An open read is abandoned. The first transfer in the
-cycle after ``hresetn`` rises is served.
+JOBS_FAILED among them. A write that is open when ``hresetn`` falls is
+either completed with the written value or not performed, and no other
+register changes, because the registers that hold an access for the core
+have no reset. An open read is abandoned. A transfer whose address phase is
+sampled on the first rising edge of ``hclk`` that samples ``hresetn`` high
+is served, and so is every later one.

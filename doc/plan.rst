@@ -18,8 +18,9 @@ bits or CRC11. There is no input interleaving.
 
 The block is a flat ASAP7 block. The core runs on ``clk`` at 900 MHz
 (period 1.111 ns) and the AHB-Lite control port on ``hclk`` at 450 MHz
-(2.222 ns), asynchronous to ``clk``. Both clocks run at 100 MHz in the scan
-shift mode.
+(2.222 ns), asynchronous to ``clk``. ``clk`` runs at up to 900 MHz, and
+``hclk`` at any frequency up to that of ``clk``. Both clocks run at 100 MHz
+in the scan shift mode.
 
 The number of SCL engines is the parameter ``NUM_ENGINES``, which may be 3
 or 4 and is 3 in this design (section 5.1). The ports, formats, registers
@@ -204,14 +205,14 @@ cycle alone.
 The job's channel pages are granted one a cycle, starting in the transfer
 cycle, and the next descriptor is not taken before the last of them is
 granted. Because a new descriptor is registered before it is checked,
-descriptors are taken at most every third cycle, and for a job of P
-channel pages with P > 1 every (P + 1)th cycle.
+descriptors are taken at most every third cycle, and after a job of four
+channel pages every fourth cycle.
 
-Accepted jobs wait for their beats in a queue kept in descriptor order.
-The tag of each beat taken is compared with that of the job at the head of
-the queue. A beat that matches is labelled with that job and its beat
-index and enters a buffer of two beats, so the port can take a beat every
-cycle. An LLR of -128 becomes -127 on entry. Beat b of a good job is
+Accepted jobs wait for their beats in a queue kept in descriptor order. The
+tag of each beat taken is compared with that of the job at the head of the
+queue. A beat that matches is labelled with that job and its beat index and
+enters a buffer of two beats, from which a good job's beats are written one
+a cycle. An LLR of -128 becomes -127 on entry. Beat b of a good job is
 written as row b mod 32 of the job's channel page number b / 32, through
 the crossbar, where the intake comes first on the channel memories.
 
@@ -224,22 +225,26 @@ pointer, the beat index and the queue, and selects between two values of
 slot of the buffer, so the buffer's enable does not wait for the compare,
 and the count is taken from a register one cycle later.
 
-The beats of a refused job are taken from the buffer and dropped. A
-dropped beat leaves the buffer only while no write is pending, so that two
-jobs never complete in one cycle. When the last beat of a job has been
-written, or dropped, the intake reports the job complete to the scheduler.
+The beats of a refused job are taken from the buffer and dropped. A dropped
+beat leaves the buffer only while no write is pending, so that two jobs
+never complete in one cycle. A refused job's beat taken right after a good
+job's last beat therefore waits a cycle, which can hold ``llr_ready`` low
+for one cycle (interface specification, section 3). When the last beat of a
+job has been written, or dropped, the intake reports the job complete to
+the scheduler.
 
 3.2 Scheduler
 -------------
 
-The job table holds 16 entries. A descriptor takes the lowest free entry
-in its transfer cycle, and the entry is freed when the job's last result
-word is taken. Each entry keeps the descriptor fields, the error code, the
-channel pages, a ready flag and the job's urgency. The urgency is loaded
-with the deadline minus NOW and counts down with NOW, so it is always the
-deadline minus NOW as a signed 24-bit number. A job becomes ready when all
-its beats are written and no error was found. A refused job is handed to
-the result unit directly (a drain) and is never dispatched.
+The job table holds 16 entries. A descriptor takes the lowest free entry in
+its transfer cycle, and the entry is freed in the cycle after the job's
+last result word is taken. Each entry keeps the descriptor fields, the
+error code, the channel pages, a ready flag and the job's urgency. The
+urgency is loaded with the deadline minus NOW and counts down with NOW, so
+it is always the deadline minus NOW as a signed 24-bit number. A job
+becomes ready when all its beats are written and no error was found. A
+refused job is handed to the result unit directly (a drain) and is never
+dispatched.
 
 The earliest-deadline search takes two pipeline stages. The first
 compares the 16 entries in four groups of four and registers the four
