@@ -126,9 +126,9 @@ covers each.
      - Not changed: the locked cell figure is a ceiling at twice the
        estimate. The size is met by choosing ``NUM_ENGINES`` from the
        placed count, and the project's own check holds SLVT to 25% of the
-       cells.
-     - Own SLVT check in CI, seen to fail on a netlist with too many SLVT
-       cells
+       logic cells (fill, decap, taps and end caps apart).
+     - Own SLVT check in CI, seen to fail on a placed DEF with 26% of its
+       logic cells SLVT
    * - R12
      - The cell budget left out about 3,300 crossbar slice flip-flops and
        the hold buffers on 1,600 memory inputs.

@@ -26,6 +26,7 @@ ci:
 	step place $(MAKE) -s place; \
 	step check-layout $(MAKE) -s check-layout; \
 	step check-vt $(MAKE) -s check-vt; \
+	step check-layout-faults $(MAKE) -s check-layout-faults; \
 	step equiv $(MAKE) -s equiv; \
 	step early $(MAKE) -s early; \
 	wait $$function_job $$eco_job; \

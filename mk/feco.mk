@@ -114,7 +114,7 @@ FECO_VARS    = SIGNED_VARIANT=feco ECO_RESULTS=$(FECO_RESULTS) SIGNED_DEF=$(FECO
                SIGNED_NETLIST=$(FECO_FINAL_V) HANDOFF=$(FECO_HANDOFF) VIEWS_WORK=$(FECO_DIR)/views \
                LAYOUT_NETLIST=$(FECO_NETLIST) GL_RTL_FILES="$(FECO_RTL)" GL_BUILD=$(FECO_DIR)/gl \
                GL_BENCH_TB=$(FECO_SRC)/tb/pdec_tb.sv GL_XCHECK_TB=$(FECO_SRC)/tb/gl/x_check_tb.sv \
-               SIGNOFF_CFG=signoff/pdec_feco.toml
+               SIGNOFF_CFG=signoff/pdec_feco.toml SCAN_CHAIN_SPREAD=9
 FECO_MAKE    = $(MAKE) --no-print-directory $(FECO_VARS) -o $(FECO_ODB)
 
 .PHONY: feco-handoff feco-views feco-own-checks feco-layout-checks feco-signoff-whole feco-bench

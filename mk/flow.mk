@@ -68,7 +68,7 @@ include tools/tools.mk
 # (flow/eco.tcl).
 ECO_ROUNDS ?= 6
 
-.PHONY: synthesis floorplan place cts grt route finish gds eco clock-report repair-report handoff views pictures routed-picture ir-estimate check-layout check-vt FORCE
+.PHONY: synthesis floorplan place cts grt route finish gds eco clock-report repair-report handoff views pictures routed-picture ir-estimate check-layout check-vt check-layout-faults FORCE
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -230,14 +230,37 @@ ir-estimate: $(PLACED_ODB) flow/ir_estimate.tcl
 # On the placed layout the pins' distance from the die corners is counted, not
 # judged: the ECO moves the pins that global placement slid into a corner
 # (flow/pin_corners.tcl), and 'make own-checks' judges it on the final layout.
+# The clk chains take equal shares of the clk flops (doc/plan.rst, section 7.2).
+SCAN_CHAIN_SPREAD ?= 1
+CHECK_LAYOUT       = python3 scripts/check_layout.py --config flow/config.mk --floorplan $(FLOORPLAN_DEF) \
+                       --lef $(PICTURE_LEFS) --pending signoff/pending --chain-spread $(SCAN_CHAIN_SPREAD)
+
 check-layout: $(NETLIST) $(FLOORPLAN_DEF) $(PLACED_DEF)
-	python3 scripts/check_layout.py --config flow/config.mk --netlist $(NETLIST) \
-	    --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) --lef $(PICTURE_LEFS) \
-	    --pending signoff/pending --pin-corners-after-eco
+	$(CHECK_LAYOUT) --netlist $(NETLIST) --placed $(PLACED_DEF) --pin-corners-after-eco
 
 check-vt: $(NETLIST) $(PLACED_DEF)
 	python3 scripts/check_vt.py --max-share 25 $(NETLIST)
 	python3 scripts/check_vt.py --max-share 25 $(PLACED_DEF)
+
+# Planted faults in copies of the placed DEF: two links of chain 3 swapped,
+# and 26% of the logic cells made SLVT. Each check must fail on its copy.
+FAULT_WORK = build/faults
+
+check-layout-faults: $(NETLIST) $(FLOORPLAN_DEF) $(PLACED_DEF)
+	@mkdir -p $(FAULT_WORK)
+	cp $(PLACED_DEF) $(FAULT_WORK)/scan_link.def
+	python3 tests/faults/damage_def.py $(FAULT_WORK)/scan_link.def --swap-link 3:600
+	@if $(CHECK_LAYOUT) --netlist $(NETLIST) --placed $(FAULT_WORK)/scan_link.def --pin-corners-after-eco \
+	    > $(FAULT_WORK)/scan_link.log; then echo "$@: check_layout passed a broken chain"; exit 1; fi
+	@grep -A2 "^check_layout: scan: FAIL" $(FAULT_WORK)/scan_link.log || \
+	    { echo "$@: check_layout failed, but not at the scan chains"; cat $(FAULT_WORK)/scan_link.log; exit 1; }
+	cp $(PLACED_DEF) $(FAULT_WORK)/slvt_share.def
+	python3 tests/faults/damage_def.py $(FAULT_WORK)/slvt_share.def --slvt-share 26
+	@if python3 scripts/check_vt.py --max-share 25 $(FAULT_WORK)/slvt_share.def > $(FAULT_WORK)/slvt_share.log; then \
+	    echo "$@: check_vt passed 26% SLVT"; exit 1; fi
+	@grep "^check_vt: FAIL: SLVT" $(FAULT_WORK)/slvt_share.log || \
+	    { echo "$@: check_vt failed for another reason"; cat $(FAULT_WORK)/slvt_share.log; exit 1; }
+	rm -f $(FAULT_WORK)/scan_link.def $(FAULT_WORK)/slvt_share.def
 
 # ------------------------------------------------------------------------------
 # Cells by step and the global-route estimate against the extracted layout

@@ -66,9 +66,7 @@ own-checks: $(SIGNED_DEF) $(FLOORPLAN_DEF) $(addprefix $(HANDOFF)/,$(RELEASED_VI
 LAYOUT_NETLIST ?= $(NETLIST)
 
 layout-checks:
-	python3 scripts/check_layout.py --config flow/config.mk --netlist $(LAYOUT_NETLIST) \
-	    --floorplan $(FLOORPLAN_DEF) --placed $(SIGNED_DEF) --lef $(PICTURE_LEFS) \
-	    --pending signoff/pending
+	$(CHECK_LAYOUT) --netlist $(LAYOUT_NETLIST) --placed $(SIGNED_DEF)
 	python3 scripts/check_vt.py --max-share 25 $(SIGNED_DEF)
 
 # ------------------------------------------------------------------------------

@@ -11,8 +11,12 @@ given by --pending is printed as OPEN with that reason and does not fail the
 run; a listed check that passes fails it, so that the row is removed."""
 
 import argparse
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import scan_chains  # noqa: E402
 
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_ONLY_LAYERS = ["M8", "M9"]
@@ -31,6 +35,14 @@ PLAIN_FLOP = re.compile(r"^(DFFHQN|DFFHQ|DFFLQN|DFFLQ)x\d+_ASAP7_75t_")
 NO_TWIN_FLOP = re.compile(r"^DFFASRHQNx\d+_ASAP7_75t_")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
 CLOCK_GATE = re.compile(r"^ICGx\S+_ASAP7_75t_")
+
+# Chains of the plan: 15 on clk and one on hclk. Only the four stages of the
+# two reset synchronizers stay out of scan.
+SCAN_CHAINS = 16
+SCAN_CLOCKS = [("clk", set(range(15))), ("hclk", {15})]
+SCAN_ENABLE = "scan_en"
+RESET_STAGES = re.compile(r"^u_(rst_sync|ctl\\?\.u_core_flag)\\?\.\S*u_stage[12]$")
+RESET_STAGE_COUNT = 4
 
 
 class Failed(Exception):
@@ -330,7 +342,7 @@ def check_pins(design, corner_um, after_eco=False):
     return problems, f"{checked} pins held to their edges, places and {corner_um:.2f} um from the die corners"
 
 
-def check_scan(design, floorplan):
+def check_scan(design, floorplan, placed_path, spread):
     problems = []
     plain = [f"{name} ({master})" for name, master, _ in design["components"] if PLAIN_FLOP.match(master)]
     no_twin = [name for name, master, _ in design["components"] if NO_TWIN_FLOP.match(master)]
@@ -346,8 +358,34 @@ def check_scan(design, floorplan):
     missing = [name for name in gates + flops if (name, "SE") not in enabled]
     if missing:
         problems.append(f"{len(missing)} SE pins are not on scan_en at the floorplan, such as {missing[0]}")
-    return problems, (f"{scan} scan flops and {len(gates)} clock gates, SE of each on scan_en; {len(no_twin)} "
-                      f"asynchronous-reset flops have no scan twin: {' '.join(no_twin)}")
+
+    stray = [name for name in no_twin if not RESET_STAGES.match(name)]
+    if len(no_twin) != RESET_STAGE_COUNT or stray:
+        problems.append(f"{len(no_twin)} flops without a scan twin, wanted the {RESET_STAGE_COUNT} reset-synchronizer "
+                        f"stages: {' '.join(no_twin[:8])}")
+
+    # The chains of the placed design, traced from scan_out back to scan_in
+    try:
+        netlist = scan_chains.DefNetlist(placed_path)
+    except (OSError, scan_chains.NetlistError) as error:
+        raise Failed(str(error))
+    ports = {port for port in netlist.inputs | netlist.outputs if port.startswith(("scan_in[", "scan_out["))}
+    wanted = {f"scan_{way}[{index}]" for way in ("in", "out") for index in range(SCAN_CHAINS)}
+    if ports != wanted:
+        problems.append(f"scan ports {' '.join(sorted(ports ^ wanted))} differ from the {SCAN_CHAINS} chains")
+    summary, errors, scan_count = scan_chains.check(netlist, SCAN_CHAINS, SCAN_CLOCKS, SCAN_ENABLE)
+    problems.extend(errors)
+    lengths = {index: len(chain) for index, _, chain, _ in summary}
+    clk_lengths = [lengths[index] for index in sorted(SCAN_CLOCKS[0][1]) if index in lengths]
+    if len(clk_lengths) == len(SCAN_CLOCKS[0][1]) and max(clk_lengths) - min(clk_lengths) > spread:
+        problems.append(f"clk chains hold {min(clk_lengths)} to {max(clk_lengths)} flops, more than {spread} apart")
+    chained = sum(lengths.values())
+    clk_range = f"{min(clk_lengths)} to {max(clk_lengths)}" if clk_lengths else "no"
+    hclk_chain = next(iter(SCAN_CLOCKS[1][1]))
+    return problems, (f"{len(lengths)} of {SCAN_CHAINS} chains traced, {chained} of {scan_count} scan flops on them, "
+                      f"{clk_range} flops on each clk chain (at most {spread} apart), {lengths.get(hclk_chain, 0)} on the "
+                      f"hclk chain; SE of each scan flop and clock gate on scan_en; {len(no_twin)} reset-synchronizer "
+                      f"stages out of scan: {' '.join(no_twin)}")
 
 
 def check_layers(design, settings):
@@ -371,6 +409,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--pending", help="open items, a row 'own:check_layout:NAME  reason' each")
+    parser.add_argument("--chain-spread", type=int, default=1,
+                        help="largest difference in flops between two clk chains")
     parser.add_argument("--pin-corners-after-eco", action="store_true",
                         help="count the pins near the die corners, which the ECO moves, without judging them")
     args = parser.parse_args()
@@ -391,7 +431,7 @@ def main():
             ("memories", lambda: check_memories(placed, settings, macros, sites)),
             ("halos", lambda: check_halos(floorplan, placed, settings, macros, sites)),
             ("pins", lambda: check_pins(placed, float(settings["PIN_CORNER_UM"]), args.pin_corners_after_eco)),
-            ("scan", lambda: check_scan(placed, floorplan)),
+            ("scan", lambda: check_scan(placed, floorplan, args.placed, args.chain_spread)),
             ("layers", lambda: check_layers(placed, settings)),
         ]
     except (OSError, Failed, KeyError) as error:

@@ -2,8 +2,9 @@
 # ==============================================================================
 # check_vt.py : SLVT share of the standard cells in a netlist
 # ==============================================================================
-"""Fails when more than --max-share percent of the standard cells are SLVT.
-Reads a structural Verilog netlist, or the COMPONENTS of a DEF."""
+"""Fails when more than --max-share percent of the logic cells are SLVT. Fill,
+decap, tap and end-cap cells are counted apart and never judged. Reads a
+structural Verilog netlist, or the COMPONENTS of a DEF."""
 
 import argparse
 import re
@@ -74,7 +75,7 @@ def count_flavours(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="Verilog netlist or DEF")
-    parser.add_argument("--max-share", type=float, required=True, help="percent of the cells")
+    parser.add_argument("--max-share", type=float, required=True, help="percent of the logic cells")
     args = parser.parse_args()
 
     try:
@@ -86,19 +87,19 @@ def main():
     logic = {flavour.split()[1]: count for flavour, count in counts.items() if flavour.startswith("logic ")}
     counts = {flavour: count for flavour, count in counts.items() if not flavour.startswith("logic ")}
     total = sum(counts.values())
-    if total == 0:
-        print(f"check_vt: FAIL: no standard cell found in {args.netlist}")
-        return 1
-
-    share = 100.0 * counts.get("SL", 0) / total
     for flavour in sorted(counts):
-        print(f"check_vt: {flavour:4s} {counts[flavour]:8d} {100.0 * counts[flavour] / total:6.2f}%")
+        print(f"check_vt: all cells  {flavour:4s} {counts[flavour]:8d} {100.0 * counts[flavour] / total:6.2f}%")
     logic_total = sum(logic.values())
-    if logic_total:
-        print(f"check_vt: logic cells (no fill, decap or taps): SLVT {100.0 * logic.get('SL', 0) / logic_total:.2f}%"
-              f" of {logic_total}")
+    if logic_total == 0:
+        print(f"check_vt: FAIL: no logic cell found in {args.netlist}")
+        return 1
+    for flavour in sorted(logic):
+        print(f"check_vt: logic cells {flavour:4s} {logic[flavour]:8d} {100.0 * logic[flavour] / logic_total:6.2f}%")
+
+    share = 100.0 * logic.get("SL", 0) / logic_total
     verdict = "PASS" if share <= args.max_share else "FAIL"
-    print(f"check_vt: {verdict}: SLVT {share:.2f}% of {total} cells, at most {args.max_share:.2f}%")
+    print(f"check_vt: {verdict}: SLVT {share:.2f}% of {logic_total} logic cells (fill, decap, taps and end caps"
+          f" apart), at most {args.max_share:.2f}%")
     return 0 if verdict == "PASS" else 1
 
 

@@ -155,6 +155,70 @@ class Netlist:
         return CELL_SUFFIX.sub("", self.cells[instance])
 
 
+class DefNetlist(Netlist):
+    """The connections of a placed or routed DEF, read like a netlist. A net
+    on a port takes the port's name by an assign, so that the chains are
+    traced between the same names as in Verilog."""
+
+    def __init__(self, path):
+        self.cells = {}
+        self.pins = {}
+        self.drivers = {}
+        self.inputs = set()
+        self.outputs = set()
+        with open(path) as source:
+            text = source.read()
+        for item in self.section(text, "COMPONENTS", path):
+            match = re.match(r"^-\s+(\S+)\s+(\S+)", item)
+            if not match:
+                raise NetlistError(f"{path}: unparsed component: {item[:80]}")
+            self.cells[match.group(1)] = match.group(2)
+            self.pins[match.group(1)] = {}
+        directions = {}
+        for item in self.section(text, "PINS", path):
+            match = re.match(r"^-\s+(\S+)", item)
+            direction = re.search(r"\+\s+DIRECTION\s+(\w+)", item)
+            if not match or not direction:
+                raise NetlistError(f"{path}: unparsed pin: {item[:80]}")
+            directions[match.group(1)] = direction.group(1)
+            (self.inputs if direction.group(1) == "INPUT" else self.outputs).add(match.group(1))
+        for item in self.section(text, "NETS", path):
+            match = re.match(r"^-\s+(\S+)(.*?)(?:\s\+\s|$)", item, re.S)
+            if not match:
+                raise NetlistError(f"{path}: unparsed net: {item[:80]}")
+            net = match.group(1)
+            for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2)):
+                if instance == "PIN":
+                    self.port_net(pin, net, directions.get(pin), path)
+                    continue
+                if instance not in self.cells:
+                    raise NetlistError(f"{path}: net {net} reaches {instance}, which is no component")
+                self.pins[instance][pin] = net
+                if pin in OUTPUT_PINS and CELL_SUFFIX.search(self.cells[instance]):
+                    if net in self.drivers:
+                        raise NetlistError(f"{path}: net {net} has two drivers")
+                    self.drivers[net] = (instance, pin)
+
+    @staticmethod
+    def section(text, name, path):
+        match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.S | re.M)
+        if not match:
+            raise NetlistError(f"{path}: no {name} section")
+        return [item.strip() for item in match.group(1).split(";") if item.strip()]
+
+    def port_net(self, port, net, direction, path):
+        if direction is None:
+            raise NetlistError(f"{path}: net {net} reaches port {port}, which PINS does not list")
+        if port == net:
+            return
+        if direction == "INPUT":
+            if net in self.drivers:
+                raise NetlistError(f"{path}: net {net} has two drivers")
+            self.drivers[net] = ("assign", port)
+        else:
+            self.drivers[port] = ("assign", net)
+
+
 # ------------------------------------------------------------------------------
 # Tracing
 # ------------------------------------------------------------------------------

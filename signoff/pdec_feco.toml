@@ -222,7 +222,7 @@ built = "build/feco/handoff/pdec_*.csv"
 # project's own checks must catch there
 [[fault]]
 name = "slvt_share"
-build = "python3 tests/faults/damage_def.py build/pdec/orfs/results/asap7/pdec/feco/6_final.def --slvt"
+build = "python3 tests/faults/damage_def.py build/pdec/orfs/results/asap7/pdec/feco/6_final.def --slvt-share 26"
 command = "make feco-layout-checks"
 says = "check_vt: FAIL: SLVT"
 needs = ["build/pdec/orfs/results/asap7/pdec/feco/6_final.def", "build/feco/synth/pdec.v",
@@ -233,6 +233,14 @@ name = "memory_turned"
 build = "python3 tests/faults/damage_def.py build/pdec/orfs/results/asap7/pdec/feco/6_final.def --turn u_llr0.u_macro"
 command = "make feco-layout-checks"
 says = "check_layout: memories: FAIL"
+needs = ["build/pdec/orfs/results/asap7/pdec/feco/6_final.def", "build/feco/synth/pdec.v",
+         "build/pdec/orfs/results/asap7/pdec/base/2_floorplan.odb.def"]
+
+[[fault]]
+name = "scan_chain_broken"
+build = "python3 tests/faults/damage_def.py build/pdec/orfs/results/asap7/pdec/feco/6_final.def --swap-link 3:600"
+command = "make feco-layout-checks"
+says = "check_layout: scan: FAIL"
 needs = ["build/pdec/orfs/results/asap7/pdec/feco/6_final.def", "build/feco/synth/pdec.v",
          "build/pdec/orfs/results/asap7/pdec/base/2_floorplan.odb.def"]
 

@@ -203,7 +203,7 @@ marked).
 | Mutants | 26 of 30 general, 14 of 20 control | 27 of 30 and 18 of 20 | 27 of 30 and 18 of 20 | 19 of 19 own mutants of the new logic caught; the sign-off draw not yet run on 1.2 |
 | Placed cells | about 50,000 (estimate) | 136,062 logic cells (synthesis 106,540) | 133,958 logic cells (synthesis 106,540), 6,121 taps and end caps, 199,339 filler and decap cells, 10 memories | 134,161 placed cells (synthesis 107,305), 32 flip-flops and 5 clock gates more |
 | Outline | 4:1, 46% starting utilization, die at most 65,744 um2 | die 512.800 x 128.200 um (65,741 um2, 4.00:1) | as 1.0 | as 1.0 |
-| SLVT share | <= 25% of cells | 7.40% of all instances, 7.62% of logic cells | 0.39% of all instances, 0.47% of logic cells | 0.40% of all instances, 0.48% of logic cells |
+| SLVT share | <= 25% of cells | 7.62% of logic cells (7.40% of all instances) | 0.47% of logic cells (0.39% of all instances) | 0.48% of logic cells (0.40% of all instances) |
 | Power, sustained workload at TT (goal of 1.1: <= 88.0 mW; of 1.2: <= 91.1 mW) | (reported) | 94.68 mW | 90.79 mW | 90.79 mW |
 | Static IR drop | 3% per rail | 0.87% VDD, 1.28% VSS | 0.81% VDD, 1.04% VSS (memory power from the specification's figures, an estimate) | not yet run on 1.2 |
 | DRC and LVS | no class beyond a stock block's; LVS clean | DRC passed on 136 of 676 windows; LVS passed; routing clean | DRC passed on 136 of 676 windows (96,689 markers in 14 stock rules, not judged); LVS passed; routing: 0 opens, shorts and rule violations | LVS passed on the previous ECO layout (first release run); DRC not yet run on 1.2; routing: 0 opens, shorts and rule violations |
@@ -365,7 +365,7 @@ platform. Verilator runs the bench. Python 3 with NumPy runs the model.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks: model self-test, sign-off lock, design, bench, coverage and mutants, the flow through global placement, equivalence of the placed netlist, the early sign-off run on the placed DEF, and the floorplan, scan and SLVT checks |
+| `make ci` | The landing checks: model self-test, sign-off lock, design, bench, coverage and mutants, the flow through global placement, equivalence of the placed netlist, the early sign-off run on the placed DEF, the floorplan checks, the scan chains traced through the placed DEF from `scan_in` to `scan_out` (16 chains, one clock each, every flop but the four reset-synchronizer stages on exactly one, clk chains at most one flop apart), the SLVT share of the logic cells, and the planted faults that these two checks must fail (two links of chain 3 swapped, 26% of the logic cells SLVT) |
 | `make bench` | The twelve bench runs through the sign-off command, then each again in Verilator from random flip-flop starts, seeds 1 to 3 |
 | `make cases` | Regenerates `tests/cases/` from the model |
 | `make synthesis`, `make floorplan`, `make place` | The flow up to a stage, in `build/pdec` |
@@ -373,7 +373,7 @@ platform. Verilator runs the bench. Python 3 with NumPy runs the model.
 | `make eco` | The ECO on the routed base layout (corner pins moved, slew, setup and hold repair, extraction and routing again by rounds), its final database and GDS (the layout that sign-off reads) |
 | `make handoff` | GDS, netlist, parasitics, stand-alone constraints of each mode and corner, a timing model for each corner, abstract LEF, pin table and memory power table in `build/pdec/handoff` |
 | `make views` | Copies the released views of `make handoff` into `views/`, for a commit |
-| `make own-checks` | The project's own checks on the ECO layout: floorplan and scan structure, SLVT share, clock arrivals, scan flush, four-state check after reset, two bench runs on the final netlist, the hand-off constraints (`check-sdc`) and the models and abstract against the layout (`check-model`) |
+| `make own-checks` | The project's own checks on the ECO layout: floorplan, scan chains traced through the final DEF, SLVT share of the logic cells, clock arrivals, scan flush, four-state check after reset, two bench runs on the final netlist, the hand-off constraints (`check-sdc`) and the models and abstract against the layout (`check-model`) |
 | `make model-tolerance` | The terms of `check-model`'s tolerance measured on the final layout, and whether the check's tolerance covers them |
 | `make unit-cells UNIT_DEF=... UNIT_NETLIST=...` | Cells by unit of a netlist and a layout DEF, beside the first estimate |
 | `make feco` | The functional ECO of release 1.2 on the final layout of 1.1: the patched copy of the sources, synthesis of the patched RTL, the changed registers and their cones, the ECO stage, its final database and GDS |
