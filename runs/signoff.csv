@@ -28,6 +28,7 @@ pdec-feco,bench_sorter_round_trip_cycles,7
 pdec-feco,cell_area_um2,19229
 pdec-feco,core_area_um2,57759.7
 pdec-feco,die_area_um2,65741
+pdec-feco,engine_cycles_per_codeword,2569.41
 pdec-feco,excepted_endpoints,636
 pdec-feco,exceptions,10
 pdec-feco,hold_slack_ns,0.005503
