@@ -197,19 +197,68 @@ of section 3 are its own.
 Memory sets the order of ``make signoff`` since: the ECO is built while
 the base's whole run goes on, and the ECO's whole run follows it.
 
+The second release run ran ``make PNR_THREADS=8 SIGNOFF_WHOLE_JOBS=6
+SIGNOFF_WHOLE_FLAGS= FECO_SIGNOFF_FLAGS=--release signoff`` in a clean
+clone of 4162b29 (the own checks of record r21 in; no layout input changed
+since 0df8a3d). It rebuilt the final DEF of 1.1 (7d5635de) and of the ECO
+(78b20de2) byte for byte. The base's whole run took 55 minutes at six jobs,
+the ECO's 56, one after the other. The base's run ended OPEN on its
+listed power goal alone. The ECO's run under ``--release`` passed 31 checks
+and failed ``record``, because the record run of section 3, made with
+``--only``, had computed no goals, so ``runs/signoff.csv`` lacked
+``engine_cycles_per_codeword``:
+
+.. code-block:: text
+
+   FAIL  record       20 of 21 items passed, 0 s
+         fail listed: 1 figures are not in runs/signoff.csv (--record writes them):
+         engine_cycles_per_codeword
+   SIGNOFF FAIL pdec-feco (not signed off): 31 passed; failed: record; not applicable: antenna, levels
+
+``signoff run signoff/pdec_feco.toml --only bench,goals --record`` wrote
+the figure (2569.41, as in 1.1), and the ECO's whole run under
+``--release`` was repeated in the clone, brought to ab26d42:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 365 s
+   PASS  slack        42 of 42 items passed, 910 s
+   PASS  clocks       16 of 16 items passed, 1652 s
+   PASS  ir           2 of 2 items passed, 2164 s
+   PASS  gatesim      24 of 24 items passed, 2603 s
+   PASS  drc          3 of 3 items passed, 2960 s
+   PASS  mutants      2 of 2 items passed, 3076 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 232 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS pdec-feco: 32 passed; not applicable: antenna, levels
+
+Its figures against those of 1.1 in the same clone are given in the
+following table.
+
+=========================================  ===================  ===================
+Figure                                     1.1 (7d5635de)       1.2 (78b20de2)
+=========================================  ===================  ===================
+Verdict                                    OPEN (power goal)    PASS (release)
+Line and branch coverage                   99.85%, 99.30%       99.85%, 99.31%
+Mutants, general and control               27 of 30, 18 of 20   27 of 30, 18 of 20
+Gate-level runs                            24 of 24             24 of 24
+Static IR drop, VDD and VSS                0.81%, 1.04%         0.81%, 1.04%
+DRC windows, stock markers not judged      136 of 676, 96,689   136 of 676, 97,821
+LVS, routing opens, shorts and rules       passed, 0, 0, 0      passed, 0, 0, 0
+Faults planted and caught                  6 of 6               6 of 6
+Power on the workload at TT                90.789 mW            90.794 mW
+Worst setup (SS) and hold (FF)             +32.0 ps, +4.8 ps    +32.0 ps, +5.5 ps
+=========================================  ===================  ===================
+
+The own checks of both layouts passed in the same clone (``make signoff``),
+the scan chains traced through each final DEF among them, and so did the
+proof of the ECO's final netlist against the patched RTL (29 s). The five
+mutants that survive in both draws are those of run r11.
+
 5 Not done
 ==========
 
-The whole sign-off run of the final layout (78b20de2) under the release
-bars, and the base's whole run, were started in the clean clone, brought
-to 971dd82, one after the other; they had not ended when this record was
-written. The first release run's checks that never ran on any ECO layout
-of 1.2 are mutants, gatesim, DRC, IR drop, goals and faults; those of the
-final layout that ran are the ten of the record run above, the own checks
-and the proof.
-
 The counter's wrap at 2^32 is not simulated. The ECO's scan links are
-checked by the flush and by the sign-off timing of the shift mode only.
-The floorplan check reads the scan enables of the clock gates from the
-floorplan, so the five new gates' test enables are checked by the scan
-flush alone.
+checked by the trace of the layout check (r21), the flush and the sign-off
+timing of the shift mode.

@@ -42,6 +42,8 @@ r19   Trial p2, routing target   +29.3     0         +1.8      3     4,438     -
 r19   Trial q1, LVT tree         +17.9     0         +4.5      3     6,145     --   132,989     --
 r19   Release 1.1                +32.0     0         +4.8      3     2,458     0    133,958     50756fa
 r20   Release 1.2, ECO           +32.0     0         +5.5      3     --        0    134,161     971dd82
+r20   Release 1.2, PASS          +32.0     0         +5.5      3     --        0    134,161     ab26d42
+r21   Own checks, SLVT and scan  --        --        --        3     --        --   --          4162b29
 ====  =========================  ========  ========  ========  ====  ========  ===  ==========  =======
 
 Cells are synthesis counts for synthesis runs and placed standard cells
@@ -54,7 +56,9 @@ the best global route of the closure trials and one routed trial
 (runs/r16_closure.rst). r18 keeps r17's base layout, so its overflow is
 r17's. The r19 trials are two of those in runs/r19_release.rst that ran
 through the sign-off slack check; their timing is the sign-off command's
-and their cells the repair report's. The r20 row is the sign-off record run
-of the ECO layout of release 1.2 (runs/r20_functional_eco.rst); the ECO
-routes only its own nets, so no overflow of a whole global route is
-counted. DRC is the detailed router's count.
+and their cells the repair report's. The r20 rows are the sign-off record run
+of the ECO layout of release 1.2 and its release run, on the same final
+DEF (runs/r20_functional_eco.rst); the ECO routes only its own nets, so no
+overflow of a whole global route is counted. r21 ran the mended own
+checks on the layouts of r20 and on damaged copies of them
+(runs/r21_own_checks.rst). DRC is the detailed router's count.

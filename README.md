@@ -24,30 +24,23 @@ runs/pictures/congestion.png draws the global route's overflow.
 
 ## Status
 
-Release 1.2 is the layout that commit 971dd82 builds (run r20,
-runs/r20_functional_eco.rst); the commits after it add the record and
-documents, and rewrite the edit script's traversal with the same edit file
-byte for byte. It is **not signed off yet**: its whole sign-off run under the release
-bars has not been completed on its final layout. The first release run,
-in a clean clone of 66d2ce1 brought to c8ebf24, rebuilt the base layout of
-1.1 byte for byte (final DEF 7d5635de) and the ECO layout of that commit
-(final DEF 45eb9066). The two whole runs side by side at six jobs each
-exceeded the machine's 48 GB and the kernel stopped the base's run. The
-ECO's run under `--release` passed 24 checks and failed one, `clocks`: the
-new flip-flops' clock slew was 78.3 ps at TT against 60 ps, because the
-ECO stage had let the new clock gates drift 45 um from their flip-flops.
-The stage now holds each gate among its flip-flops (final DEF 78b20de2,
-worst new clock slew 49.7 ps at SS). On that layout the sign-off command's
-record run (`--only bench,size,placement,routing,power,slack,exceptions,
-constrained,frozen,clocks --record`) passed all ten checks, the own checks
-all passed (floorplan, SLVT, clocks, scan flush through all 16 chains,
-four-state check with JOBS_FAILED read after reset, two gate-level bench
-runs, check-sdc, check-model), and the proof of the final netlist against
-the patched RTL passed. The clean clone, brought to 971dd82, built the
-same final DEF (78b20de2) and the nine views of `eco/views` byte for byte.
-The whole release run of that layout, and then the base's whole run, were
-started there and had not ended when this commit was made, so their
-outcome is not recorded here.
+Release 1.2 is the layout that commit 971dd82 builds (final DEF MD5
+78b20de2, run r20, runs/r20_functional_eco.rst), and it is **signed off**:
+its whole sign-off run under the release bars, in a clean clone brought to
+ab26d42, ended with SIGNOFF PASS (32 checks passed; antenna and levels not
+applicable). Later commits add records, documents and own checks, and
+change no input of the layout. The clean clone rebuilt the final DEF of
+1.1 (7d5635de) and of 1.2 (78b20de2) byte for byte, and in it the own
+checks of both layouts (floorplan, scan chains traced through each final
+DEF, SLVT share of the logic cells, clocks, scan flush, four-state check
+with JOBS_FAILED read after reset, two gate-level bench runs, check-sdc,
+check-model) and the proof of the ECO's final netlist against the patched
+RTL passed. The first release run of the final layout failed only
+`record`, because the record run had computed no goals and
+`runs/signoff.csv` lacked one figure; the figure was recorded and the run
+repeated. The release run of an earlier ECO layout (45eb9066) had failed
+`clocks` on clock gates that drifted from their flip-flops (r20,
+section 4).
 
 Release 1.1 is commit 50756fa, and it is **not signed off**: its whole
 sign-off run under the release bars (run r19, runs/r19_release.rst), made
@@ -56,9 +49,10 @@ by `make signoff` in a clean clone, failed only the power goal of 1.1,
 and the project's own checks passed. Its views stay in `views/`, and its
 layout is the start of release 1.2's ECO. Release 1.0 (commit 92ae8a0, run
 r18) is signed off; its run under the same bars ended with SIGNOFF PASS.
-Both build from their commits as before (sections below); neither build
-was repeated for release 1.2, whose clean clone rebuilt the final DEF of
-1.1 (MD5 7d5635de) on the way to the ECO.
+Both build from their commits as before (sections below). Release 1.2's
+clean clone rebuilt the final DEF of 1.1 (MD5 7d5635de) on the way to the
+ECO, and the base's whole run there ended as r19's did, open on the power
+goal alone (r20, section 4).
 
 The RTL is frozen at commit 69160ac (doc/plan.rst, section 6.1). Its die is
 512.800 x 128.200 um (65,741 um2, 4.00:1) and its core 499.824 x 115.560 um
@@ -183,8 +177,7 @@ releases.
 The following table holds each target of the specification and of releases
 1.1 and 1.2 against the figures of release 1.0 (run r18, commit 92ae8a0),
 release 1.1 (run r19, commit 50756fa) and release 1.2 (run r20, commit
-971dd82; setup, hold, power and clocks from its record run, the rest as
-marked).
+971dd82, from its release run).
 
 | Target | Specification | 1.0 (r18) | 1.1 (r19) | 1.2 (r20) |
 |---|---|---|---|---|
@@ -198,15 +191,15 @@ marked).
 | Sorter round trip, no contention | <= 10 cycles | 7 cycles | 7 cycles | 7 cycles |
 | Allocator, back-to-back grants | 1 page a cycle | 1.00 cycles a page | 1.00 cycles a page | 1.00 cycles a page |
 | Allocator, free to grant | next cycle | 1 cycle | 1 cycle | 1 cycle |
-| Result bit-exact with the model | all runs | 16 of 16 bench items on the RTL; 24 of 24 gate-level runs | 16 of 16 bench items on the RTL; 24 of 24 gate-level runs (synthesized and final netlists, three random starts and all ones each) | 16 of 16 bench items on the patched RTL; the two own gate-level bench runs on the final netlist passed; the sign-off gate-level runs of 1.2 not yet run |
-| Line and branch coverage | >= 90% | 99.85% of lines, 99.30% of branches | 99.85% of lines, 99.30% of branches | passed in the first release run (same RTL and bench) |
-| Mutants | 26 of 30 general, 14 of 20 control | 27 of 30 and 18 of 20 | 27 of 30 and 18 of 20 | 19 of 19 own mutants of the new logic caught; the sign-off draw not yet run on 1.2 |
+| Result bit-exact with the model | all runs | 16 of 16 bench items on the RTL; 24 of 24 gate-level runs | 16 of 16 bench items on the RTL; 24 of 24 gate-level runs (synthesized and final netlists, three random starts and all ones each) | 16 of 16 bench items on the patched RTL; 24 of 24 gate-level runs |
+| Line and branch coverage | >= 90% | 99.85% of lines, 99.30% of branches | 99.85% of lines, 99.30% of branches | 99.85% of lines, 99.31% of branches |
+| Mutants | 26 of 30 general, 14 of 20 control | 27 of 30 and 18 of 20 | 27 of 30 and 18 of 20 | 27 of 30 and 18 of 20; 19 of 19 own mutants of the new logic caught |
 | Placed cells | about 50,000 (estimate) | 136,062 logic cells (synthesis 106,540) | 133,958 logic cells (synthesis 106,540), 6,121 taps and end caps, 199,339 filler and decap cells, 10 memories | 134,161 placed cells (synthesis 107,305), 32 flip-flops and 5 clock gates more |
 | Outline | 4:1, 46% starting utilization, die at most 65,744 um2 | die 512.800 x 128.200 um (65,741 um2, 4.00:1) | as 1.0 | as 1.0 |
 | SLVT share | <= 25% of cells | 7.62% of logic cells (7.40% of all instances) | 0.47% of logic cells (0.39% of all instances) | 0.48% of logic cells (0.40% of all instances) |
 | Power, sustained workload at TT (goal of 1.1: <= 88.0 mW; of 1.2: <= 91.1 mW) | (reported) | 94.68 mW | 90.79 mW | 90.79 mW |
-| Static IR drop | 3% per rail | 0.87% VDD, 1.28% VSS | 0.81% VDD, 1.04% VSS (memory power from the specification's figures, an estimate) | not yet run on 1.2 |
-| DRC and LVS | no class beyond a stock block's; LVS clean | DRC passed on 136 of 676 windows; LVS passed; routing clean | DRC passed on 136 of 676 windows (96,689 markers in 14 stock rules, not judged); LVS passed; routing: 0 opens, shorts and rule violations | LVS passed on the previous ECO layout (first release run); DRC not yet run on 1.2; routing: 0 opens, shorts and rule violations |
+| Static IR drop | 3% per rail | 0.87% VDD, 1.28% VSS | 0.81% VDD, 1.04% VSS (memory power from the specification's figures, an estimate) | 0.81% VDD, 1.04% VSS |
+| DRC and LVS | no class beyond a stock block's; LVS clean | DRC passed on 136 of 676 windows; LVS passed; routing clean | DRC passed on 136 of 676 windows (96,689 markers in 14 stock rules, not judged); LVS passed; routing: 0 opens, shorts and rule violations | DRC passed on 136 of 676 windows (97,821 markers in 14 stock rules, not judged); LVS passed; routing: 0 opens, shorts and rule violations |
 | Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 | signals on M2 to M7 | signals on M2 to M7 |
 
 Power, drop and the memory paths' timing rest on the memories' typical-only
@@ -247,10 +240,6 @@ between them).
 Release 1.2 leaves the following open, beside those of 1.1 below, which it
 keeps:
 
-- The whole sign-off run of release 1.2's final layout under the release
-  bars, and the base's whole run, from a clean clone: started, not yet
-  ended (Status). The first ECO run failed `clocks` on the previous layout,
-  mended since.
 - The counter's wrap at 2^32 is not tested: the bench cannot set the
   counter and 2^32 results are out of reach, as for JOBS_DONE (design
   review, finding E7). 0x03C is not accessed by the bench; 0x038 and other
@@ -258,8 +247,9 @@ keeps:
 - The changed registers are found from the elaborated RTL and by random
   simulation, and the edits take nets from the layout by their structure;
   only the proof of the final netlist against the patched RTL, with
-  `scan_en` at 0, shows the result right. It passed (65 s). The shift path
-  of the new flip-flops is covered by the scan flush alone.
+  `scan_en` at 0, shows the result right. It passed (29 s in the release
+  run). The shift path of the new flip-flops is covered by the chain trace
+  of the layout check and the scan flush.
 - Chains 0 to 3 hold 1,336 to 1,338 flip-flops and the others 1,329 and
   1,330: a shift takes 8 cycles more than an even share would, so that the
   new links stay short (225 um of wire against 6.6 mm).
@@ -269,7 +259,8 @@ keeps:
   row stays in signoff/pending for the base's configuration.
 - The two whole sign-off runs need more than the machine's 48 GB side by
   side at six jobs each (r20: the kernel stopped the base's run), so
-  `make signoff` runs them one after the other, some four hours in all.
+  `make signoff` runs them one after the other (55 and 56 minutes in the
+  release run of r20).
 
 Release 1.1 leaves the following open:
 
@@ -386,10 +377,11 @@ platform. Verilator runs the bench. Python 3 with NumPy runs the model.
 | `make pictures`, `make routed-picture` | The placed layout with the congestion map, and the routed layout |
 
 The test command is `make ci`. `.ci/run` installs what it needs and calls it.
-Its run from a clean clone of 971dd82 (release 1.2), with an empty HOME,
-passed 9 of 9 checks in 696 s on this machine (early sign-off 387 s, flow
-through placement 215 s, equivalence 54 s, with the function checks of
-the base and of the ECO's patched copy beside them); release 1.1's took
+Its run from a clean clone of 4162b29, with an empty HOME, passed 10 of
+10 steps in 512 s on this machine, beside the base's whole sign-off run
+of r20's release run (flow through placement 192 s, the planted faults of
+the layout and SLVT checks 9 s, equivalence 38 s, with the function checks
+of the base and of the ECO's patched copy beside them); release 1.1's took
 956 s under the load of its release run.
 A clean clone builds the base's final layout with `make PNR_THREADS=8 eco`
 in about 11 minutes, and the hand-off views take 11 to 14 more; the ECO of
